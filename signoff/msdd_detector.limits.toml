@@ -1,0 +1,29 @@
+# Drafthorse-MSDD detector instance: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling: twice the instance's estimate of 30,000 cells
+cells = 60000
+
+[limits]
+# Half of the 3% static drop per rail; the top takes the other half
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 6.51
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
