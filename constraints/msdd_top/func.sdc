@@ -1,0 +1,14 @@
+# Top functional mode
+
+set clk_period 6.51
+set pclk_period 20.0
+set reset_bound 6.0
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/clocks.sdc
+
+# Hold the test controls off in functional use
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+source $sdc_dir/ports.sdc
+source $sdc_dir/crossings.sdc
+source $sdc_dir/scan.sdc

@@ -1,0 +1,38 @@
+# Top ports
+
+# Drive every input from a buffer and load every output
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# West samples
+set west_inputs [get_ports {in_valid in_first in_last in_data[*] in_desc[*]}]
+set_input_delay {*}$core_clock -max 2.9 $west_inputs
+set_input_delay {*}$core_clock -min 0.0 $west_inputs
+set_output_delay {*}$core_clock -max 2.9 [get_ports in_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports in_ready]
+
+# East decisions
+set east_outputs [get_ports {out_valid out_first out_data[*]}]
+set_output_delay {*}$core_clock -max 2.6 $east_outputs
+set_output_delay {*}$core_clock -min 0.0 $east_outputs
+
+# North APB
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_clock -max 8.0 $apb_inputs
+set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
+set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
+
+# North test pins
+set test_inputs [get_ports {test_mode scan_en scan_in[*] bist_start}]
+set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
+set_input_delay {*}$core_clock -max 16.0 $test_inputs
+set_input_delay {*}$core_clock -min 0.0 $test_inputs
+set_output_delay {*}$core_clock -max 16.0 $test_outputs
+set_output_delay {*}$core_clock -min 0.0 $test_outputs
