@@ -9,6 +9,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import msdd_model as model
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
 CONFIG = model.DEFAULT_CONFIG
 
 
@@ -28,6 +30,11 @@ def doppler_misses(offsets, seed):
         if result.hypothesis != nearest:
             misses.append((round(doppler), nearest, result.hypothesis))
     return misses
+
+
+def read_hex(name):
+    with open(os.path.join(CASES, name)) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
 
 
 # Arithmetic against hand-computed values
@@ -206,7 +213,7 @@ def test_width_check_fails_when_narrowed():
     raise AssertionError("full-scale stress never needed a 17-bit q")
 
 
-# Bad model must be caught
+# Bad model and bad vectors must be caught
 
 def test_mutant_derotation_fails():
     original = model.derotate
@@ -223,6 +230,30 @@ def test_mutant_derotation_fails():
         model.derotate = original
     print(f"    sign-flipped derotation misses: {misses}")
     assert misses, "Doppler check passed a sign-flipped derotation"
+
+
+def vector_mismatches(bursts, expected, indices):
+    mismatches = []
+    for b in indices:
+        samples = [model.unpack_sample(w) for w in bursts[256 * b:256 * (b + 1)]]
+        if model.detect(samples).words != expected[9 * b:9 * (b + 1)]:
+            mismatches.append(b)
+    return mismatches
+
+
+def test_committed_vectors():
+    bursts = read_hex("bursts.hex")
+    expected = read_hex("expected_default.hex")
+    count = len(bursts) // 256
+    assert len(bursts) == 256 * count and len(expected) == 9 * count
+    assert not vector_mismatches(bursts, expected, [0, count // 2, count - 1])
+
+
+def test_committed_vectors_catch_a_change():
+    bursts = read_hex("bursts.hex")
+    expected = read_hex("expected_default.hex")
+    expected[4] ^= 1 << 17
+    assert vector_mismatches(bursts, expected, [0]) == [0]
 
 
 def main():
