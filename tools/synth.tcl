@@ -1,0 +1,47 @@
+# Synthesis of one level
+
+set design $::env(DESIGN)
+set out_dir $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# Read libraries and LEF
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+# Read the RTL, package first
+set rtl_options [list -top $design]
+foreach module $::env(BLACKBOXES) {
+  lappend rtl_options -blackbox $module
+}
+read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+
+# Keep registers as written
+# Register merging and complement storage hide registers from the sign-off RTL check, so both are off.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read constraints
+read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+
+# Keep the instantiated clock gates
+# A gate whose enable is constant would otherwise be dissolved.
+set gates [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
+if {[llength $gates] > 0} {
+  set_dont_touch $gates
+}
+
+synthesize
+
+# Write the netlist
+write_netlist -noattr $out_dir/$design.v
+
+# Write reports
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cell_usage.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_checks -path_count 10 -group_path_count 10 > $out_dir/timing.rpt

@@ -1,0 +1,22 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, in OpenROAD's Tcl
+PNR := laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
+
+# Simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
+
+# Layout pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -no_init -exit
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version; $(VIEWER) -version
