@@ -14,7 +14,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 CONFIG = model.DEFAULT_CONFIG
 
 
-# Shared helpers
+# Burst and vector utilities
 
 def signal_burst(seed, doppler, amplitude=8000, es_n0_db=20.0):
     rng = random.Random(seed)
