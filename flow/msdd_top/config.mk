@@ -1,0 +1,40 @@
+# Top level settings
+
+export DESIGN_NAME = msdd_top
+export SYNTH_BLACKBOXES = msdd_detector
+
+# Floorplan
+# The row holds the queue column, four instances with their channels and the collector strip.
+export DIE_AREA = 0 0 3900.00 1950.48
+export CORE_AREA = 4.80 3.78 3895.20 1946.70
+export MACRO_HALO = 10
+export BUFFER_CHANNEL = 45
+export PAIR_GAP = 20
+export ROW_MIN_WIDTH = 15
+export QUEUE_COLUMN = 500
+export SOUTH_STRIP = 120
+export BLOCK_CHANNEL = 36
+
+# Pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PIN_CORNER_AVOIDANCE = 20
+export PIN_MIN_DISTANCE = 0.96
+export PIN_GROUPS = \
+  {left * {clk rst_n in_*}} \
+  {right * {out_*}} \
+  {top 20-480 {pclk presetn apb_*}} \
+  {top 500-3880 {test_mode scan_* bist_*}}
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_OFFSET = 48
+export SCAN_MAX_LENGTH = 500
+export BLOCK_SCAN_CHAINS = 12
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,26 @@
+# Placement
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Place for timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Repair slew, load and fanout, then legalise
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report placed timing
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+report_worst_slack -max -digits 3 > $reports/place_summary.rpt
+report_tns -digits 3 >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+puts [exec cat $reports/place_summary.rpt]
+
+write_db $::env(OUTPUT_DB)
