@@ -60,7 +60,7 @@ endif
 
 export NETLIST := $(BUILD)/synth/$(LEVEL).v
 
-.PHONY: help all synth floorplan scan pdn stitch place abstract image check tool-versions clean-level FORCE
+.PHONY: help all synth floorplan scan pdn stitch place abstract image check check-selftest tool-versions clean-level FORCE
 
 help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top:"
@@ -73,6 +73,7 @@ help:
 	@echo "  abstract   detector LEF and slow timing model for the top"
 	@echo "  image      picture of the placed level in build/LEVEL/images"
 	@echo "  check      floorplan and scan rules on the placed level"
+	@echo "  check-selftest  the check on a spoiled copy, which must fail"
 	@echo "  all        everything above for the level"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
@@ -189,6 +190,18 @@ check: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 	@mkdir -p $(REPORTS)
 	@INPUT_DB=$< $(PNR_RUN) -log $(LOGS)/check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; tail -n 40 $(LOGS)/check.log; exit $$status
+
+# Check self-test
+# The check must fail on a spoiled copy: a turned SRAM, a cell in a halo and a broken chain.
+check-selftest: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
+	@mkdir -p $(LOGS)
+	@INPUT_DB=$< CHECK_SPOIL=1 $(PNR_RUN) -log $(LOGS)/check_selftest.log checks/floorplan_check.tcl > /dev/null; \
+	status=$$?; grep -E "^(FAIL|check: spoiled)" $(LOGS)/check_selftest.log | head -20; \
+	if [ $$status -eq 0 ]; then echo "check self-test: the spoiled layout passed"; exit 1; fi; \
+	for pattern in "faces no partner|has its pins on the" "within .* um of" "scan chain .* ends at"; do \
+	  grep -qE "^FAIL: .*($$pattern)" $(LOGS)/check_selftest.log || { echo "check self-test: no failure for '$$pattern'"; exit 1; }; \
+	done; \
+	echo "check self-test: the spoiled layout failed as it should"
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -30,6 +30,32 @@ proc clean_name {object} {
   string map {\\ ""} [$object getName]
 }
 
+# Spoil the layout on request
+# The self-test turns one SRAM, pushes one cell into a halo and breaks one chain, and expects the check to fail.
+if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)} {
+  set spoiled_macro ""
+  set spoiled_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$spoiled_macro eq "" && [string match RM_IHPSG13_* [$master getName]]} {
+      set spoiled_macro $inst
+    } elseif {$spoiled_cell eq "" && [$master getType] eq "CORE" && ![$master isFiller]} {
+      set spoiled_cell $inst
+    }
+  }
+  set box [$spoiled_macro getBBox]
+  $spoiled_macro setPlacementStatus PLACED
+  $spoiled_macro setOrient [expr {[$spoiled_macro getOrient] eq "R0" ? "MX" : "R0"}]
+  $spoiled_macro setLocation [$box xMin] [$box yMin]
+  $spoiled_macro setPlacementStatus FIRM
+  $spoiled_cell setLocation [expr {[$box xMax] + 200}] [$box yMin]
+  set in_net [[$block findBTerm "$::env(SCAN_IN_PORT)\[$::env(SCAN_CHAIN_OFFSET)\]"] getNet]
+  foreach iterm [$in_net getITerms] {
+    $iterm disconnect
+  }
+  puts "check: spoiled [clean_name $spoiled_macro], [clean_name $spoiled_cell] and chain $::env(SCAN_CHAIN_OFFSET)"
+}
+
 # Read the level's sign-off limits
 set limits_file $::env(LIMITS_FILE)
 if {![file readable $limits_file]} {
