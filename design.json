@@ -1,0 +1,96 @@
+{
+  "top": "msdd_top",
+  "files": [
+    "rtl/msdd_pkg.sv",
+    "rtl/msdd_sram_256x32.sv",
+    "rtl/msdd_sram_256x16.sv",
+    "rtl/msdd_clock_gate.sv",
+    "rtl/msdd_reset_sync.sv",
+    "rtl/msdd_sine_table.sv",
+    "rtl/msdd_nco.sv",
+    "rtl/msdd_engine.sv",
+    "rtl/msdd_best.sv",
+    "rtl/msdd_buffer.sv",
+    "rtl/msdd_traceback.sv",
+    "rtl/msdd_result.sv",
+    "rtl/msdd_bist.sv",
+    "rtl/msdd_detector.sv",
+    "rtl/msdd_sync.sv",
+    "rtl/msdd_cdc.sv",
+    "rtl/msdd_apb.sv",
+    "rtl/msdd_regs.sv",
+    "rtl/msdd_ingest.sv",
+    "rtl/msdd_queue.sv",
+    "rtl/msdd_dispatch.sv",
+    "rtl/msdd_bus_stage.sv",
+    "rtl/msdd_collect.sv",
+    "rtl/msdd_mode.sv",
+    "rtl/msdd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.51,
+      "target_ns": 6.51
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "msdd_tb",
+    "files": [
+      "tb/msdd_tb_pkg.sv",
+      "tb/msdd_macro_guard.sv",
+      "tb/msdd_detector_probe.sv",
+      "tb/msdd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/msdd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "msdd_detector"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/msdd_top/config.mk",
+    "sdc": [
+      "constraints/msdd_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bursts_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Desenvolvimento e uso de modulos para processamento de sinais em FPGA, section 3.3"
+    ]
+  }
+}

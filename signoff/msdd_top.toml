@@ -1,0 +1,75 @@
+include = "signoff/msdd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/msdd_top/synth/msdd_top.v"
+def = "build/msdd_top/final.def"
+gds = "build/msdd_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/msdd_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/msdd_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msdd_top/shift.sdc"]
+
+# Queue memories, and the instances' own
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Hardened detector
+[[macro]]
+name = "msdd_detector"
+lef = "build/msdd_detector/abstract/msdd_detector.lef"
+gds = "build/msdd_detector/final.gds"
+lib = { slow = "build/msdd_detector/abstract/msdd_detector_slow.lib", typical = "build/msdd_detector/abstract/msdd_detector_typ.lib", fast = "build/msdd_detector/abstract/msdd_detector_fast.lib" }
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that reads them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode passes the reset ports straight through the synchronizers, and the tester holds them inactive while shifting"
+
+# BIST start pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+reason = "asynchronous level from the test controller, synchronized into the core domain"
+
+# Handshakes between the APB and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_req", "u_cdc.cfg_ack", "u_cdc.bist_toggle", "u_cdc.status_req", "u_cdc.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the APB start toggle"
+
+# Held data between the APB and core domains
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.committed_base", "u_cdc.committed_delta", "u_cdc.committed_forget", "u_cdc.snapshot"]
+reason = "held from the request until the acknowledge, and loaded only on the synchronized request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+[power]
+workload = "test=workload"
