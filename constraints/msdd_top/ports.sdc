@@ -30,9 +30,34 @@ set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # North test pins
-set test_inputs [get_ports {test_mode scan_en scan_in[*] bist_start}]
-set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
+set test_inputs [get_ports {test_mode scan_en bist_start}]
+set test_outputs [get_ports {bist_done bist_fail}]
 set_input_delay {*}$core_clock -max 16.0 $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 16.0 $test_outputs
 set_output_delay {*}$core_clock -min 0.0 $test_outputs
+
+# Split the scan pins by the clock of their chain
+# The APB flops form the last top chain, which shifts on pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set apb_scan_in [get_ports {scan_in[55]}]
+set apb_scan_out [get_ports {scan_out[55]}]
+
+# Core scan chains
+set_input_delay {*}$core_clock -max 16.0 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 16.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+
+# APB scan chain
+set_input_delay {*}$apb_clock -max 16.0 $apb_scan_in
+set_input_delay {*}$apb_clock -min 0.0 $apb_scan_in
+set_output_delay {*}$apb_clock -max 16.0 $apb_scan_out
+set_output_delay {*}$apb_clock -min 0.0 $apb_scan_out
