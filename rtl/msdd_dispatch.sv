@@ -33,6 +33,8 @@ module msdd_dispatch
   logic                active;
   logic [7:0]          address;
   logic [TARGET_W-1:0] target;
+  logic [TARGET_W-1:0] current;
+  logic                first_out;
   logic [2:0]          pipe_valid;
   logic [2:0]          pipe_first;
   logic [2:0]          pipe_last;
@@ -44,11 +46,16 @@ module msdd_dispatch
   assign burst_pop = word_read && address == 8'(SYMBOLS - 1);
 
   // Read the oldest slot for the instance in turn
+  // The turn passes on once the first word has left, so a burst cut short by
+  // a BIST start still counts as dispatched.
+  assign first_out = pipe_valid[2] && pipe_first[2] && !hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       address <= 8'd0;
       target <= '0;
+      current <= '0;
     end else begin
       if (hold) begin
         active <= 1'b0;
@@ -56,14 +63,15 @@ module msdd_dispatch
         if (count != 4'd0 && smp_free[target]) begin
           active <= 1'b1;
           address <= 8'd0;
+          current <= target;
         end
       end else begin
         address <= address + 8'd1;
-        if (burst_pop) begin
+        if (burst_pop)
           active <= 1'b0;
-          target <= target + 1'b1;
-        end
       end
+      if (first_out)
+        target <= target + 1'b1;
     end
   end
 
@@ -79,7 +87,7 @@ module msdd_dispatch
       pipe_valid <= {pipe_valid[1:0], word_read} & {3{!hold}};
       pipe_first <= {pipe_first[1:0], address == 8'd0};
       pipe_last <= {pipe_last[1:0], address == 8'(SYMBOLS - 1)};
-      pipe_target[0] <= target;
+      pipe_target[0] <= current;
       pipe_target[1] <= pipe_target[0];
       pipe_target[2] <= pipe_target[1];
     end
@@ -116,9 +124,9 @@ module msdd_dispatch
       for (int i = 0; i < DETECTORS; i++) begin
         if (clear)
           outstanding[i] <= 2'd0;
-        else if (burst_pop && target == TARGET_W'(i) && !grant[i])
+        else if (burst_pop && current == TARGET_W'(i) && !grant[i])
           outstanding[i] <= outstanding[i] + 2'd1;
-        else if (grant[i] && !(burst_pop && target == TARGET_W'(i)))
+        else if (grant[i] && !(burst_pop && current == TARGET_W'(i)))
           outstanding[i] <= outstanding[i] - 2'd1;
       end
     end
