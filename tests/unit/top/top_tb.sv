@@ -239,10 +239,11 @@ module top_tb;
       turn <= 0;
     end else begin
       for (int i = 0; i < DETECTORS; i++) begin
-        if (dut.bus_valid[0][i] && dut.bus_first[0][i] && i != turn % DETECTORS)
-          fail($sformatf("burst sent to instance %0d out of turn", i));
-        if (dut.bus_valid[0][i] && dut.bus_last[0][i])
+        if (dut.bus_valid[0][i] && dut.bus_first[0][i]) begin
+          if (i != turn % DETECTORS)
+            fail($sformatf("burst sent to instance %0d out of turn", i));
           turn <= turn + 1;
+        end
       end
     end
   end
@@ -611,6 +612,25 @@ module top_tb;
       clocks(1);
     send_burst(16'h4003);
     wait_results();
+
+    // Core reset with bist_start held high: no session afterwards
+    $display("top_tb: core reset with bist_start high");
+    @(negedge clk);
+    rst_n = 1'b0;
+    clocks(2);
+    bist_start = 1'b1;
+    repeat (20) begin
+      @(negedge clk);
+      if (in_ready || out_valid)
+        fail("in_ready or out_valid high during core reset");
+    end
+    rst_n = 1'b1;
+    while (!in_ready)
+      clocks(1);
+    clocks(200);
+    if (dut.session || bist_done)
+      fail("a session ran after a reset with bist_start high");
+    bist_start = 1'b0;
 
     // Both
     $display("top_tb: both resets");
