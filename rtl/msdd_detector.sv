@@ -33,9 +33,9 @@ module msdd_detector
   localparam int RERUN_CYCLES = SYMBOLS * SLOTS_PER_ENGINE;
   localparam int FLUSH_CYCLES = 16;
 
-  // Keep an engine clock on until the last valid flag has left the four
-  // derotator and six engine stages, or it would reappear at the next start.
-  localparam int DRAIN_CYCLES = 10;
+  // Keep an engine clock on until the last valid flag has left the three
+  // derotator and five engine stages, or it would reappear at the next start.
+  localparam int DRAIN_CYCLES = 8;
 
   // Scan chains are stitched in layout
   assign scan_out = '0;

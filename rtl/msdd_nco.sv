@@ -115,40 +115,12 @@ module msdd_nco
     cosine_1 <= cosine_negative_0 ? -$signed(cosine_magnitude) : $signed(cosine_magnitude);
   end
 
-  // Multiply the sample by the unit vector
-  logic                        valid_2;
-  logic                        first_2;
-  logic                        last_2;
-  logic signed [PRODUCT_W-1:0] product_ic_2;
-  logic signed [PRODUCT_W-1:0] product_qs_2;
-  logic signed [PRODUCT_W-1:0] product_qc_2;
-  logic signed [PRODUCT_W-1:0] product_is_2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-      first_2 <= 1'b0;
-      last_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-      first_2 <= first_1;
-      last_2 <= last_1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_ic_2 <= sample_re * cosine_1;
-    product_qs_2 <= sample_im * sine_1;
-    product_qc_2 <= sample_im * cosine_1;
-    product_is_2 <= sample_re * sine_1;
-  end
-
-  // Sum and scale the derotated sample
+  // Multiply by the unit vector, sum and scale
   logic signed [PRODUCT_W:0] derotated_re;
   logic signed [PRODUCT_W:0] derotated_im;
 
-  assign derotated_re = product_ic_2 + product_qs_2;
-  assign derotated_im = product_qc_2 - product_is_2;
+  assign derotated_re = sample_re * cosine_1 + sample_im * sine_1;
+  assign derotated_im = sample_im * cosine_1 - sample_re * sine_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,9 +128,9 @@ module msdd_nco
       out_first <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= valid_2;
-      out_first <= first_2;
-      out_last <= last_2;
+      out_valid <= valid_1;
+      out_first <= first_1;
+      out_last <= last_1;
     end
   end
 
