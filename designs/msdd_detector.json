@@ -48,14 +48,25 @@
       "tb/msdd_detector_probe.sv",
       "tb/msdd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_det0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=uncontended",
+      "+test=doppler",
+      "+test=config",
+      "+test=framing",
+      "+test=bist",
+      "+test=bist_traffic",
+      "+test=bist_grant",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets_commit +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/interface.rst",

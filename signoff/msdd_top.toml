@@ -1,6 +1,10 @@
 include = "signoff/msdd_top.limits.toml"
 design = "design.json"
 
+# Detector views, which an early run may point elsewhere with -D
+[vars]
+detector_views = "build/msdd_detector/abstract"
+
 [files]
 synth = "build/msdd_top/synth/msdd_top.v"
 def = "build/msdd_top/final.def"
@@ -29,9 +33,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # Hardened detector
 [[macro]]
 name = "msdd_detector"
-lef = "build/msdd_detector/abstract/msdd_detector.lef"
+lef = "$detector_views/msdd_detector.lef"
 gds = "build/msdd_detector/final.gds"
-lib = { slow = "build/msdd_detector/abstract/msdd_detector_slow.lib", typical = "build/msdd_detector/abstract/msdd_detector_typ.lib", fast = "build/msdd_detector/abstract/msdd_detector_fast.lib" }
+lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_views/msdd_detector_typ.lib", fast = "$detector_views/msdd_detector_fast.lib" }
 
 # Raw resets
 [[crossing]]
@@ -63,6 +67,14 @@ reason = "four-phase request and acknowledge of the configuration and status tra
 scheme = "qualified"
 from = ["u_cdc.committed_base", "u_cdc.committed_delta", "u_cdc.committed_forget", "u_cdc.snapshot"]
 reason = "held from the request until the acknowledge, and loaded only on the synchronized request"
+
+# Scan inputs of the instances at speed
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_det*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_en is held at 0, so the instances' scan flops select their functional inputs and no register samples scan_in; the chains are timed in shift"
 
 # Scan
 [[inserted]]
