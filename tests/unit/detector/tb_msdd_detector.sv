@@ -306,6 +306,25 @@ module tb_msdd_detector;
     endcase
   endfunction
 
+  // Check the port rules on every cycle
+  logic [1:0] first_seen = '0;
+
+  always @(posedge clk) begin
+    first_seen <= {first_seen[0], smp_valid & smp_first};
+    if (rst_n && cycle > 8 && $isunknown({smp_free, res_req, res_valid, res_first, res_data, bist_done, bist_fail})) begin
+      $error("unknown control output after reset");
+      errors++;
+    end
+    if (first_seen[1] && smp_free) begin
+      $error("smp_free still high two cycles after a first word");
+      errors++;
+    end
+    if ((u_dut.bist_busy || u_dut.bist_en) && (u_dut.buffer_request || u_dut.traceback_request)) begin
+      $error("functional memory request while the BIST owns the macros");
+      errors++;
+    end
+  end
+
   // Print the totals of every hypothesis
   bit show_totals;
 
