@@ -78,7 +78,7 @@ help:
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
-all: check image $(if $(filter msdd_detector,$(LEVEL)),abstract)
+all: image $(if $(filter msdd_detector,$(LEVEL)),abstract) check
 
 # Input stamps
 # A stamp holds the sums of a stage's inputs and settings and is rewritten only when they change.
@@ -123,8 +123,10 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # Floorplan
-$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(filter $(BUILD)/%,$(ADDITIONAL_LEFS) $(LIB_FILES)),$(FLOW_SETTINGS))
+BLOCK_VIEWS := $(filter build/%,$(ADDITIONAL_LEFS) $(LIB_FILES))
+
+$(STAMPS)/floorplan.sha: $(NETLIST) $(BLOCK_VIEWS) FORCE
+	$(call stamp,$(NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,,)
@@ -168,6 +170,11 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 place: $(BUILD)/5_place.odb
 
 # Detector views for the top
+ifeq ($(LEVEL),msdd_top)
+$(BLOCK_VIEWS): FORCE
+	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract
+endif
+
 $(STAMPS)/abstract.sha: $(BUILD)/5_place.odb FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl,$(FLOW_SETTINGS))
 

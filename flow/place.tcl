@@ -5,8 +5,10 @@ source $::env(FLOW_DIR)/load.tcl
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Repair slew, load and fanout, then legalise
+# Repair slew, load and fanout, then setup, and legalise
 estimate_parasitics -placement
+repair_design
+repair_timing -setup
 repair_design
 detailed_placement
 check_placement -verbose

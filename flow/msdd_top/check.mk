@@ -2,8 +2,8 @@
 
 # Check
 export LIMITS_FILE = signoff/msdd_top.limits.toml
-export UTILIZATION_MIN = 0.55
-export UTILIZATION_MAX = 0.80
+export UTILIZATION_MIN = 0.70
+export UTILIZATION_MAX = 0.86
 export MACRO_FACING = RM_IHPSG13_1P_256x32* pair
 export PAIR_CHANNEL_MAX = 60
 export BLOCK_CHANNEL_MAX = 40

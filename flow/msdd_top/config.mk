@@ -4,14 +4,16 @@ export DESIGN_NAME = msdd_top
 export SYNTH_BLACKBOXES = msdd_detector
 
 # Floorplan
-# The row holds the queue column, four instances with their channels and the collector strip.
-export DIE_AREA = 0 0 3900.00 1950.48
-export CORE_AREA = 4.80 3.78 3895.20 1946.70
+# The row holds the queue column, four instances of 868.32 um with 36 um channels and an 80 um collector strip.
+# The queue column leaves a lane of about 160 um east of the SRAMs for the ingest, queue and dispatch logic.
+# The south and north strips add 120 and 150 um to the instance height, which leaves the die twice as wide as tall.
+export DIE_AREA = 0 0 4271.20 2128.14
+export CORE_AREA = 4.80 3.78 4266.40 2124.36
 export MACRO_HALO = 10
 export BUFFER_CHANNEL = 45
 export PAIR_GAP = 20
 export ROW_MIN_WIDTH = 15
-export QUEUE_COLUMN = 500
+export QUEUE_COLUMN = 600
 export SOUTH_STRIP = 120
 export BLOCK_CHANNEL = 36
 
@@ -21,10 +23,10 @@ export IO_PLACER_V = Metal4
 export PIN_CORNER_AVOIDANCE = 20
 export PIN_MIN_DISTANCE = 0.96
 export PIN_GROUPS = \
-  {left * {clk rst_n in_*}} \
+  {left 20-400 {clk rst_n in_*}} \
   {right * {out_*}} \
-  {top 20-480 {pclk presetn apb_*}} \
-  {top 500-3880 {test_mode scan_* bist_*}}
+  {top 20-580 {pclk presetn apb_*}} \
+  {top 600-4250 {test_mode scan_* bist_*}}
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
