@@ -273,7 +273,7 @@ module msdd_detector
   logic [2*WORD_W-1:0]        buffer_rdata;
   logic [15:0]                survivor_rdata;
 
-  // Read each sample two slots before the derotators need it
+  // Read the next sample at slot 6, four cycles ahead of its first multiply
   assign read_request = run && slot == 3'd6 || prime && phase == 4'd2;
   assign read_address = run ? step + 1'b1 : '0;
   assign sample_load = run && slot == 3'd1;
