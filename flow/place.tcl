@@ -11,6 +11,12 @@ repair_design
 repair_timing -setup
 repair_design
 detailed_placement
+
+# Repair setup again on legal places
+# Legalisation moves the long reset and bus trees of the top by tens of microns, which cost up to 1.3 ns of recovery.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # Report placed timing
