@@ -3,7 +3,7 @@
 package msdd_pkg;
 
   // Sizing
-  localparam int ENGINES = 2;
+  localparam int ENGINES = 1;
   localparam int HYPOTHESES = 32;
   localparam int SLOTS_PER_ENGINE = 8;
   localparam int PASSES = HYPOTHESES / (SLOTS_PER_ENGINE * ENGINES);
