@@ -60,7 +60,7 @@ endif
 
 export NETLIST := $(BUILD)/synth/$(LEVEL).v
 
-.PHONY: help all synth floorplan scan pdn stitch place abstract image check check-selftest tool-versions clean-level FORCE
+.PHONY: help all ci synth floorplan scan pdn stitch place abstract image check check-selftest tool-versions clean-level FORCE
 
 help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top:"
@@ -75,10 +75,20 @@ help:
 	@echo "  check      floorplan and scan rules on the placed level"
 	@echo "  check-selftest  the check on a spoiled copy, which must fail"
 	@echo "  all        everything above for the level"
+	@echo "  ci         all and check-selftest for both levels"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
 all: image $(if $(filter msdd_detector,$(LEVEL)),abstract) check
+
+# Continuous integration
+# Both levels run even when the detector's check fails, and the target fails if either did.
+ci:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) -k --no-print-directory LEVEL=$$level all check-selftest || status=1; \
+	done; \
+	exit $$status
 
 # Input stamps
 # A stamp holds the sums of a stage's inputs and settings and is rewritten only when they change.

@@ -7,4 +7,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+# Draw without the supply nets, which would hide the cells
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
