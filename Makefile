@@ -111,11 +111,11 @@ define run_stage
 endef
 
 FLOW_COMMON := $(FLOW_DIR)/load.tcl flow/$(LEVEL)/config.mk tools/tools.mk
-FLOW_SETTINGS = $(LEVEL) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS) $(shell grep -h '^export' flow/$(LEVEL)/config.mk | md5sum)
+FLOW_SETTINGS = $(LEVEL) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS)
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk flow/cell_counts.py $(SYNTH_LIBS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)

@@ -4,11 +4,11 @@ export DESIGN_NAME = msdd_top
 export SYNTH_BLACKBOXES = msdd_detector
 
 # Floorplan
-# The row holds the queue column, four instances of 868.32 um with 36 um channels and an 80 um collector strip.
+# The row holds the queue column, four instances of 787.20 um with 36 um channels and an 80 um collector strip.
 # The queue column leaves a lane of about 160 um east of the SRAMs for the ingest, queue and dispatch logic.
-# The south and north strips add 120 and 150 um to the instance height, which leaves the die twice as wide as tall.
-export DIE_AREA = 0 0 4271.20 2128.14
-export CORE_AREA = 4.80 3.78 4266.40 2124.36
+# The south and north strips add 120 and 150 um to the instance height.
+export DIE_AREA = 0 0 3946.56 1459.08
+export CORE_AREA = 4.80 3.78 3941.76 1455.30
 export MACRO_HALO = 10
 export BUFFER_CHANNEL = 45
 export PAIR_GAP = 20
@@ -26,7 +26,7 @@ export PIN_GROUPS = \
   {left 20-400 {clk rst_n in_*}} \
   {right * {out_*}} \
   {top 20-580 {pclk presetn apb_*}} \
-  {top 600-4250 {test_mode scan_* bist_*}}
+  {top 600-3920 {test_mode scan_* bist_*}}
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
