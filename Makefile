@@ -44,7 +44,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources
 RTL_FILES ?= rtl/msdd_pkg.sv $(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILE ?= $(firstword $(wildcard constraints/$(LEVEL)/func.sdc) build/flow/scratch_$(LEVEL).sdc)
+SDC_FILE ?= constraints/$(LEVEL)/func.sdc
 export SDC_FILE
 
 # Views per level
@@ -69,7 +69,7 @@ help:
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
 	@echo "  pdn        power grid (3_pdn.odb)"
 	@echo "  stitch     first placement and scan chains by location (4_stitch.odb)"
-	@echo "  place      timing-driven placement, repair, legalisation (5_place.odb)"
+	@echo "  place      timing-driven placement, repair, legalization (5_place.odb)"
 	@echo "  abstract   detector LEF and slow timing model for the top"
 	@echo "  image      picture of the placed level in build/LEVEL/images"
 	@echo "  check      floorplan and scan rules on the placed level"

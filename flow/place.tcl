@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/load.tcl
 # Place for timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Repair slew, load and fanout, then setup, and legalise
+# Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
@@ -13,7 +13,7 @@ repair_design
 detailed_placement
 
 # Repair setup again on legal places
-# Legalisation moves the long reset and bus trees of the top by tens of microns, which cost up to 1.3 ns of recovery.
+# Legalization moves the top's long reset and bus trees off the places that the first repair timed, which cost up to 1.3 ns of recovery.
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
