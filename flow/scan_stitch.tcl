@@ -44,7 +44,6 @@ proc net_source {net} {
 }
 
 # Group the scan flops by clock root
-set flops {}
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
     set root [net_source [[$inst findITerm CLK] getNet]]
@@ -123,6 +122,7 @@ set left $chains
 foreach domain $domains {
   set count [llength $domain_flops($domain)]
   set share [expr {max(1, int(round(double($chains) * $count / $total)))}]
+  set share [expr {max($share, int(ceil(double($count) / $max_length)))}]
   set domain_chains($domain) $share
   incr left -$share
 }
@@ -217,7 +217,7 @@ foreach name $blocks {
       if {$pin eq $::env(SCAN_OUT_PORT)} {
         if {$port_net ne "NULL"} {
           $bterm disconnect
-          lappend dropped_ties $port_net
+          lappend dropped_ties [$port_net getName]
         }
         if {[$iterm getNet] eq "NULL"} {
           $iterm connect [odb::dbNet_create $block "${name}_${pin}_$chain"]
@@ -264,7 +264,7 @@ foreach chain $chain_lists {
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect
-    lappend dropped_ties $old_net
+    lappend dropped_ties [$old_net getName]
   }
   $out_port connect $previous
 
@@ -310,8 +310,11 @@ proc sweep_dead {net} {
 }
 
 set removed 0
-foreach net [lsort -unique $dropped_ties] {
-  incr removed [sweep_dead $net]
+foreach name [lsort -unique $dropped_ties] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr removed [sweep_dead $net]
+  }
 }
 puts "scan: $chain_index chains stitched, $removed constant cells removed"
 
