@@ -628,6 +628,10 @@ for {set index 0} {$index < $width} {incr index} {
   puts "check: chain $index $clocks $length flops"
 }
 
+if {[$block findBTerm "$::env(SCAN_IN_PORT)\[$width\]"] ne "NULL"} {
+  fail "the level has more than $width scan inputs"
+}
+
 set scan_flops 0
 set plain_flops 0
 foreach inst $cells {
