@@ -46,6 +46,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 RTL_FILES ?= rtl/msdd_pkg.sv $(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/$(LEVEL)/func.sdc
 export SDC_FILE
+SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
 # Views per level
 # The top reads the detector as a block: its abstract and timing model from the placed instance.
@@ -115,7 +116,7 @@ FLOW_SETTINGS = $(LEVEL) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS)
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -136,7 +137,7 @@ synth: $(NETLIST)
 BLOCK_VIEWS := $(filter build/%,$(ADDITIONAL_LEFS) $(LIB_FILES))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILE) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
+	$(call stamp,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,,)

@@ -16,6 +16,7 @@ detailed_placement
 # Legalization moves the top's long reset and bus trees off the places that the first repair timed, which cost up to 1.3 ns of recovery.
 estimate_parasitics -placement
 repair_timing -setup
+repair_design
 detailed_placement
 check_placement -verbose
 

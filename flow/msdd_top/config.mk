@@ -39,4 +39,5 @@ export SCAN_MAX_LENGTH = 500
 export BLOCK_SCAN_CHAINS = 12
 
 # Placement
-export PLACE_DENSITY = 0.60
+# A dense target keeps each unit's logic together in the narrow strips around the instances.
+export PLACE_DENSITY = 0.80
