@@ -1,0 +1,64 @@
+// SRAM macro guard-cycle checker
+
+module msdd_macro_guard (
+  input logic clk,
+  input logic men,
+  input logic bist_en,
+  input logic bist_men
+);
+
+  import msdd_tb_pkg::*;
+
+  int   id;
+  logic last_en = 1'b0;
+  logic last_men = 1'b0;
+  logic last_bist_men = 1'b0;
+  bit   primed = 1'b0;
+
+  // Register this macro
+  initial begin
+    id = guard_count;
+    guard_count++;
+    guard_changes.push_back(0);
+    guard_names.push_back($sformatf("%m"));
+  end
+
+  // Check each change of the BIST enable against its neighbours
+  // Pins are read on the falling edge, where the launch registers are settled
+  // in RTL and in zero-delay netlists alike.
+  always @(negedge clk) begin
+    if (!armed) begin
+      primed <= 1'b0;
+    end else begin
+      if (primed && bist_en !== last_en) begin
+        guard_changes[id]++;
+        if (last_men !== 1'b0 || last_bist_men !== 1'b0 || men !== 1'b0 || bist_men !== 1'b0)
+          guard_error($sformatf("%s: A_BIST_EN %b -> %b without quiet cycles, A_MEN %b -> %b, A_BIST_MEN %b -> %b",
+                                guard_names[id], last_en, bist_en, last_men, men, last_bist_men, bist_men));
+      end
+      if (bist_en === 1'b1 && men !== 1'b0)
+        guard_error($sformatf("%s: A_MEN = %b while A_BIST_EN = 1", guard_names[id], men));
+      if (bist_en === 1'b0 && bist_men !== 1'b0)
+        guard_error($sformatf("%s: A_BIST_MEN = %b while A_BIST_EN = 0", guard_names[id], bist_men));
+      primed <= 1'b1;
+    end
+    last_en <= bist_en;
+    last_men <= men;
+    last_bist_men <= bist_men;
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist msdd_macro_guard macro_guard (
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN)
+);
+
+bind RM_IHPSG13_1P_256x16_c2_bm_bist msdd_macro_guard macro_guard (
+  .clk      (A_CLK),
+  .men      (A_MEN),
+  .bist_en  (A_BIST_EN),
+  .bist_men (A_BIST_MEN)
+);
