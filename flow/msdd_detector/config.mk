@@ -4,22 +4,23 @@ export DESIGN_NAME = msdd_detector
 export SYNTH_BLACKBOXES =
 
 # Floorplan
-# The core holds the scan netlist's cells and the three SRAMs at 62% (0.565 mm2 over 0.911 mm2).
-# Its width leaves about 120 um between the buffer pair and the survivor memory for the data pins.
-export DIE_AREA = 0 0 787.20 1179.36
-export CORE_AREA = 4.80 3.78 782.40 1175.58
+# The core holds the placed cells and the three SRAMs at 62% (0.581 mm2 over 0.932 mm2).
+# Its width of 1393 sites gives the top its 2:1 outline and leaves a lane of about 230 um east of the SRAM stack.
+export DIE_AREA = 0 0 668.64 1421.28
+export CORE_AREA = 4.80 3.78 663.84 1417.50
 export MACRO_HALO = 10
 export BUFFER_CHANNEL = 45
+export SURVIVOR_GAP = 20
 export ROW_MIN_WIDTH = 15
 
 # Pins
-# The data pins sit in the gap between the buffer pair and the survivor memory.
+# The data pins sit in the lane east of the buffer pair.
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PIN_CORNER_AVOIDANCE = 10
 export PIN_MIN_DISTANCE = 0.96
 export PIN_GROUPS = \
-  {bottom 432-535 {clk rst_n smp_* res_*}} \
+  {bottom 440-650 {clk rst_n smp_* res_*}} \
   {top * {cfg_* bist_* test_mode scan_*}}
 
 # Routing layers

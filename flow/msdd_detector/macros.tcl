@@ -13,7 +13,6 @@ proc macros_of {master_name} {
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 
 set buffers [macros_of $::env(SRAM_WIDE)]
 set survivors [macros_of $::env(SRAM_NARROW)]
@@ -23,7 +22,6 @@ if {[llength $buffers] != 2 || [llength $survivors] != 1} {
 
 set db [ord::get_db]
 set wide_height [ord::dbu_to_microns [[$db findMaster $::env(SRAM_WIDE)] getHeight]]
-set narrow_width [ord::dbu_to_microns [[$db findMaster $::env(SRAM_NARROW)] getWidth]]
 
 # Stack the ping-pong pair at the west, pins facing the shared channel
 # MX turns the pin edge to the north, so the lower buffer faces up and the upper one faces down.
@@ -32,10 +30,11 @@ set upper_bottom [expr {$core_bottom + $rows * $::env(ROW_HEIGHT)}]
 place_macro -macro_name [lindex $buffers 0] -location [list $core_left $core_bottom] -orientation MX -exact
 place_macro -macro_name [lindex $buffers 1] -location [list $core_left $upper_bottom] -orientation R0 -exact
 
-# Put the survivor memory at the east, pins facing north
-set sites [expr {int(floor(($core_right - $narrow_width) / $::env(SITE_WIDTH)))}]
-set survivor_left [expr {$sites * $::env(SITE_WIDTH)}]
-place_macro -macro_name [lindex $survivors 0] -location [list $survivor_left $core_bottom] -orientation MX -exact
+# Stack the survivor memory on the pair, pins facing north
+# It stands back to back with the upper buffer, so its pins face the engines and the gap needs no routing channel.
+set rows [expr {int(ceil(($wide_height + $::env(SURVIVOR_GAP)) / $::env(ROW_HEIGHT)))}]
+set survivor_bottom [expr {$upper_bottom + $rows * $::env(ROW_HEIGHT)}]
+place_macro -macro_name [lindex $survivors 0] -location [list $core_left $survivor_bottom] -orientation MX -exact
 
 # Fix them
 foreach name [concat $buffers $survivors] {

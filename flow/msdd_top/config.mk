@@ -4,16 +4,16 @@ export DESIGN_NAME = msdd_top
 export SYNTH_BLACKBOXES = msdd_detector
 
 # Floorplan
-# The row holds the queue column, four instances of 787.20 um with 36 um channels and an 80 um collector strip.
-# The queue column leaves a lane of about 160 um east of the SRAMs for the ingest, queue and dispatch logic.
-# The south and north strips add 120 and 150 um to the instance height.
-export DIE_AREA = 0 0 3946.56 1459.08
-export CORE_AREA = 4.80 3.78 3941.76 1455.30
+# The row holds the queue column, four instances of 668.64 um with 36 um channels and an 80 um collector strip.
+# The queue column is the SRAM width, its 10 um halo and a lane of about 100 um for the ingest, queue and dispatch logic.
+# The south and north strips add 120 and 150 um to the instance height, which makes the outline 2:1.
+export DIE_AREA = 0 0 3400.32 1701.00
+export CORE_AREA = 4.80 3.78 3395.52 1697.22
 export MACRO_HALO = 10
 export BUFFER_CHANNEL = 45
 export PAIR_GAP = 20
 export ROW_MIN_WIDTH = 15
-export QUEUE_COLUMN = 600
+export QUEUE_COLUMN = 528
 export SOUTH_STRIP = 120
 export BLOCK_CHANNEL = 36
 
@@ -25,8 +25,8 @@ export PIN_MIN_DISTANCE = 0.96
 export PIN_GROUPS = \
   {left 20-400 {clk rst_n in_*}} \
   {right * {out_*}} \
-  {top 20-580 {pclk presetn apb_*}} \
-  {top 600-3920 {test_mode scan_* bist_*}}
+  {top 20-500 {pclk presetn apb_*}} \
+  {top 540-3380 {test_mode scan_* bist_*}}
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
