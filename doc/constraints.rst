@@ -205,10 +205,13 @@ The route figure comes from the platform's wire values. A 0.5 mm stage takes
 that the top tree is balanced against the insertion delay that the detector's
 views give.
 
-The bus stage flops sit in the south strip beside each instance, within about
-0.4 mm of its data pins. The configuration register and the BIST control sit
-in the north-west corner of the top, and the farthest instance pin (on
-``u_det3``) is about 3.6 mm away along the north strip. Inside the instance,
+The top is 3.40 x 1.70 mm, with the queue column in the west, the four
+instances in a row and a strip for the buses under them. The bus stage flops
+sit in that south strip beside each instance, within about 0.4 mm of its data
+pins. The configuration register and the BIST control sit in the north-west
+corner of the top, and the farthest instance pin (on ``u_det3``) is about
+3.1 mm away along the north strip. A test pin on the north edge can be up to
+2.8 mm from the instance pin that it feeds. Inside the instance,
 every data port is registered near its pin, which needs about 0.6 ns for an
 input (route and setup) and 0.5 ns for an output (clock to output and route).
 
@@ -238,34 +241,34 @@ input (route and setup) and 0.5 ns for an output (clock to output and route).
    * - ``cfg_doppler_base``, ``cfg_doppler_delta``, ``cfg_forget``,
        ``bist_start``
      - in
-     - Configuration register and BIST control, 3.6 mm
-     - 2.4
+     - Configuration register and BIST control, 3.1 mm
+     - 2.15
      - 3.5
      - 2.81
    * - ``bist_done``, ``bist_fail``
      - out
-     - BIST result register, 3.6 mm
-     - 2.45
+     - BIST result register, 3.1 mm
+     - 2.2
      - 3.5
      - 2.81
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - in
-     - Top test pins, 16 ns outside the top, then up to 2 mm
-     - 17.3
+     - Top test pins, 16 ns outside the top, then up to 2.8 mm
+     - 17.7
      - 20.0
      - 19.8 at 40 ns
    * - ``scan_out``
      - out
      - Top test pins, as above
-     - 17.65
+     - 18.05
      - 20.0
      - 19.8 at 40 ns
 
 The outside need is the top's clock to output, its route and the skew for an
 input, or its route, setup and the skew for an output. Each budget gives the
-top its need plus at least 1 ns, and leaves the instance at least four times
-what a port register near its pin needs. The north ports have the least room
-on both sides, with about 1.1 ns to spare outside and 2.2 ns inside.
+top its need plus at least 1.1 ns, and leaves the instance at least four times
+what a port register near its pin needs. The south outputs have the least room
+outside (1.15 ns to spare) and the north inputs the least inside (2.2 ns).
 
 The detector's inputs are driven by sg13g2_buf_4 and its outputs carry 10 fF,
 like the top's ports. The timing views that the top reads are written with
@@ -324,8 +327,8 @@ ahead of that request in either direction.
 
 The reset bound covers the spread of the asynchronous assertion. In ``func``
 and ``bist`` the raw ``rst_n`` reaches only the synchronizers, and at the top
-it also reaches the instances' ``rst_n`` pins, up to 3.5 mm along the south
-strip (1.75 ns) ahead of the instance's own 3.0 ns. In ``shift``,
+it also reaches the instances' ``rst_n`` pins, up to 3.3 mm along the south
+strip (1.65 ns) ahead of the instance's own 3.0 ns. In ``shift``,
 ``test_mode`` passes the reset port to every flop, so the bound then covers
 the whole reset tree.
 
