@@ -3,8 +3,6 @@
 module msdd_cdc
   import msdd_pkg::*;
 (
-  input  logic                  test_mode,
-
   // APB domain
   input  logic                  pclk,
   input  logic                  apb_rst_n,
@@ -49,19 +47,21 @@ module msdd_cdc
   localparam int STATUS_W = 5 + ALL_MACROS + 64;
 
   // Each domain sees the other's reset
+  // These outputs are read as data, never as a reset, so the test-mode bypass
+  // is tied off to keep the foreign reset port out of the logic behind them.
   logic apb_alive;
 
   msdd_reset_sync u_core_seen (
     .clk        (pclk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .test_mode  (1'b0),
     .rst_sync_n (core_alive)
   );
 
   msdd_reset_sync u_apb_seen (
     .clk        (clk),
     .rst_n      (presetn),
-    .test_mode  (test_mode),
+    .test_mode  (1'b0),
     .rst_sync_n (apb_alive)
   );
 

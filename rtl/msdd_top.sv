@@ -90,7 +90,6 @@ module msdd_top
   logic [15:0]           status_sent;
 
   msdd_cdc u_cdc (
-    .test_mode         (test_mode),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
     .rst_n             (rst_n),
