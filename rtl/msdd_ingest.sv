@@ -35,6 +35,8 @@ module msdd_ingest
   logic       open_next;
   logic       last_word;
   logic [1:0] drop_count;
+  logic       push_seen;
+  logic [1:0] drops_seen;
 
   assign transfer = in_valid && in_ready;
   assign last_word = index == 8'(SYMBOLS - 1);
@@ -64,8 +66,18 @@ module msdd_ingest
   assign word_write = transfer && (in_first || open);
   assign word_index = in_first ? 8'd0 : index;
   assign word_data = in_data;
-  assign burst_first = transfer && in_first;
-  assign burst_desc = in_desc;
+
+  // Register the descriptor write, which fans out to every slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      burst_first <= 1'b0;
+    else
+      burst_first <= transfer && in_first;
+  end
+
+  always_ff @(posedge clk) begin
+    burst_desc <= in_desc;
+  end
 
   // Track the open burst
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,13 +96,19 @@ module msdd_ingest
   end
 
   // Count bursts
+  // The events are registered first to keep the counters' carry chains off
+  // the input port paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      push_seen <= 1'b0;
+      drops_seen <= 2'd0;
       dropped <= 16'd0;
       accepted <= 16'd0;
     end else begin
-      dropped <= dropped + 16'(drop_count);
-      if (burst_push)
+      push_seen <= burst_push;
+      drops_seen <= drop_count;
+      dropped <= dropped + 16'(drops_seen);
+      if (push_seen)
         accepted <= accepted + 16'd1;
     end
   end

@@ -49,6 +49,7 @@ module msdd_mode
   logic       pin_session;
   logic [2:0] drain_count;
   logic       quiet;
+  logic [4:0] lost;
 
   assign pin_rise = pin_start && !pin_seen;
   assign quiet = !ingest_open && dispatch_idle && !collect_busy;
@@ -122,11 +123,16 @@ module msdd_mode
   end
 
   // Count bursts lost to the session
+  // The queue and the instances hold still while the session drains, so the
+  // sum registered a cycle before clear is the one that clear discards.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      lost <= 5'd0;
       discarded <= 16'd0;
-    else
-      discarded <= discarded + 16'(ingest_discard) + (clear ? 16'(queue_count) + 16'(held) : 16'd0);
+    end else begin
+      lost <= 5'(queue_count) + 5'(held);
+      discarded <= discarded + 16'(ingest_discard) + (clear ? 16'(lost) : 16'd0);
+    end
   end
 
 endmodule

@@ -34,41 +34,39 @@ module msdd_queue
 
   localparam int SLOT_W = $clog2(QUEUE_SLOTS);
 
+  logic [SLOT_W:0]   write_pointer;
+  logic [SLOT_W:0]   read_pointer;
   logic [SLOT_W-1:0] write_slot;
   logic [SLOT_W-1:0] read_slot;
   logic [SLOT_W-1:0] data_slot [3];
-  logic [3:0]        count_next;
   logic [DESC_W-1:0] desc [QUEUE_SLOTS];
   logic [QUEUE_SLOTS-1:0] slot_write;
+  logic [QUEUE_SLOTS-1:0] slot_read;
   logic [QUEUE_SLOTS-1:0] slot_req;
   logic [WORD_W-1:0] slot_rdata [QUEUE_SLOTS];
 
   // Keep the slots as a ring in arrival order
-  always_comb begin
-    count_next = count;
-    if (clear)
-      count_next = 4'd0;
-    else if (burst_push && !burst_pop)
-      count_next = count + 4'd1;
-    else if (burst_pop && !burst_push)
-      count_next = count - 4'd1;
-  end
+  // The count is the pointers' difference, so no adder sits between the
+  // west port and in_ready.
+  assign write_slot = write_pointer[SLOT_W-1:0];
+  assign read_slot = read_pointer[SLOT_W-1:0];
+  assign count = 4'(write_pointer - read_pointer);
 
-  assign space_next = count_next != 4'(QUEUE_SLOTS);
+  assign space_next = clear
+                      || (count == 4'(QUEUE_SLOTS) ? burst_pop
+                                                   : !(count == 4'(QUEUE_SLOTS - 1) && burst_push && !burst_pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      read_slot <= '0;
-      count <= 4'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
-      count <= count_next;
       if (burst_push)
-        write_slot <= write_slot + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       if (clear)
-        read_slot <= write_slot;
+        read_pointer <= write_pointer;
       else if (burst_pop)
-        read_slot <= read_slot + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
     end
   end
 
@@ -91,17 +89,20 @@ module msdd_queue
 
   // Slot memories
   // The ingest writes only the slot at write_slot and the dispatch reads only
-  // the one at read_slot, and the two differ whenever both are active.
+  // the one at read_slot, and the two differ whenever both are active. The
+  // address follows the registered read side, which keeps the west port off
+  // the address select.
   for (genvar s = 0; s < QUEUE_SLOTS; s++) begin : g_slot
     assign slot_write[s] = word_write && write_slot == SLOT_W'(s);
-    assign slot_req[s] = slot_write[s] || (word_read && read_slot == SLOT_W'(s));
+    assign slot_read[s] = word_read && read_slot == SLOT_W'(s);
+    assign slot_req[s] = slot_write[s] || slot_read[s];
 
     msdd_sram_256x32 u_sram (
       .clk        (clk),
       .rst_n      (rst_n),
       .req        (slot_req[s]),
       .write      (slot_write[s]),
-      .addr       (slot_write[s] ? word_index : read_index),
+      .addr       (slot_read[s] ? read_index : word_index),
       .wdata      (word_data),
       .rdata      (slot_rdata[s]),
       .bist_en    (bist_en),
