@@ -15,6 +15,10 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
 SIM := poppy
 EQUIV := eqcheck
 
+# Four-state run of a bench, as $(SIM_RUN) FILE_LIST TOP [PLUSARGS]
+export SIM
+SIM_RUN = tools/sim_run.sh
+
 # Layout pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -no_init -exit
