@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Netlists of both levels
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${NETLIST_DIR:?}
+mkdir -p "$out"
+
+for level in msdd_detector msdd_top; do
+  # Take the latest placed or routed layout
+  database=$(ls build/$level/[5-9]_*.odb 2>/dev/null | sort | tail -n 1 || true)
+  if [ -z "$database" ]; then
+    echo "netlist: no placed layout of $level, run 'make all LEVEL=$level' first"
+    exit 1
+  fi
+
+  # Write the netlist, and the estimated wires when asked
+  settings=(INPUT_DB="$database" NETLIST_OUT="$out/$level.v")
+  if [ -n "${ESTIMATE:-}" ]; then
+    settings+=(SPEF_OUT="$out/$level.spef" LIB_FILES="$CHECK_SLOW_LIBS")
+  fi
+  rm -f "$out/$level.v" "$out/$level.spef"
+  if ! env "${settings[@]}" $PNR_RUN -log "$out/$level.log" checks/netlist.tcl > /dev/null; then
+    echo "netlist: writing $level from $database failed, see $out/$level.log"
+    exit 1
+  fi
+  echo "$database" > "$out/$level.source"
+  echo "netlist: $level from $database, $(grep -c '^ sg13g2_sdf' "$out/$level.v") scan flops"
+  grep "^netlist:" "$out/$level.log" | sed "s/^netlist:/netlist: $level,/" || true
+done
+
+# List the kit's cell and memory models
+cells=$PDK_REF/sg13g2_stdcell/verilog
+memories=$PDK_REF/sg13g2_sram/verilog
+{
+  echo "+define+FUNCTIONAL"
+  echo "$cells/sg13g2_udp.v"
+  echo "$cells/sg13g2_stdcell.v"
+  echo "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$memories/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+  echo "$memories/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+} > "$out/kit.f"
