@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Unknown outputs after reset, RTL and netlist
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/checks/xprop
+netlist=$work/netlist
+limit=${CHECK_TIMEOUT:-600}
+mkdir -p "$work"
+
+verdict() {
+  echo "XPROP $1"
+  [ "$1" = PASS ]
+  exit $?
+}
+
+# Write both netlists
+NETLIST_DIR=$netlist checks/write_netlists.sh || verdict FAIL
+
+# Take the resets off the mode controller when asked
+# Its state holds itself and stays unknown from the start, so the check must fail.
+if [ -n "${SPOIL:-}" ]; then
+  perl -0pi -e 's/(sg13g2_sdfrbp\w* \\u_mode\.[^;]*?)\.RESET_B\([^)]*\)/$1.RESET_B(1\x27b1)/g' "$netlist/msdd_top.v"
+  echo "xprop: spoiled copy, $(grep -c "RESET_B(1'b1)" "$netlist/msdd_top.v") mode controller flops without reset"
+fi
+
+# List the RTL and the flat netlist
+{
+  cat "$netlist/kit.f"
+  echo "rtl/msdd_pkg.sv"
+  ls rtl/*.sv | grep -v "rtl/msdd_pkg.sv"
+  echo "tests/netlist/top_check_tb.sv"
+} > "$work/rtl.f"
+{
+  cat "$netlist/kit.f"
+  echo "$netlist/msdd_top.v"
+  echo "$netlist/msdd_detector.v"
+  echo "rtl/msdd_pkg.sv"
+  echo "tests/netlist/top_check_tb.sv"
+} > "$work/netlist.f"
+
+# Reset both domains and watch the control outputs
+status=0
+for view in rtl netlist; do
+  log=$work/$view.log
+  echo "xprop: resetting the $view"
+  timeout "$limit" $SIM_RUN "$work/$view.f" top_check_tb +test=reset > "$log" 2>&1
+  code=$?
+  grep -E "^(reset|ERROR)" "$log" | sed "s/^/xprop: $view /"
+  if [ $code -ne 0 ] || [ "$(grep -c '^BENCH PASS' "$log")" != 1 ] || grep -q "BENCH FAIL" "$log"; then
+    echo "xprop: the $view failed (exit $code), see $log"
+    status=1
+  fi
+done
+
+[ $status -eq 0 ] && verdict PASS || verdict FAIL
