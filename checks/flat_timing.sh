@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Flat timing of both levels
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/checks/flat_timing
+limit=${CHECK_TIMEOUT:-900}
+mkdir -p "$work"
+rm -f "$work"/*.rpt "$work"/*.log
+
+verdict() {
+  echo "FLAT TIMING $1"
+  [ "$1" = PASS ]
+  exit $?
+}
+
+# Take the sign-off outputs of both levels where they exist
+top_out=build/signoff/msdd_top/OUT
+detector_out=build/signoff/msdd_detector/OUT
+signoff_files=("$top_out/layout/final.v" "$detector_out/layout/final.v")
+for corner in slow fast; do
+  signoff_files+=("$top_out/parasitics/$corner.spef" "$detector_out/parasitics/$corner.spef")
+done
+found=0
+for file in "${signoff_files[@]}"; do
+  [ -f "$file" ] && found=$((found + 1))
+done
+
+if [ $found -eq ${#signoff_files[@]} ]; then
+  source="routed layouts from the sign-off outputs"
+  export TOP_NETLIST=$top_out/layout/final.v DETECTOR_NETLIST=$detector_out/layout/final.v
+  export TOP_SPEF_SLOW=$top_out/parasitics/slow.spef TOP_SPEF_FAST=$top_out/parasitics/fast.spef
+  export DETECTOR_SPEF_SLOW=$detector_out/parasitics/slow.spef DETECTOR_SPEF_FAST=$detector_out/parasitics/fast.spef
+  export CLOCK_TREE_BUILT=1
+else
+  # Fall back on the latest layouts with estimated wires
+  # The estimate does not depend on the corner, so both corners read one file per level.
+  echo "flat: $found of ${#signoff_files[@]} sign-off outputs found, estimating wires on the latest layouts"
+  netlist=$work/netlist
+  NETLIST_DIR=$netlist ESTIMATE=1 checks/write_netlists.sh || verdict FAIL
+  source="$(cat "$netlist/msdd_detector.source") and $(cat "$netlist/msdd_top.source") with estimated wires"
+  export TOP_NETLIST=$netlist/msdd_top.v DETECTOR_NETLIST=$netlist/msdd_detector.v
+  export TOP_SPEF_SLOW=$netlist/msdd_top.spef TOP_SPEF_FAST=$netlist/msdd_top.spef
+  export DETECTOR_SPEF_SLOW=$netlist/msdd_detector.spef DETECTOR_SPEF_FAST=$netlist/msdd_detector.spef
+
+  # Propagate the clocks only when both levels have their trees
+  export CLOCK_TREE_BUILT=1
+  if grep -q "_place.odb" "$netlist/msdd_detector.source" "$netlist/msdd_top.source"; then
+    CLOCK_TREE_BUILT=0
+  fi
+fi
+export REPORT_DIR=$work SLOW_LIBS="$CHECK_SLOW_LIBS" FAST_LIBS="$CHECK_FAST_LIBS"
+echo "flat: timing $source"
+
+# Time every mode at both corners
+status=0
+for mode in func bist shift; do
+  log=$work/$mode.log
+  echo "flat: $mode mode"
+  MODE=$mode MODE_SDC=constraints/msdd_top/$mode.sdc timeout "$limit" $PNR_RUN -log "$log" checks/flat_timing.tcl > /dev/null
+  code=$?
+  grep "^flat:" "$log" | grep -v "detector instances"
+  if [ $code -ne 0 ] || [ "$(grep -c "^flat: $mode .* setup .* hold " "$log")" != 2 ]; then
+    echo "flat: the $mode run failed (exit $code), see $log"
+    grep -E "^(Error|\[ERROR)" "$log" | head -5
+    status=1
+  fi
+done
+
+# Judge the slacks
+# Hold is judged only behind a clock tree, because it is repaired there.
+slacks=$(cat "$work/func.log" "$work/bist.log" "$work/shift.log" 2>/dev/null | grep "^flat: [a-z]* *[a-z]* *setup")
+summary=$work/summary.rpt
+{
+  echo "Flat timing of msdd_top with four msdd_detector instances"
+  echo "Source: $source"
+  echo "Clocks: $([ "$CLOCK_TREE_BUILT" = 1 ] && echo propagated || echo ideal)"
+  echo
+  printf "%-6s %-5s %9s %10s %9s %10s\n" mode corner setup "setup tns" hold "hold tns"
+  echo "$slacks" | awk '{ printf "%-6s %-5s %9s %10s %9s %10s\n", $2, $3, $5, $8, $11, $14 }'
+  echo
+  echo "Worst path of each group"
+  cat "$work/func.worst.rpt" "$work/bist.worst.rpt" "$work/shift.worst.rpt" 2>/dev/null
+} > "$summary"
+judged=$(echo "$slacks" | awk -v hold="$CLOCK_TREE_BUILT" '
+  $5 < 0 { print "flat: setup fails in " $2 " mode at the " $3 " corner"; bad = 1 }
+  hold && $11 < 0 { print "flat: hold fails in " $2 " mode at the " $3 " corner"; bad = 1 }
+  !hold && $11 < 0 { print "flat: hold is " $11 " ns in " $2 " mode at the " $3 " corner, not judged before the clock tree" }
+  END { exit bad }')
+[ $? -eq 0 ] || status=1
+[ -n "$judged" ] && echo "$judged"
+if grep -h "drivers without parasitics" "$work"/*.log | grep -qv " 0 drivers"; then
+  echo "flat: some drivers have no parasitics"
+  status=1
+fi
+echo "flat: summary in $summary"
+
+[ $status -eq 0 ] && verdict PASS || verdict FAIL

@@ -1,0 +1,125 @@
+# Flat timing of both levels
+
+set mode $::env(MODE)
+set reports $::env(REPORT_DIR)
+set corners {slow fast}
+
+# Read both corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Link the top over the detector netlist
+read_verilog $::env(DETECTOR_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design msdd_top
+
+# Find the detector instances
+set instances {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "msdd_detector"} {
+    lappend instances [get_property $cell name]
+  }
+}
+puts "flat: $mode, detector instances [lsort $instances]"
+if {[llength $instances] != 4} {
+  error "flat: expected four detector instances, found [llength $instances]"
+}
+
+# Read the mode's constraints
+# The port budgets count from the mean clock arrival only once the tree is marked as built.
+set clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(MODE_SDC)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Read each level's parasitics
+# The constraints come first, because a load set after the parasitics is timed wrongly until they are read again.
+# The detector's file describes one instance, so it is read once for every copy.
+foreach corner $corners {
+  read_spef -corner $corner $::env(TOP_SPEF_[string toupper $corner])
+  foreach instance $instances {
+    read_spef -corner $corner -path $instance $::env(DETECTOR_SPEF_[string toupper $corner])
+  }
+}
+
+# Follow a driver back through buffers and inverters to a tie cell
+proc constant_driver {pin} {
+  for {set depth 0} {$depth < 256} {incr depth} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      return 0
+    }
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set drivers {}
+    foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
+      if {[string match sg13g2_* [get_property [get_cells -of_objects $candidate] ref_name]]} {
+        lappend drivers $candidate
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set pin [lindex $drivers 0]
+  }
+  return 0
+}
+
+# Check the annotation
+# Tie nets with their buffers and ports that drive nothing carry no wires, so they are left out of the count.
+set annotation $reports/$mode.annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set unannotated {}
+set constants 0
+set unloaded 0
+set file [open $annotation]
+while {[gets $file line] >= 0} {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
+  if {$pin ne "" && [constant_driver $pin]} {
+    incr constants
+  } elseif {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    incr unloaded
+  } else {
+    lappend unannotated $name
+  }
+}
+close $file
+puts "flat: $mode, [llength $unannotated] drivers without parasitics, besides $constants on tie nets and $unloaded unloaded ports"
+foreach name [lrange $unannotated 0 9] {
+  puts "flat: $mode, no parasitics on $name"
+}
+
+# Report the worst paths
+set summary $reports/$mode.worst.rpt
+file delete -force $summary
+foreach corner $corners {
+  set base $reports/$mode.$corner
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $base.setup.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 > $base.hold.rpt
+  foreach {check side} {setup max hold min} {
+    set file [open $summary a]
+    puts $file "\n$mode mode, $corner corner, $check"
+    close $file
+    report_checks -path_delay $side -corner $corner -group_path_count 1 -format summary -digits 3 >> $summary
+  }
+  puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
