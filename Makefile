@@ -228,3 +228,6 @@ clean-level:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Netlist checks
+include checks/checks.mk
