@@ -374,11 +374,15 @@ an ``msdd_sync`` or ``msdd_reset_sync`` of two flops.
      - in
      - ``u_apb_reset`` (``pclk``) and ``u_cdc.u_apb_seen`` (``clk``)
 
-The instances' ``scan_in`` pins count as asynchronous in ``func`` and ``bist``,
-because of the setup exception below, and are listed as a test-only crossing.
-The reset entries cover ``func`` and ``bist``. In ``shift`` the bypass in each
-reset synchronizer hands the port to every flop, which the configuration lists
-as a test-mode path with its reason.
+The raw ``rst_n`` at the instances' pins has an entry of its own, because the
+synchronizer that it feeds lies inside the hardened block and the instance's
+own sign-off checks it. The instances' ``scan_in`` pins count as asynchronous
+in ``func`` and ``bist``, because of the setup exception below, and are listed
+as a test-only crossing. The reset entries cover ``func`` and ``bist``. In
+``shift`` the bypass in the domain reset synchronizers hands each reset port to
+every flop of its domain, which the configuration lists as a test-mode path
+with its reason. The two synchronizers in ``u_cdc`` that watch the other
+domain's reset have no bypass, because their outputs are read as data.
 
 Exceptions
 ----------

@@ -37,6 +37,14 @@ lef = "$detector_views/msdd_detector.lef"
 gds = "build/msdd_detector/final.gds"
 lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_views/msdd_detector_typ.lib", fast = "$detector_views/msdd_detector_fast.lib" }
 
+# Raw core reset into the instances
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_det*.rst_n"]
+modes = ["func", "bist"]
+reason = "each instance releases rst_n through its own two-flop synchronizer, which the instance's sign-off checks"
+
 # Raw resets
 [[crossing]]
 scheme = "reset"
