@@ -42,12 +42,8 @@ module msdd_detector_probe (
         dispatch_count++;
         next_instance = (index + 1) % 4;
       end
-      if (res_grant === 1'b1) begin
-        if (res_req !== 1'b1)
-          probe_error($sformatf("u_det%0d granted without a request", index));
-        grant_cycle[index] = cycle;
-        grant_count[index]++;
-      end
+      if (res_grant === 1'b1 && res_req !== 1'b1)
+        probe_error($sformatf("u_det%0d granted without a request", index));
     end
   end
 

@@ -45,6 +45,7 @@ module msdd_tb;
   localparam int APB_RESET_MIN = 2;
   localparam real PCLK_PERIOD = 20.0;
   localparam real CORE_RATE = 153.6e6;
+  localparam real THROUGHPUT_MIN = 48000.0;
   localparam int MAX_CASES = 64;
 
   // Ports
@@ -128,6 +129,7 @@ module msdd_tb;
   // Messages
   int    errors = 0;
   string test_name = "workload";
+  bit    inside_checks = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -347,6 +349,7 @@ module msdd_tb;
   endfunction
 
   // East stream monitor
+  longint      pin_rise = -1000000;
   logic [31:0] east_words [9];
   int          east_index = -1;
   longint      reset_fell = -100;
@@ -409,7 +412,6 @@ module msdd_tb;
   bit     done_from_pin = 1'b0;
   bit     bist_window = 1'b0;
   longint bist_request = 0;
-  longint pin_rise = -1000000;
   longint bist_done_rise = 0;
   longint fail_change = 0;
   logic   last_done = 1'b0;
@@ -850,7 +852,7 @@ module msdd_tb;
   real watchdog_ns = 2.0e6;
 
   initial begin
-    string name = "workload";
+    static string name = "workload";
     void'($value$plusargs("test=%s", name));
     case (name)
       "doppler":       watchdog_ns = 4.0e6;
@@ -872,10 +874,20 @@ module msdd_tb;
       random_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
     void'($value$plusargs("test=%s", test_name));
     load_cases();
+    inside_checks = $test$plusargs("inside");
     $display("msdd_tb: run %s, clk %0.3f ns, pclk %0.1f ns, E = %0d", test_name, clk_period,
              PCLK_PERIOD, ENGINES);
     run_test(test_name);
     wait_cycles(20);
+
+    // Checkers bound inside the design are compiled only into the extra bench
+    if (inside_checks) begin
+      note($sformatf("%0d macro guards, %0d detector probes", guard_count, probe_count));
+      if (guard_count != ALL_MACROS)
+        fail($sformatf("%0d macro guards bound, expected %0d", guard_count, ALL_MACROS));
+      if (probe_count != DETECTORS)
+        fail($sformatf("%0d detector probes bound, expected %0d", probe_count, DETECTORS));
+    end
     if (guard_errors + probe_errors > 0)
       fail($sformatf("%0d macro guard and %0d probe errors", guard_errors, probe_errors));
     if (east_index >= 0)

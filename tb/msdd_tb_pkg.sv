@@ -17,8 +17,6 @@ package msdd_tb_pkg;
   int     probe_errors = 0;
   int     next_instance = 0;
   int     dispatch_count = 0;
-  longint grant_cycle[4] = '{default: -1};
-  int     grant_count[4] = '{default: 0};
 
   function automatic void guard_error(string message);
     guard_errors++;

@@ -35,6 +35,8 @@
       @(negedge clk);
       waited++;
     end
+    if (waited >= limit)
+      fail($sformatf("sender still busy with burst %0d", opened - 1));
   endtask
 
   function automatic int burst_time(int count);
@@ -57,13 +59,13 @@
     join_none
     wait_results(count, burst_time(count), "workload");
 
-    // Measure from the fourth result, when every target has been busy
+    // Measure from the fourth result, when every instance has been busy
     window = finished[count - 1].out_cycle - finished[3].out_cycle;
     rate = (count - 4) * CORE_RATE / window;
     note($sformatf("%0d results in %0d cycles after the fourth", count - 4, window));
     $display("FIGURE bursts_per_s %0d", int'(rate));
-    if (rate < 48000.0)
-      fail($sformatf("throughput %0.0f bursts/s, below 48,000", rate));
+    if (rate < THROUGHPUT_MIN)
+      fail($sformatf("throughput %0.0f bursts/s, below %0.0f", rate, THROUGHPUT_MIN));
     note($sformatf("worst latency %0d cycles, %0d without contention", worst_latency, worst_uncontended));
 
     check_counters(baseline, 0, 0, count, count, "workload");
@@ -73,7 +75,7 @@
   // Bursts at the payload's peak rate, each meeting idle instances
   task automatic test_uncontended();
     int     count = 6;
-    int     spacing = int'(CORE_RATE / 48000.0);
+    int     spacing = int'(CORE_RATE / THROUGHPUT_MIN);
     longint start;
     bit     complete;
 
@@ -229,7 +231,7 @@
     bit          aborted;
     bit          complete;
     logic [11:0] bad_offsets [7];
-    logic [11:0] read_only [6];
+    logic [11:0] read_only [7];
 
     start_up(1'b0);
 
@@ -257,7 +259,7 @@
     apb_expect(FORGET_ADDR, 32'h0000_005A, "FORGET read back");
 
     // Writes to read-only registers are ignored without an error
-    read_only = '{ID_ADDR, STATUS_ADDR, BIST_RESULT_ADDR, DROPPED_ADDR, ACCEPTED_ADDR, SENT_ADDR};
+    read_only = '{ID_ADDR, STATUS_ADDR, BIST_RESULT_ADDR, DROPPED_ADDR, DISCARDED_ADDR, ACCEPTED_ADDR, SENT_ADDR};
     foreach (read_only[i])
       apb_write(read_only[i], 32'hFFFF_FFFF);
     apb_expect(ID_ADDR, ID_VALUE, "ID after a write");
@@ -332,11 +334,6 @@
     logic [15:0] baseline [4];
 
     start_up(1'b0);
-    note($sformatf("%0d macro guards, %0d detector probes", guard_count, probe_count));
-    if (guard_count != ALL_MACROS)
-      fail($sformatf("%0d macro guards bound, expected %0d", guard_count, ALL_MACROS));
-    if (probe_count != DETECTORS)
-      fail($sformatf("%0d detector probes bound, expected %0d", probe_count, DETECTORS));
     read_counters(baseline);
 
     // Session from the pin, with an APB start request ignored inside it
@@ -351,7 +348,8 @@
       fail($sformatf("STATUS %h during a session", status));
     apb_write(BIST_CTRL_ADDR, 32'h1);
     bist_wait_done(3, "pin session");
-    check_guards(changes, "pin session");
+    if (inside_checks)
+      check_guards(changes, "pin session");
     check_bist_pass("pin session");
     bist_pin_fall();
     wait_cycles(1000);
@@ -369,7 +367,8 @@
     wait_status(BIST_BUSY, 1'b1, 40, "APB session start");
     bist_window = bist_open;
     bist_wait_done(int'(4 * PCLK_PERIOD / clk_period) + 3, "APB session");
-    check_guards(changes, "APB session");
+    if (inside_checks)
+      check_guards(changes, "APB session");
     check_bist_pass("APB session");
     wait_cycles(300);
     if (bist_done !== 1'b1)
@@ -463,8 +462,8 @@
     wait_results(results + 4, burst_time(4), "after the session");
     check_counters(baseline, 0, 0, 4, 4, "after the session");
 
-    // APB start with every target deep in its search
-    note("BIST_CTRL start with every target searching");
+    // APB start with every instance deep in its search
+    note("BIST_CTRL start with every instance searching");
     read_counters(baseline);
     base = opened;
     fork
@@ -494,8 +493,10 @@
   endtask
 
   // BIST starts swept around a result grant
+  // The sweep is timed from the east port: each instance's header follows its last sample by a fixed
+  // number of cycles, and the grant leaves the collector a few cycles before the header.
   task automatic test_bist_grant();
-    longint      grant_offset [4];
+    longint      header_offset [4];
     longint      last_in;
     logic [15:0] desc;
     logic [15:0] baseline [4];
@@ -503,35 +504,33 @@
     int          discarded;
     int          sent_whole = 0;
     int          dropped = 0;
-    int          first_offset = -11;
-    int          last_offset = 8;
+    int          first_offset = -18;
+    int          last_offset = 3;
     bit          complete;
 
     void'($value$plusargs("first_offset=%d", first_offset));
     void'($value$plusargs("last_offset=%d", last_offset));
     start_up(1'b0);
 
-    // Find each target's grant time after its last sample
-    note("grant times");
+    // Time each instance's header; the n-th burst since reset goes to instance n mod 4
+    note("header times");
     for (int i = 0; i < 4; i++) begin
       desc = new_desc();
-      target = next_instance;
       send_burst(i, desc, complete);
       last_in = pending[desc].last_in;
-      wait_results(i + 1, burst_time(1), "grant calibration");
-      grant_offset[target] = grant_cycle[target] - last_in;
-      note($sformatf("u_det%0d: grant %0d cycles after the last sample, result %0d", target,
-                     grant_offset[target], finished[i].latency));
+      wait_results(i + 1, burst_time(1), "header timing");
+      header_offset[i] = finished[i].out_cycle - 8 - last_in;
+      note($sformatf("u_det%0d: header %0d cycles after the last sample", i, header_offset[i]));
     end
 
-    // Start a session at each offset from the expected grant
+    // Start a session at each offset from the expected header
     for (int offset = first_offset; offset <= last_offset; offset++) begin
       read_counters(baseline);
       desc = new_desc();
-      target = next_instance;
+      target = opened % 4;
       send_burst((offset + 40) % CASES, desc, complete);
       last_in = pending[desc].last_in;
-      wait_cycles(int'(last_in + grant_offset[target] + offset - cycle));
+      wait_cycles(int'(last_in + header_offset[target] + offset - cycle));
       bist_pin_rise();
       wait_cycles(4);
       bist_window = bist_open;
@@ -542,9 +541,9 @@
       sent_whole += 1 - discarded;
       dropped += discarded;
       if (discarded)
-        note($sformatf("u_det%0d, start %0d cycles from the grant: result discarded", target, offset));
+        note($sformatf("u_det%0d, start %0d cycles from the expected header: result discarded", target, offset));
       else
-        note($sformatf("u_det%0d, start %0d cycles from the grant: result sent whole", target, offset));
+        note($sformatf("u_det%0d, start %0d cycles from the expected header: result sent whole", target, offset));
       check_counters(baseline, 0, discarded, 1, 1 - discarded, "session near a grant");
     end
     if (sent_whole == 0 || dropped == 0)
@@ -717,6 +716,29 @@
     join_none
     wait_results(results + 2, burst_time(2), "after both resets");
 
+    // Release the core first: without the APB domain no set can be applied, so in_ready must stay 0
+    note("both resets, rst_n released 200 cycles before presetn");
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    lose_all("core reset");
+    wait_cycles(CORE_RESET_MIN);
+    rst_n = 1'b1;
+    released = cycle;
+    while (cycle < released + 200 && in_ready === 1'b0)
+      @(negedge clk);
+    if (in_ready !== 1'b0)
+      fail($sformatf("in_ready rose %0d cycles after rst_n while the APB domain was still in reset",
+                     cycle - released));
+    presetn = 1'b1;
+    wait_ready(2000, "after the staggered release");
+    note($sformatf("in_ready rose %0d cycles after presetn", cycle - released - 200));
+    results = finished.size();
+    fork
+      send_cases(24, 1);
+    join_none
+    wait_results(results + 1, burst_time(1), "after the staggered release");
+
     // An APB reset does not stop a BIST session
     note("presetn alone during a BIST session");
     bist_pin_rise();
@@ -772,12 +794,32 @@
     logic [1:0]  final_set;
     string       kind_name [3];
     int          point = 0;
+    longint      setup_at;
+    longint      done_at;
 
     void'($value$plusargs("first_offset=%d", first_offset));
     void'($value$plusargs("last_offset=%d", last_offset));
     void'($value$plusargs("step=%d", step));
     kind_name = '{"rst_n", "presetn", "both"};
     start_up(1'b1);
+
+    // Measure how long a commit takes, from its setup phase to COMMIT_DONE
+    load_set(ALT_SET);
+    fork
+      apb_access(1'b1, COMMIT_ADDR, 32'h1, rdata, slverr, waits, aborted);
+      begin
+        @(apb_setup_phase);
+        setup_at = cycle;
+      end
+    join
+    do begin
+      apb_access(1'b0, STATUS_ADDR, '0, rdata, slverr, waits, aborted, 1'b1);
+      done_at = cycle;
+    end while (rdata[COMMIT_DONE] !== 1'b1 && done_at < setup_at + 1000);
+    note($sformatf("a commit ends within %0d core cycles of its setup phase", done_at - setup_at));
+    if (done_at - setup_at > last_offset)
+      fail($sformatf("the sweep ends %0d cycles after the setup phase, before the transfer", last_offset));
+    commit_set(DEFAULT_SET);
 
     for (int kind = 0; kind < kinds; kind++) begin
       for (int offset = first_offset; offset <= last_offset; offset += step) begin

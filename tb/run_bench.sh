@@ -4,7 +4,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build_dir=${BUILD_DIR:-build/tb/verilator}
+# INSIDE=1 adds the checkers bound inside the design and runs tb/runs_inside.txt
+inside=${INSIDE:-0}
+if [ "$inside" = 1 ]; then
+  build_dir=${BUILD_DIR:-build/tb/inside}
+  bound="tb/msdd_macro_guard.sv tb/msdd_detector_probe.sv"
+  run_list=tb/runs_inside.txt
+else
+  build_dir=${BUILD_DIR:-build/tb/verilator}
+  bound=""
+  run_list=tb/runs.txt
+fi
 threads=${THREADS:-1}
 period_ns=${PERIOD_NS:-6.51}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -22,7 +32,7 @@ verilator --binary --timing -O2 --x-assign fast --x-initial unique \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
   tb/models/sg13g2_slgcp_1.sv \
-  tb/msdd_tb_pkg.sv tb/msdd_macro_guard.sv tb/msdd_detector_probe.sv tb/msdd_tb.sv \
+  tb/msdd_tb_pkg.sv $bound tb/msdd_tb.sv \
   > "$build_dir/build.log" 2>&1 || { tail -40 "$build_dir/build.log"; exit 1; }
 echo "bench: built in $(echo "$(date +%s.%N) - $start" | bc) s"
 
@@ -30,7 +40,7 @@ echo "bench: built in $(echo "$(date +%s.%N) - $start" | bc) s"
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(grep -v '^#' tb/runs.txt | grep -v '^$')
+  mapfile -t runs < <(grep -v '^#' "$run_list" | grep -v '^$')
 fi
 status=0
 total=0
