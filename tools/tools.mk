@@ -23,4 +23,8 @@ SIM_RUN = tools/sim_run.sh
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -no_init -exit
 
-TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version; $(VIEWER) -version
+# GDS stream-out and merge
+LAYOUT := klayout
+LAYOUT_RUN = $(LAYOUT) -zz -r
+
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version; $(VIEWER) -version; $(LAYOUT) -v
