@@ -15,8 +15,9 @@ include flow/$(LEVEL)/check.mk
 # Kit
 export PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's LEF views are the ones that sign-off reads the DEF with, so the flow uses them too.
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export PLACE_SITE := CoreSite
 export SITE_WIDTH := 0.48
 export ROW_HEIGHT := 3.78
@@ -25,13 +26,22 @@ export SCAN_ENABLE_PORT := scan_en
 export SCAN_IN_PORT := scan_in
 export SCAN_OUT_PORT := scan_out
 export BLOCK_MASTER := msdd_detector
+export CORE_CLOCK := clk
 export SRAM_WIDE := RM_IHPSG13_1P_256x32_c2_bm_bist
 export SRAM_NARROW := RM_IHPSG13_1P_256x16_c2_bm_bist
 
 SRAMS := $(SRAM_WIDE) $(SRAM_NARROW)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_TYP_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 STD_SLOW_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_TYP_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_FAST_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SC_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/gds/$(m).gds)
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export KLAYOUT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # Places
 BUILD := build/$(LEVEL)
@@ -49,19 +59,30 @@ export SDC_FILE
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
 # Views per level
-# The top reads the detector as a block: its abstract and timing model from the placed instance.
+# The top reads the detector as a block: its abstract, GDS and a timing model for each corner from the routed instance.
+# Placement times the slow corner alone, and the stages from the clock tree on repair the slow and fast corners together.
 export ADDITIONAL_LEFS := $(SRAM_LEFS)
+export ADDITIONAL_GDS := $(SRAM_GDS)
 export LIB_FILES := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
+export SLOW_LIB_FILES := $(LIB_FILES)
+export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
+export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
 ifeq ($(LEVEL),msdd_top)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
+ADDITIONAL_GDS += build/msdd_detector/final.gds
 LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
+SLOW_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
+TYP_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_typ.lib
+FAST_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_fast.lib
 endif
+TREE_CORNERS := slow fast
+export BLOCK_CLOCK_REPORT := build/msdd_detector/reports/clock_final.rpt
 
 export NETLIST := $(BUILD)/synth/$(LEVEL).v
 
-.PHONY: help all ci synth floorplan scan pdn stitch place abstract image check check-selftest tool-versions clean-level FORCE
+.PHONY: help all ci synth floorplan scan pdn stitch place cts groute route eco final gds abstract image check check-selftest route-check route-check-selftest tool-versions clean-level FORCE
 
 help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top:"
@@ -70,24 +91,32 @@ help:
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
 	@echo "  pdn        power grid (3_pdn.odb)"
 	@echo "  stitch     first placement and scan chains by location (4_stitch.odb)"
-	@echo "  place      timing-driven placement, repair, legalization (5_place.odb)"
-	@echo "  abstract   detector LEF and slow timing model for the top"
-	@echo "  image      picture of the placed level in build/LEVEL/images"
+	@echo "  place      timing-driven placement, port buffers, repair, legalization (5_place.odb)"
+	@echo "  cts        clock tree, setup and hold repair at both corners (6_cts.odb)"
+	@echo "  groute     global route, repair on its estimate, antenna diodes (7_groute.odb)"
+	@echo "  route      fill cells and detailed route (8_route.odb)"
+	@echo "  eco        incremental repair of the routed level on extracted wires (9_eco.odb)"
+	@echo "  final      final.odb, final.def, final.v and final.spef, timing and clock reports"
+	@echo "  gds        final.gds, with the detector's GDS merged at the top"
+	@echo "  abstract   detector LEF and timing models at the slow, typical and fast corners"
+	@echo "  image      pictures of the placed and routed level in build/LEVEL/images"
 	@echo "  check      floorplan and scan rules on the placed level"
 	@echo "  check-selftest  the check on a spoiled copy, which must fail"
+	@echo "  route-check     constraints, macros, supplies, wiring, router and antenna rules, slack"
+	@echo "  route-check-selftest  the route check on a spoiled copy, which must fail"
 	@echo "  all        everything above for the level"
-	@echo "  ci         all and check-selftest for both levels"
+	@echo "  ci         all and both self-tests for both levels"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
-all: image $(if $(filter msdd_detector,$(LEVEL)),abstract) check
+all: image gds $(if $(filter msdd_detector,$(LEVEL)),abstract) check route-check
 
 # Continuous integration
 # Both levels run even when the detector's check fails, and the target fails if either did.
 ci:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(MAKE) -k --no-print-directory LEVEL=$$level all check-selftest || status=1; \
+	  $(MAKE) -k --no-print-directory LEVEL=$$level all check-selftest route-check-selftest || status=1; \
 	done; \
 	exit $$status
 
@@ -105,18 +134,18 @@ define run_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "== $(LEVEL) $(1)"
 	@start=$$(date +%s); \
-	$(2) INPUT_DB=$(3) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/$(1).log $(FLOW_DIR)/$(1).tcl > /dev/null; \
+	$(2) INPUT_DB=$(3) OUTPUT_DB=$@ REPORTS_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/$(1)$(4).log $(FLOW_DIR)/$(1).tcl > /dev/null; \
 	status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads, exit $$status" | tee -a $(REPORTS)/stage_times.txt; \
 	exit $$status
 endef
 
 FLOW_COMMON := $(FLOW_DIR)/load.tcl flow/$(LEVEL)/config.mk tools/tools.mk
-FLOW_SETTINGS = $(LEVEL) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS)
+FLOW_SETTINGS = $(LEVEL) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS)
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -134,7 +163,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # Floorplan
-BLOCK_VIEWS := $(filter build/%,$(ADDITIONAL_LEFS) $(LIB_FILES))
+BLOCK_VIEWS := $(filter build/%,$(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(BLOCK_VIEWS) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
@@ -180,28 +209,100 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sha
 
 place: $(BUILD)/5_place.odb
 
+# Clock tree, with setup and hold repair at both corners
+TREE_STAGE = CORNERS="$(TREE_CORNERS)" CLOCK_TREE_BUILT=$(1)
+
+$(STAMPS)/cts.sha: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_report.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(call TREE_STAGE,0),$(BUILD)/5_place.odb)
+
+cts: $(BUILD)/6_cts.odb
+
+# Global route, repair on its estimate, antennas
+$(STAMPS)/groute.sha: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/block_diodes.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/7_groute.odb: $(STAMPS)/groute.sha
+	$(call run_stage,groute,$(call TREE_STAGE,1),$(BUILD)/6_cts.odb)
+
+groute: $(BUILD)/7_groute.odb
+
+# Fill and detailed route
+$(STAMPS)/route.sha: $(BUILD)/7_groute.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/route.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/8_route.odb: $(STAMPS)/route.sha
+	$(call run_stage,route,$(call TREE_STAGE,1),$(BUILD)/7_groute.odb)
+
+route: $(BUILD)/8_route.odb
+
+# Incremental repair of the routed layout on extracted wires
+$(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(call TREE_STAGE,1),$(BUILD)/8_route.odb)
+
+eco: $(BUILD)/9_eco.odb
+
+# Database, DEF, netlist and parasitics of the routed level
+FINAL_VIEWS = FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef
+
+$(STAMPS)/final.sha: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/slack.tcl $(FLOW_DIR)/clock_report.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/final.odb: $(STAMPS)/final.sha
+	$(call run_stage,final,$(call TREE_STAGE,1) $(FINAL_VIEWS),$(BUILD)/9_eco.odb)
+
+final: $(BUILD)/final.odb
+
+# GDS, with the detector's own GDS merged into the top's
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/gds.py $(filter build/%,$(ADDITIONAL_GDS))
+	@echo "== $(LEVEL) gds"
+	@start=$$(date +%s); \
+	FINAL_DEF=$(BUILD)/final.def FINAL_GDS=$@ $(LAYOUT_RUN) $(FLOW_DIR)/gds.py > $(LOGS)/gds.log 2>&1; \
+	status=$$?; tail -n 3 $(LOGS)/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s, 1 thread, exit $$status" | tee -a $(REPORTS)/stage_times.txt; \
+	exit $$status
+
+gds: $(BUILD)/final.gds
+
 # Detector views for the top
 ifeq ($(LEVEL),msdd_top)
-$(BLOCK_VIEWS): FORCE
+$(BLOCK_VIEWS) &: FORCE
 	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract
+
+build/msdd_detector/final.gds: FORCE
+	$(MAKE) --no-print-directory LEVEL=msdd_detector gds
 endif
 
-$(STAMPS)/abstract.sha: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/abstract.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES))
+
+# One session for each corner, from constraints without the slow library's driving cells
+VIEW_STAGE = CORNERS=$(1) CLOCK_TREE_BUILT=1 TIMING_VIEWS=1 VIEWS_DIR=$(BUILD)/abstract FINAL_SPEF=$(BUILD)/final.spef
 
 $(BUILD)/abstract/$(LEVEL).lef: $(STAMPS)/abstract.sha
 	@mkdir -p $(@D)
-	$(call run_stage,abstract,VIEWS_DIR=$(@D) TIMING_VIEWS=1,$(BUILD)/5_place.odb)
+	$(call run_stage,abstract,$(call VIEW_STAGE,slow),$(BUILD)/final.odb,_slow)
+	$(call run_stage,abstract,$(call VIEW_STAGE,typ),$(BUILD)/final.odb,_typ)
+	$(call run_stage,abstract,$(call VIEW_STAGE,fast),$(BUILD)/final.odb,_fast)
 
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
-# Picture
+# Pictures of the placed and routed level
 $(BUILD)/images/place.png: $(BUILD)/5_place.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
-	INPUT_DB=$< DEF_FILE=$(@D)/place.def IMAGE=$@ $(PNR_RUN) -log $(LOGS)/def.log $(FLOW_DIR)/write_def.tcl > /dev/null
+	INPUT_DB=$< DEF_FILE=$(@D)/place.def $(PNR_RUN) -log $(LOGS)/def.log $(FLOW_DIR)/write_def.tcl > /dev/null
 	DEF_FILE=$(@D)/place.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(BUILD)/images/place.png
+$(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
+
+image: $(BUILD)/images/place.png $(BUILD)/images/route.png
 
 # Floorplan and scan check
 check: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
@@ -220,6 +321,33 @@ check-selftest: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/ch
 	  grep -qE "^FAIL: .*($$pattern)" $(LOGS)/check_selftest.log || { echo "check self-test: no failure for '$$pattern'"; exit 1; }; \
 	done; \
 	echo "check self-test: the spoiled layout failed as it should"
+
+# Routed layout check, one session for each mode
+# It fails on an unconstrained endpoint, a query that matches nothing, an illegal macro, an open supply pin,
+# an unrouted net, a router or antenna violation, and negative slack that the pending list does not name.
+CHECK_MODES := func bist shift
+export SLOW_CORNER_NAME := slow_1p08V_125C
+export FAST_CORNER_NAME := fast_1p32V_m40C
+ROUTE_CHECK = $(call TREE_STAGE,1) INPUT_DB=$(BUILD)/final.odb REPORTS_DIR=$(REPORTS) $(PNR_RUN)
+
+route-check: $(BUILD)/final.odb $(FLOW_DIR)/route_check.tcl
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  CHECK_MODE=$$mode $(ROUTE_CHECK) -log $(LOGS)/route_check_$$mode.log $(FLOW_DIR)/route_check.tcl > /dev/null || status=1; \
+	  grep -E "^(FAIL|route check)" $(LOGS)/route_check_$$mode.log || { echo "route check: no verdict in $$mode mode"; status=1; }; \
+	done; \
+	exit $$status
+
+# Route check self-test
+# The check must fail on a spoiled copy: missing wires, an open supply pin, a macro off the grid, a query that matches nothing and negative slack.
+route-check-selftest: $(BUILD)/final.odb $(FLOW_DIR)/route_check.tcl
+	@CHECK_MODE=func CHECK_SPOIL=1 $(ROUTE_CHECK) -log $(LOGS)/route_check_selftest.log $(FLOW_DIR)/route_check.tcl > /dev/null; \
+	status=$$?; grep -E "^(FAIL|check: spoiled)" $(LOGS)/route_check_selftest.log | head -20; \
+	if [ $$status -eq 0 ]; then echo "route check self-test: the spoiled layout passed"; exit 1; fi; \
+	for pattern in "has no wires" "is not on a POWER net" "off the manufacturing grid" "matches nothing" "not on the pending list"; do \
+	  grep -qE "^FAIL: .*$$pattern" $(LOGS)/route_check_selftest.log || { echo "route check self-test: no failure for '$$pattern'"; exit 1; }; \
+	done; \
+	echo "route check self-test: the spoiled layout failed as it should"
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -11,8 +11,19 @@ if {$from_db} {
     read_lef $lef
   }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Read the libraries, by corner where the stage names corners
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 if {!$from_db} {
   read_verilog $::env(NETLIST)
@@ -20,7 +31,14 @@ if {!$from_db} {
 }
 
 # Read constraints and wire values
+# Behind the tree the port budgets count from the registers' mean clock arrival, which the SDC reads from this flag.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$from_db} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

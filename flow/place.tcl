@@ -3,7 +3,11 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # Place for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic behind it.
+buffer_ports
 
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ export SYNTH_BLACKBOXES =
 export DIE_AREA = 0 0 668.64 1421.28
 export CORE_AREA = 4.80 3.78 663.84 1417.50
 export MACRO_HALO = 10
-export BUFFER_CHANNEL = 45
+export BUFFER_CHANNEL = 75
 export SURVIVOR_GAP = 20
 export ROW_MIN_WIDTH = 15
 
@@ -34,3 +34,15 @@ export SCAN_MAX_LENGTH = 500
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export SETUP_MARGIN = 0.05
+# Hold into the SRAM inputs is repaired with this margin, which covers the fast corner's minimum wire capacitance.
+export HOLD_MARGIN = 0.1
+
+# Routing
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15

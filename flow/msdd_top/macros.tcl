@@ -34,15 +34,17 @@ set block_height [ord::dbu_to_microns [$block_master getHeight]]
 # Stack the queue as four facing pairs in the west column
 # Within a pair the lower SRAM is flipped so both pin edges face the shared channel, and pairs meet back to back.
 # The stack starts above the south strip, which leaves the south-west corner to the ingest and dispatch logic.
+# A gap at the west edge gives the vertical wires that pass the stack a second way beside the lane.
 set pair_pitch [snap [expr {2 * $sram_height + $::env(BUFFER_CHANNEL) + $::env(PAIR_GAP)}] $::env(ROW_HEIGHT)]
 set upper_offset [snap [expr {$sram_height + $::env(BUFFER_CHANNEL)}] $::env(ROW_HEIGHT)]
 set queue_bottom [snap [expr {$core_bottom + $::env(SOUTH_STRIP)}] $::env(ROW_HEIGHT)]
+set queue_left [snap [expr {$core_left + $::env(QUEUE_WEST_GAP)}] $::env(SITE_WIDTH)]
 for {set pair 0} {$pair < 4} {incr pair} {
   set lower_bottom [expr {$queue_bottom + $pair * $pair_pitch}]
   place_macro -macro_name [lindex $queue [expr {2 * $pair}]] \
-    -location [list $core_left $lower_bottom] -orientation MX -exact
+    -location [list $queue_left $lower_bottom] -orientation MX -exact
   place_macro -macro_name [lindex $queue [expr {2 * $pair + 1}]] \
-    -location [list $core_left [expr {$lower_bottom + $upper_offset}]] -orientation R0 -exact
+    -location [list $queue_left [expr {$lower_bottom + $upper_offset}]] -orientation R0 -exact
 }
 
 # Put the instances in a row east of the queue, above the south strip

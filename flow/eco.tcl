@@ -1,0 +1,39 @@
+# ECO on the routed layout
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/slack.tcl
+set reports $::env(REPORTS_DIR)
+
+# Time the routed layout on extracted wires
+extract_for_timing $reports/eco.spef
+write_slack_table $reports/eco_before.rpt
+
+# Repair what misses, in one incremental round
+set misses 0
+foreach corner $::env(CORNERS) {
+  lassign [corner_slack $corner max] setup_worst
+  lassign [corner_slack $corner min] hold_worst
+  if {$setup_worst < 0 || $hold_worst < 0} {
+    incr misses
+  }
+}
+if {$misses > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $reports/eco_antennas.rpt
+  extract_for_timing $reports/eco.spef
+  write_slack_table $reports/eco_after.rpt
+} else {
+  puts "eco: both corners meet setup and hold, nothing to repair"
+}
+
+write_db $::env(OUTPUT_DB)
