@@ -7,6 +7,7 @@ module msdd_bus_stage
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic [DETECTORS-1:0] smp_valid_west,
   input  logic [DETECTORS-1:0] smp_first_west,
@@ -45,11 +46,23 @@ module msdd_bus_stage
   input  logic [WORD_W-1:0]    res_data
 );
 
+  logic stage_rst_n;
+
+  // Release the reset beside the stage
+  // The stages stand up to 3 mm east of the core's reset synchronizer, so each
+  // one releases the raw reset through its own to keep recovery local.
+  msdd_reset_sync u_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (stage_rst_n)
+  );
+
   // Register the strobes of this instance and those further east
   for (genvar i = 0; i < DETECTORS; i++) begin : g_lane
     if (i >= INDEX) begin : g_sample
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge stage_rst_n) begin
+        if (!stage_rst_n) begin
           smp_valid_east[i] <= 1'b0;
           smp_first_east[i] <= 1'b0;
           smp_last_east[i] <= 1'b0;
@@ -69,8 +82,8 @@ module msdd_bus_stage
     end
 
     if (i <= INDEX) begin : g_result
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge stage_rst_n) begin
+        if (!stage_rst_n) begin
           req_east[i] <= 1'b0;
           grant_west[i] <= 1'b0;
         end else begin
@@ -99,8 +112,8 @@ module msdd_bus_stage
 
   // Merge this instance's result words
   // Results are never interleaved, so every idle source drives zeros and an OR merges them.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge stage_rst_n) begin
+    if (!stage_rst_n) begin
       res_valid_east <= 1'b0;
       res_first_east <= 1'b0;
       res_data_east <= '0;

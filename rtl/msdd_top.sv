@@ -352,7 +352,8 @@ module msdd_top
       .INDEX (i)
     ) u_stage (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
       .smp_valid_west (bus_valid[i]),
       .smp_first_west (bus_first[i]),
       .smp_last_west  (bus_last[i]),
@@ -503,9 +504,19 @@ module msdd_top
   // Collector
   logic collect_busy;
 
+  // Release the collector's reset at the east end
+  logic east_rst_n;
+
+  msdd_reset_sync u_east_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (east_rst_n)
+  );
+
   msdd_collect u_collect (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (east_rst_n),
     .hold      (hold),
     .req       (req_chain[DETECTORS]),
     .grant     (grant),
