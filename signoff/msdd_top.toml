@@ -84,6 +84,12 @@ to = ["u_det*.scan_in"]
 modes = ["func", "bist"]
 reason = "scan_en is held at 0, so the instances' scan flops select their functional inputs and no register samples scan_in; the chains are timed in shift"
 
+# APB enable
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decodes a transfer from PSEL and its own registered PREADY, which answers in the access phase, so PENABLE carries nothing it needs"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
