@@ -3,8 +3,12 @@
 module msdd_macro_guard (
   input logic clk,
   input logic men,
+  input logic wen,
+  input logic ren,
   input logic bist_en,
-  input logic bist_men
+  input logic bist_men,
+  input logic bist_wen,
+  input logic bist_ren
 );
 
   import msdd_tb_pkg::*;
@@ -40,6 +44,12 @@ module msdd_macro_guard (
         guard_error($sformatf("%s: A_MEN = %b while A_BIST_EN = 1", guard_names[id], men));
       if (bist_en === 1'b0 && bist_men !== 1'b0)
         guard_error($sformatf("%s: A_BIST_MEN = %b while A_BIST_EN = 0", guard_names[id], bist_men));
+
+      // A write with the read enable set would read through, which no access of the wrappers asks for
+      if (men === 1'b1 && wen === 1'b1 && ren !== 1'b0)
+        guard_error($sformatf("%s: A_WEN and A_REN both 1", guard_names[id]));
+      if (bist_men === 1'b1 && bist_wen === 1'b1 && bist_ren !== 1'b0)
+        guard_error($sformatf("%s: A_BIST_WEN and A_BIST_REN both 1", guard_names[id]));
       primed <= 1'b1;
     end
     last_en <= bist_en;
@@ -52,13 +62,21 @@ endmodule
 bind RM_IHPSG13_1P_256x32_c2_bm_bist msdd_macro_guard macro_guard (
   .clk      (A_CLK),
   .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
   .bist_en  (A_BIST_EN),
-  .bist_men (A_BIST_MEN)
+  .bist_men (A_BIST_MEN),
+  .bist_wen (A_BIST_WEN),
+  .bist_ren (A_BIST_REN)
 );
 
 bind RM_IHPSG13_1P_256x16_c2_bm_bist msdd_macro_guard macro_guard (
   .clk      (A_CLK),
   .men      (A_MEN),
+  .wen      (A_WEN),
+  .ren      (A_REN),
   .bist_en  (A_BIST_EN),
-  .bist_men (A_BIST_MEN)
+  .bist_men (A_BIST_MEN),
+  .bist_wen (A_BIST_WEN),
+  .bist_ren (A_BIST_REN)
 );

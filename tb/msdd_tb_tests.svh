@@ -427,6 +427,11 @@
     int          accepted;
     int          base;
     int          results;
+    longint      header;
+    longint      last_in;
+    logic [15:0] desc;
+    bit          complete;
+    int          before_header [5] = '{1000, 230, 190, 150, 110};
 
     start_up(1'b0);
 
@@ -481,14 +486,33 @@
     if (discarded != 4)
       fail($sformatf("%0d bursts lost to the APB session, expected 4", discarded));
 
+    // Starts in the rerun and in the traceback, one burst at a time so that each instance meets one
+    header = finished[finished.size() - 1].latency - 8;
+    foreach (before_header[i]) begin
+      read_counters(baseline);
+      desc = new_desc();
+      send_burst(19 + i, desc, complete);
+      last_in = pending[desc].last_in;
+      wait_cycles(int'(last_in + header - before_header[i] - cycle));
+      note($sformatf("BIST start %0d cycles before the expected header", before_header[i]));
+      bist_pin_rise();
+      wait_cycles(4);
+      bist_window = bist_open;
+      bist_wait_done(3, "session in a rerun or traceback");
+      bist_pin_fall();
+      wait_ready(200, "after a session in a rerun or traceback");
+      discarded = settle_exposed();
+      check_counters(baseline, 0, 1, 1, 0, "session in a rerun or traceback");
+    end
+
     // Traffic again
     read_counters(baseline);
     results = finished.size();
     fork
       send_cases(15, 4);
     join_none
-    wait_results(results + 4, burst_time(4), "after the APB session");
-    check_counters(baseline, 0, 0, 4, 4, "after the APB session");
+    wait_results(results + 4, burst_time(4), "after the sessions");
+    check_counters(baseline, 0, 0, 4, 4, "after the sessions");
     wait_idle("BIST during traffic");
   endtask
 
@@ -779,6 +803,21 @@
     join_none
     wait_results(results + 2, burst_time(2), "after the held COMMIT");
     wait_idle("resets");
+
+    // With test_mode set, the reset ports pass straight through the synchronizers
+    note("both resets with test_mode = 1");
+    test_mode = 1'b1;
+    fork
+      core_reset(CORE_RESET_MIN);
+      apb_reset(APB_RESET_MIN);
+    join
+    wait_ready(2000, "after resets in test mode");
+    results = finished.size();
+    fork
+      send_cases(25, 1);
+    join_none
+    wait_results(results + 1, burst_time(1), "in test mode");
+    test_mode = 1'b0;
   endtask
 
   // Minimum resets swept over the cycles of a configuration transfer
