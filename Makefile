@@ -54,7 +54,8 @@ SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources
 RTL_FILES ?= rtl/msdd_pkg.sv $(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILE ?= constraints/$(LEVEL)/func.sdc
+# Set here, not taken from the environment, so a call for the other level never inherits this level's constraints.
+SDC_FILE := constraints/$(LEVEL)/func.sdc
 export SDC_FILE
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
@@ -71,7 +72,7 @@ SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
 ifeq ($(LEVEL),msdd_top)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
-ADDITIONAL_GDS += build/msdd_detector/final.gds
+export BLOCK_GDS := build/msdd_detector/final.gds
 LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 SLOW_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 TYP_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_typ.lib
@@ -259,7 +260,7 @@ $(BUILD)/final.odb: $(STAMPS)/final.sha
 final: $(BUILD)/final.odb
 
 # GDS, with the detector's own GDS merged into the top's
-$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/gds.py $(filter build/%,$(ADDITIONAL_GDS))
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 	@echo "== $(LEVEL) gds"
 	@start=$$(date +%s); \
 	FINAL_DEF=$(BUILD)/final.def FINAL_GDS=$@ $(LAYOUT_RUN) $(FLOW_DIR)/gds.py > $(LOGS)/gds.log 2>&1; \
@@ -271,11 +272,9 @@ gds: $(BUILD)/final.gds
 
 # Detector views for the top
 ifeq ($(LEVEL),msdd_top)
-$(BLOCK_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract
-
-build/msdd_detector/final.gds: FORCE
-	$(MAKE) --no-print-directory LEVEL=msdd_detector gds
+# One call builds the views and the GDS, so the top never meets a detector newer than its own layout.
+$(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
+	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract gds
 endif
 
 $(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
@@ -339,12 +338,13 @@ route-check: $(BUILD)/final.odb $(FLOW_DIR)/route_check.tcl
 	exit $$status
 
 # Route check self-test
-# The check must fail on a spoiled copy: missing wires, an open supply pin, a macro off the grid, a query that matches nothing and negative slack.
+# The check must fail on a spoiled copy: missing wires, an open supply pin, a macro off the grid, a query that matches nothing,
+# an unclocked register and negative slack.
 route-check-selftest: $(BUILD)/final.odb $(FLOW_DIR)/route_check.tcl
 	@CHECK_MODE=func CHECK_SPOIL=1 $(ROUTE_CHECK) -log $(LOGS)/route_check_selftest.log $(FLOW_DIR)/route_check.tcl > /dev/null; \
 	status=$$?; grep -E "^(FAIL|check: spoiled)" $(LOGS)/route_check_selftest.log | head -20; \
 	if [ $$status -eq 0 ]; then echo "route check self-test: the spoiled layout passed"; exit 1; fi; \
-	for pattern in "has no wires" "is not on a POWER net" "off the manufacturing grid" "matches nothing" "not on the pending list"; do \
+	for pattern in "has no wires" "is not on a POWER net" "off the manufacturing grid" "matches nothing" "unconstrained endpoint" "not on the pending list"; do \
 	  grep -qE "^FAIL: .*$$pattern" $(LOGS)/route_check_selftest.log || { echo "route check self-test: no failure for '$$pattern'"; exit 1; }; \
 	done; \
 	echo "route check self-test: the spoiled layout failed as it should"

@@ -8,10 +8,13 @@ import pya
 design = os.environ["DESIGN_NAME"]
 def_file = os.environ["FINAL_DEF"]
 gds_file = os.environ["FINAL_GDS"]
-lef_files = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()
-cell_files = [os.environ["SC_GDS"]] + os.environ["ADDITIONAL_GDS"].split()
+# The reader takes relative paths from the DEF's folder, so every path is made absolute.
+lef_files = [os.path.abspath(path) for path in
+             [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split()]
+cell_files = [os.path.abspath(path) for path in [os.environ["SC_GDS"]] + os.environ["ADDITIONAL_GDS"].split()]
+block_files = [os.path.abspath(path) for path in os.environ.get("BLOCK_GDS", "").split()]
 
-# Read the DEF with every cell taken from its GDS
+# Read the DEF with every library cell taken from its GDS
 # Mode 2 never draws a cell from its LEF, so a missing layout leaves an empty cell, which the check below catches.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -24,6 +27,14 @@ config.produce_cell_outlines = False
 layout = pya.Layout()
 layout.read(def_file, options)
 print(f"gds: read {def_file} with {len(cell_files)} cell libraries")
+
+# Merge each hardened block's own GDS
+# Its cells replace the empty block cell and the library cells of the same name, so no cell appears twice.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_files:
+    layout.read(path, merge)
+    print(f"gds: merged {path}")
 
 # Name the top cell after the design
 top = layout.top_cell()

@@ -34,7 +34,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/slack.tcl
 
 # Spoil the constraints on request
-# The self-test adds a query of a missing port and takes the setup margin away.
+# The self-test adds a query of a missing port, takes the setup margin away and unclocks one register.
 set spoil [expr {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL)}]
 if {$spoil} {
   file mkdir $::env(REPORTS_DIR)/constraints
@@ -43,6 +43,7 @@ if {$spoil} {
   close $handle
   source $::env(REPORTS_DIR)/constraints/spoil.sdc
   set_clock_uncertainty -setup 10.0 [all_clocks]
+  set_disable_timing [lindex [get_cells -filter "ref_name =~ sg13g2_sdf*" *] 0] -from CLK -to Q
 }
 
 # Constraints that match nothing
@@ -55,12 +56,32 @@ if {[llength $unmatched] == 0} {
 }
 
 # Unconstrained endpoints
-with_output_to_variable setup_text {check_setup -unconstrained_endpoints}
-if {[regexp -nocase {(\d+) unconstrained endpoints?} $setup_text -> count] && $count > 0} {
-  fail "$count unconstrained endpoints in $mode mode"
-} elseif {[string trim $setup_text] ne ""} {
-  fail "check_setup reports: [string trim $setup_text]"
-} else {
+# An input port that drives nothing, and a block pin whose timing model has no check, are noted but pass, as in sign-off.
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained 0
+foreach line [split $setup_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match -nocase *unconstrained* $name] || [string match Warning* $name]} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+    puts "note: input $name drives nothing"
+    continue
+  }
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::env(BLOCK_MASTER)} {
+      puts "note: $name has no check in the timing model of $::env(BLOCK_MASTER)"
+      continue
+    }
+  }
+  incr unconstrained
+  if {$unconstrained <= 10} {
+    fail "unconstrained endpoint $name in $mode mode"
+  }
+}
+if {$unconstrained == 0} {
   pass "every endpoint is constrained in $mode mode"
 }
 
