@@ -17,7 +17,8 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Keep the port buffers, which setup repair would otherwise take out again.
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,7 @@ if {$misses > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -skip_buffer_removal -setup_margin 0
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental

@@ -12,14 +12,14 @@ buffer_ports
 # Repair slew, load and fanout, then setup, and legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_design
 detailed_placement
 
 # Repair setup again on legal places
 # Legalization moves the top's long reset and bus trees off the places that the first repair timed, which cost up to 1.3 ns of recovery.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_design
 detailed_placement
 check_placement -verbose

@@ -45,4 +45,4 @@ export HOLD_MARGIN = 0.1
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
