@@ -56,8 +56,6 @@
     "top": "msdd_tb",
     "files": [
       "tb/msdd_tb_pkg.sv",
-      "tb/msdd_macro_guard.sv",
-      "tb/msdd_detector_probe.sv",
       "tb/msdd_tb.sv"
     ],
     "inc": [

@@ -44,8 +44,6 @@
       "rtl/msdd_mode.sv",
       "rtl/msdd_top.sv",
       "tb/msdd_tb_pkg.sv",
-      "tb/msdd_macro_guard.sv",
-      "tb/msdd_detector_probe.sv",
       "tb/msdd_tb.sv"
     ],
     "inc": [

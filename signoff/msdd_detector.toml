@@ -7,6 +7,14 @@ def = "build/msdd_detector/final.def"
 gds = "build/msdd_detector/final.gds"
 
 # Modes
+
+# Checkers bound inside the design: the SRAM enable guard on all 20 macros and the dispatch order probe
+[[extra_bench]]
+top = "msdd_tb"
+files = ["rtl/msdd_sync.sv", "rtl/msdd_cdc.sv", "rtl/msdd_apb.sv", "rtl/msdd_regs.sv", "rtl/msdd_ingest.sv", "rtl/msdd_queue.sv", "rtl/msdd_dispatch.sv", "rtl/msdd_bus_stage.sv", "rtl/msdd_collect.sv", "rtl/msdd_mode.sv", "rtl/msdd_top.sv", "tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msdd_detector/func.sdc"]

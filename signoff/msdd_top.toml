@@ -11,6 +11,14 @@ def = "build/msdd_top/final.def"
 gds = "build/msdd_top/final.gds"
 
 # Modes
+
+# Checkers bound inside the design: the SRAM enable guard on all 20 macros and the dispatch order probe
+[[extra_bench]]
+top = "msdd_tb"
+files = ["tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/msdd_top/func.sdc"]
