@@ -286,6 +286,8 @@ writes. Writes to read-only registers are ignored without an error.
      - [15:0] results sent east, wrapping
 
 Any other offset completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
+``apb_prdata`` is 0 in every cycle except the access phase of a read, and
+``apb_pslverr`` is 0 except in the access phase of a failing transfer.
 
 ``STATUS`` bits:
 
@@ -363,8 +365,10 @@ A session start is a mode change:
 3. Once the sample bus is empty and no grant is in flight, the instances are
    told to start. They discard any burst they hold, loading, searching or
    waiting to be sent.
-4. The queued bursts are discarded. Each burst lost in steps 1 to 3 counts once
-   in ``DISCARDED``.
+4. The queued bursts are discarded. Each burst lost in steps 1 to 4 counts once
+   in ``DISCARDED``: an open burst at the west port, a burst cut off in
+   dispatch, bursts held in the instances with no granted result, and queued
+   bursts.
 5. Each macro's BIST enable rises only after its functional enables have been
    0 for a cycle, and falls with a cycle of both enables 0 on each side.
 
