@@ -16,6 +16,10 @@ set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n presetn
 # Drop hold on the asynchronous resets, whose release is timed after the synchronizers
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# End the raw reset at the instances' pins
+# An instance bounds its own part from the pin to its synchronizer, and its timing model has no check at the pin, so the top's part ends there.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_det*/rst_n}]
+
 # Bound the BIST start pin to its synchronizer
 # The bound includes the 16 ns outside budget and leaves 4 ns from the pin to the first stage.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports bist_start]
