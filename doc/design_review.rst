@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was read before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each read worked concrete cases
+through the plan and reported only faults it could show with a failing case.
+A second read of the plan followed on the same terms (findings S1 to S6). The
+plan and :doc:`interface` carry every fix below. Test names are runs of the
+top-level testbench (``+test=NAME``) unless another bench is named.
+
+First read
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Dispatch to "the lowest-numbered instance with a free buffer" sends
+       burst B into ``u_det0``'s second buffer while three instances are idle,
+       so B's last bit leaves about 12,600 cycles after its last sample against
+       6,896 allowed at E = 2.
+     - High
+     - Round-robin dispatch in arrival order: burst n goes to instance n mod 4.
+       With equal burst times the instance in turn is always the first free.
+     - ``uncontended`` (latency asserted per burst), the dispatch order
+       probe on every detector port in the ``+inside`` runs of the extra
+       bench, the locked latency goal
+   * - R2
+     - Subtracting the best state metric each step leaves every hypothesis's
+       best final metric at 0, so all 32 tie and hypothesis 0 wins.
+     - High
+     - Normalization amounts are summed per hypothesis outside the loop, and
+       hypotheses are compared on that total.
+     - ``doppler`` (offsets across the grid, bit-exact against the model),
+       the normalization case in ``tests/cases``
+   * - R3
+     - A BIST start during a queue write raises ``A_BIST_EN`` with ``A_MEN`` = 1,
+       ``in_ready`` stays high, and after the session March data goes east
+       with valid descriptors.
+     - High
+     - A BIST start is a mode change: ``in_ready`` falls, bursts are discarded
+       and counted, a granted result completes, and functional enables are
+       low for a cycle before the BIST enable rises.
+     - ``bist_traffic`` (start mid-burst, mid-dispatch, mid-search and
+       mid-SEND)
+   * - R4
+     - Gating the SRAM clocks when idle swallows the guard cycles around a
+       change of ``A_BIST_EN``.
+     - Medium
+     - SRAM clocks are never gated. Only idle engines are gated.
+     - Guard assertion on all 20 macros in the ``+inside`` runs of the extra
+       bench, netlist BIST simulation (``make check-bist-netlist``)
+   * - R5
+     - The Doppler delta is changed during pass 2, so the rerun uses another
+       grid than the search, and base and delta written separately apply half
+       and half.
+     - Medium
+     - The configuration moves as one set on one commit and one handshake,
+       and each instance copies it when a search starts.
+     - ``config``
+   * - R6
+     - Hold into the SRAM inputs at the slow corner (about 0.89 ns against a
+       launch clock-to-output of 0.34 ns) fails by 44 ps with one delay cell.
+     - Medium
+     - Hold is budgeted from the slow-corner tables and repaired at both
+       corners, unused byte masks are tied high, and the delay cells are
+       counted in the area.
+     - Routed timing at the slow and fast corners in every mode
+       (``runs/clock_tree_signoff_timing.rst``)
+   * - R7
+     - By flop count the instance needs 1.4 to 1.6 mm2 at 62%, not 1.18, and
+       the queue column alone is over 417 um wide.
+     - Medium
+     - The outline is sized by flop count with growth and fixed at RTL freeze
+       from measured area.
+     - First synthesis (``runs/synthesis_sizing.rst``), placed utilization
+       from the floorplan check
+   * - R8
+     - ``bist_done`` can change on the same edge as the last fail update, so a
+       controller that synchronizes both pins reads done with a stale fail.
+     - Low
+     - ``bist_fail`` is final at least two cycles before ``bist_done`` rises.
+     - ``bist`` (pin order assertion)
+   * - R9
+     - Requests pass through different numbers of bus stages, so ``u_det3``
+       finishing one cycle after ``u_det0`` is sent first.
+     - Low
+     - The order between results is free and each carries its descriptor.
+     - Every run's scoreboard matches results by descriptor
+
+Second read
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A BIST start arrives while a grant travels west to ``u_det0``. The
+       instance discards its result and ignores the grant, and the collector
+       waits for nine words that never come, so the block stalls until reset.
+     - High
+     - The top stops dispatch and new grants first, lets a granted result
+       arrive whole and the sample bus empty, and only then starts the
+       instances' sessions.
+     - ``bist_grant`` (start swept over the cycles around a grant)
+   * - S2
+     - After BIST or a framing error in mid-burst, the sender's held word is
+       taken as sample 0 of a new burst, and every later back-to-back burst
+       is lost.
+     - High
+     - ``in_first`` always starts a new burst and drops an open one. Words
+       outside a burst are accepted and discarded without counting.
+     - ``framing``, ``bist_traffic``, ``resets``
+   * - S3
+     - A second BIST session is read as finished with the first session's
+       result, because ``bist_done`` is still 1 when the new start is seen.
+     - Medium
+     - The pins are a four-phase handshake (one session per rise, done held
+       until start falls). Over APB, ``BIST_DONE`` reads 0 from the start
+       write until that session ends.
+     - ``bist``
+   * - S4
+     - A second commit 80 ns after the first finds the handshake busy, so it
+       is lost or the core captures a mixture of both sets.
+     - Medium
+     - A commit write during a transfer is held with ``apb_pready`` = 0 until
+       the transfer ends, then loads the held set. A core reset meanwhile
+       ends it with ``apb_pslverr``.
+     - ``config``, ``resets_commit``
+   * - S5
+     - After a core reset alone, the core returns to the reset grid while the
+       registers read the committed one, so every later Doppler index is
+       misread.
+     - Medium
+     - After either reset ends, the committed set is sent to the core again,
+       and ``in_ready`` stays 0 after a core reset until it is applied.
+     - ``resets``, ``resets_commit``
+   * - S6
+     - A burst queued before a commit is searched on the new grid, and the
+       header does not say which grid its index refers to.
+     - Medium
+     - The copy is taken when the search starts. ``STATUS.IDLE`` and
+       ``STATUS.COMMIT_DONE`` let software drain the block and know the grid.
+     - ``config``
