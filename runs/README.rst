@@ -1,0 +1,119 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst over modes and
+corners, in ns; hold is at the fast corner. A dash marks a figure that the run
+did not produce. The records beside this file give the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 8 8 8 8 8 16
+
+   * - Run (record)
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - First synthesis, E = 2 (``synthesis_sizing``)
+     - detector
+     - synthesis
+     - -0.89
+     - -
+     - -
+     - -
+     - -
+     - 46,904 cells
+   * - First synthesis, E = 1 (``synthesis_sizing``)
+     - detector
+     - synthesis
+     - +0.04
+     - -
+     - -
+     - -
+     - -
+     - 25,393 cells
+   * - First synthesis (``synthesis_sizing``)
+     - top
+     - synthesis
+     - -0.83
+     - -10.0
+     - -
+     - -
+     - -
+     - 5,507 cells
+   * - First placement, 2.7:1 (``floorplan_2to1``)
+     - detector
+     - placement
+     - +0.313
+     - 0
+     - -0.58
+     - -
+     - -
+     - 0.928 die
+   * - First placement, 2.7:1 (``floorplan_2to1``)
+     - top
+     - placement
+     - +0.147
+     - 0
+     - -0.58
+     - -
+     - -
+     - 5.758 die
+   * - Reshaped to 2:1, 47.5 um channels (``route_channels``)
+     - detector
+     - global route
+     - -
+     - -
+     - -
+     - 367
+     - -
+     - 0.950 die
+   * - Reshaped to 2:1, 47.5 um channels (``route_channels``)
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 1,132
+     - -
+     - 5.906 die
+   * - Final channels, routed (``clock_tree_signoff_timing``)
+     - detector
+     - sign-off timing
+     - +0.309
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.950 die
+   * - Final channels, routed (``clock_tree_signoff_timing``)
+     - top
+     - sign-off timing
+     - +0.624
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 5.906 die
+   * - Whole sign-off at ``a8f57b0`` (``signoff_first_whole``)
+     - detector
+     - sign-off
+     - +0.309
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.950 die
+   * - Whole sign-off at ``a8f57b0`` (``signoff_first_whole``)
+     - top
+     - sign-off
+     - +0.020
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 5.906 die
