@@ -22,8 +22,11 @@ passes every physical, timing and logic check (placement, routing, antennas,
 grid, IR drop, DRC, LVS, equivalence, RTL match, gate simulation, crossings,
 slack in all three modes at every corner) and fails on coverage (branches
 88.2% against 90%), mutants (25 of 30 caught against 26) and the record of
-figures, which has no committed row yet. The top's whole run and its misses
-are in `runs/`. Every miss stands in `signoff/pending` with its figure.
+figures, which had no committed row. The top's whole run at the same commit
+passes the same checks and fails on mutants (24 of 30), on `levels` (the
+detector's run fails) and on the record. The runs are described in
+`runs/signoff_first_whole.rst`, and every miss stands in `signoff/pending`
+with its figure.
 
 Closed: the specification, reference model, RTL at full size (`ENGINES` = 1,
 see `runs/synthesis_sizing.rst`), the self-checking testbench (ten runs, all
@@ -40,21 +43,21 @@ detector's whole run at `a8f57b0`), unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns, hold +0.244 ns (detector) | sign-off, `a8f57b0` |
-| Hold at the fast corner | no violation | +0.078 ns (detector) | sign-off, `a8f57b0` |
-| Modes timed | func, bist, shift | all three, slack positive at all corners (detector) | sign-off, `a8f57b0` |
+| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns detector, +0.020 ns top | sign-off, `a8f57b0` |
+| Hold, every corner | no violation | +0.078 ns detector, +0.061 ns top | sign-off, `a8f57b0` |
+| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off, `a8f57b0` |
 | Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload`, `a8f57b0` |
 | Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended`, `a8f57b0` |
 | Cells, whole design | about 138,000 | 107,100 synthesized (4 x 25,390 + 5,409) | `runs/synthesis_sizing.rst` |
 | Instance utilization | 62% | 63.7% placed (sign-off), 62.4% (floorplan check) | `a8f57b0` |
 | Outline | about 2:1 | 3,472 x 1,701 um, 2.04:1 | `doc/floorplan.rst` |
 | Channels between instances | at most 40 um | 36 um | floorplan check |
-| Static IR drop, instance share | 1.5% | 0.06% (functional workload) | sign-off, `a8f57b0` |
+| Static IR drop, 1.5% per level | 3% in all | detector 0.06%, top 0.08% (functional workload; BIST workload not run) | sign-off, `a8f57b0` |
 | Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift` |
 | BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist` |
-| DRC, LVS (detector) | no violation | 0, clean | sign-off, `a8f57b0` |
-| Coverage | 90% lines and branches | detector 92.9% lines, 88.2% branches | sign-off, `a8f57b0` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | sign-off, `a8f57b0` |
+| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, `a8f57b0` |
+| Coverage | 90% lines and branches | top passes; detector 92.9% lines, 88.2% branches | sign-off, `a8f57b0` |
+| Mutants | 26 of 30, 14 of 20 in control | detector 25 of 30, top 24 of 30; control passes | sign-off, `a8f57b0` |
 
 ## Using the repository
 
