@@ -50,6 +50,22 @@ BURSTS = [
     (0, 0, None, 0),
 ]
 
+# Fine grid around a coarse acquisition: 10 Hz steps from -155 to +155 Hz. Its small phase steps
+# sweep every quarter-wave table index, which the coarse grids leave partly unread.
+FINE_CONFIG = model.Config(base=model.hz_to_step(-155.0), delta=model.hz_to_step(10.0), forget=248)
+FINE_SEED = 40_000
+
+FINE_BURSTS = [
+    (-155, 8000, 20.0, None),
+    (155, 8000, 20.0, None),
+    (-97, 12000, 25.0, None),
+    (-40, 5000, 12.0, None),
+    (3, 16000, 30.0, None),
+    (48, 3000, 9.0, None),
+    (110, 20000, 16.0, None),
+    (0, 0, None, 1500),
+]
+
 NORMALIZATION_HYPOTHESIS = 23
 NORMALIZATION_SEED = 30_000
 
@@ -116,6 +132,22 @@ per component, rounded, and words 4 to 11 the transmitted bits packed like
 result words 1 to 8 (all 0 for noise alone). Signed values are two's
 complement.
 
+Fine grid
+---------
+
+``fine_config.hex`` contains a third configuration, a fine grid of 10 Hz steps
+around 0 Hz (base ``{fine.base:08x}``, delta ``{fine.delta:08x}``, forget
+{fine.forget}), which you can commit after a coarse search has found the
+offset. Its phase steps are small enough that the oscillator reads every
+entry of the quarter-wave table, which the two coarse grids leave partly
+unread. ``fine_bursts.hex``, ``fine_info.hex`` and ``fine_expected.hex``
+contain {fine_count} bursts with offsets inside the grid, their 12 information
+words and their 9 result words under the fine configuration, in the layout
+of the files above. The bursts come from their own seeds, so the files above
+are unchanged by them.
+
+{fine_table}
+
 Normalization case
 ------------------
 
@@ -143,9 +175,9 @@ def write_words(path, words):
             handle.write(f"{word & 0xFFFF_FFFF:08x}\n")
 
 
-def make_case(index, spec):
+def make_case(index, spec, seed=SEED):
     doppler, amplitude, es_n0, noise = spec
-    rng = random.Random(SEED + index)
+    rng = random.Random(seed + index)
     sigma = model.noise_rms(amplitude, es_n0) if es_n0 is not None else noise
     samples, bits = model.make_burst(rng, doppler, amplitude, sigma)
     if amplitude == 0:
@@ -154,8 +186,8 @@ def make_case(index, spec):
     return samples, info + model.bit_words(bits)
 
 
-def format_table(rows):
-    header = ["Burst", "Doppler (Hz)", "Amplitude", "Es/N0 (dB)", "Default h", "Default metric", "Alt h", "Alt metric"]
+def format_table(rows, header=("Burst", "Doppler (Hz)", "Amplitude", "Es/N0 (dB)", "Default h", "Default metric",
+                               "Alt h", "Alt metric")):
     cells = [header] + [[str(cell) for cell in row] for row in rows]
     widths = [max(len(row[c]) for row in cells) for c in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -193,6 +225,26 @@ def generate(folder):
     write_words(os.path.join(folder, "config.hex"),
                 [c for config in (model.DEFAULT_CONFIG, ALT_CONFIG) for c in (config.base, config.delta, config.forget)])
 
+    # Run the fine-grid bursts under the fine configuration
+    fine_samples, fine_info, fine_words, fine_rows = [], [], [], []
+    for index, spec in enumerate(FINE_BURSTS):
+        samples, info = make_case(index, spec, FINE_SEED)
+        fine = model.detect(samples, FINE_CONFIG)
+        fine_samples += [model.pack_sample(s) for s in samples]
+        fine_info += info
+        fine_words += fine.words
+        es_n0 = "noise alone" if spec[2] is None else f"{spec[2]:.0f}"
+        fine_rows.append([index, spec[0], spec[1], es_n0, fine.hypothesis,
+                          f"{model.hypothesis_frequency(FINE_CONFIG, fine.hypothesis):.0f}", fine.words[0] & 0x7FF])
+        print(f"fine burst {index}: {spec[0]:5d} Hz, amplitude {spec[1]:5d}, {es_n0:>11}: "
+              f"h {fine.hypothesis:2d} metric {fine.words[0] & 0x7FF:4d}", flush=True)
+    write_words(os.path.join(folder, "fine_config.hex"), [FINE_CONFIG.base, FINE_CONFIG.delta, FINE_CONFIG.forget])
+    write_words(os.path.join(folder, "fine_bursts.hex"), fine_samples)
+    write_words(os.path.join(folder, "fine_info.hex"), fine_info)
+    write_words(os.path.join(folder, "fine_expected.hex"), fine_words)
+    fine_table = format_table(fine_rows, ("Burst", "Doppler (Hz)", "Amplitude", "Es/N0 (dB)", "Fine h", "h at (Hz)",
+                                          "Fine metric"))
+
     # Build the normalization case from a half-empty burst
     rng = random.Random(NORMALIZATION_SEED)
     frequency = model.hypothesis_frequency(model.DEFAULT_CONFIG, NORMALIZATION_HYPOTHESIS)
@@ -210,11 +262,12 @@ def generate(folder):
     with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write(README.format(
             command=COMMAND, count=len(BURSTS), default=model.DEFAULT_CONFIG, alt=ALT_CONFIG,
-            table=format_table(rows), norm_h=NORMALIZATION_HYPOTHESIS, norm_metric=result.words[0] & 0x7FF,
+            table=format_table(rows), fine=FINE_CONFIG, fine_count=len(FINE_BURSTS), fine_table=fine_table, norm_h=NORMALIZATION_HYPOTHESIS, norm_metric=result.words[0] & 0x7FF,
             total_0=result.runs[0].total, total_h=result.total))
 
 
 FILES = ["README.rst", "bursts.hex", "bursts_info.hex", "expected_default.hex", "expected_alt.hex", "config.hex",
+         "fine_config.hex", "fine_bursts.hex", "fine_info.hex", "fine_expected.hex",
          "normalization_burst.hex", "normalization_expected.hex", "normalization_totals.hex"]
 
 
