@@ -1,4 +1,4 @@
-// Detector port probe
+// Detector port and engine clock probes
 
 module msdd_detector_probe (
   input logic        clk,
@@ -58,4 +58,30 @@ bind msdd_detector msdd_detector_probe detector_probe (
   .smp_free  (smp_free),
   .res_req   (res_req),
   .res_grant (res_grant)
+);
+
+// Engine clock gate probe
+module msdd_gate_probe (
+  input logic gated_clk
+);
+
+  import msdd_tb_pkg::*;
+
+  int id;
+
+  initial begin
+    id = gate_count;
+    gate_count++;
+    gate_edges.push_back(0);
+    gate_names.push_back($sformatf("%m"));
+  end
+
+  always @(posedge gated_clk)
+    gate_edges[id]++;
+
+endmodule
+
+// Bind to the kit cell, which stays in place when the design is read flat
+bind sg13g2_slgcp_1 msdd_gate_probe gate_probe (
+  .gated_clk (GCLK)
 );

@@ -18,6 +18,9 @@ module msdd_macro_guard (
   logic last_men = 1'b0;
   logic last_bist_men = 1'b0;
   bit   primed = 1'b0;
+  bit   counting = 1'b0;
+  int   operations = 0;
+  int   resets_seen = 0;
 
   // Register this macro
   initial begin
@@ -33,13 +36,28 @@ module msdd_macro_guard (
   always @(negedge clk) begin
     if (!armed) begin
       primed <= 1'b0;
+      counting = 1'b0;
     end else begin
       if (primed && bist_en !== last_en) begin
         guard_changes[id]++;
+
+        // Count the March operations of each session, unless a core reset cut it short
+        if (bist_en === 1'b1) begin
+          counting = 1'b1;
+          operations = 0;
+          resets_seen = core_resets;
+        end else begin
+          if (counting && resets_seen == core_resets && operations != MARCH_OPERATIONS)
+            guard_error($sformatf("%s: %0d BIST operations in a session, expected %0d", guard_names[id], operations,
+                                  MARCH_OPERATIONS));
+          counting = 1'b0;
+        end
         if (last_men !== 1'b0 || last_bist_men !== 1'b0 || men !== 1'b0 || bist_men !== 1'b0)
           guard_error($sformatf("%s: A_BIST_EN %b -> %b without quiet cycles, A_MEN %b -> %b, A_BIST_MEN %b -> %b",
                                 guard_names[id], last_en, bist_en, last_men, men, last_bist_men, bist_men));
       end
+      if (bist_en === 1'b1 && bist_men === 1'b1)
+        operations++;
       if (bist_en === 1'b1 && men !== 1'b0)
         guard_error($sformatf("%s: A_MEN = %b while A_BIST_EN = 1", guard_names[id], men));
       if (bist_en === 1'b0 && bist_men !== 1'b0)

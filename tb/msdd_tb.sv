@@ -29,9 +29,11 @@ module msdd_tb;
   localparam int BIST_FAIL = 5;
 
   // Configuration sets
-  localparam logic [1:0] DEFAULT_SET = 2'b01;
-  localparam logic [1:0] ALT_SET = 2'b10;
-  localparam logic [1:0] EITHER_SET = 2'b11;
+  typedef logic [2:0] set_mask_t;
+  localparam set_mask_t DEFAULT_SET = 3'b001;
+  localparam set_mask_t ALT_SET = 3'b010;
+  localparam set_mask_t EITHER_SET = 3'b011;
+  localparam set_mask_t FINE_SET = 3'b100;
   localparam logic [31:0] DEFAULT_BASE = 32'h9555_5555;
   localparam logic [31:0] DEFAULT_DELTA = 32'h06E1_B86E;
   localparam logic [31:0] DEFAULT_FORGET = 32'h0000_00E0;
@@ -39,7 +41,6 @@ module msdd_tb;
   // Limits
   localparam int LATENCY_BOUND = 8192 / ENGINES + 2800;
   localparam int BIST_BOUND = 6000;
-  localparam int MARCH_CYCLES = 5120;
   localparam int STATUS_DELAY = 16;
   localparam int CORE_RESET_MIN = 4;
   localparam int APB_RESET_MIN = 2;
@@ -157,18 +158,25 @@ module msdd_tb;
   // Reference vectors
   localparam int CASES = 27;
   localparam int NORMALIZATION_CASE = CASES;
+  localparam int FINE_CASES = 8;
+  localparam int FINE_FIRST = CASES + 1;
   string       case_dir = "tests/cases";
 
   logic [31:0] case_samples [MAX_CASES * 256];
   logic [31:0] case_default [MAX_CASES * 9];
   logic [31:0] case_alt [MAX_CASES * 9];
+  logic [31:0] case_fine [MAX_CASES * 9];
   logic [31:0] case_info [MAX_CASES * 12];
   logic [31:0] case_config [6];
   logic [31:0] alt_base = '0;
   logic [31:0] alt_delta = '0;
   logic [31:0] alt_forget = '0;
+  logic [31:0] fine_config [3];
+  logic [31:0] fine_base = '0;
+  logic [31:0] fine_delta = '0;
+  logic [31:0] fine_forget = '0;
 
-  // Read the model's vectors; the normalization case follows the others
+  // Read the model's vectors, with the normalization case and the fine-grid bursts after the others
   task automatic load_cases();
     void'($value$plusargs("cases=%s", case_dir));
     $readmemh({case_dir, "/bursts.hex"}, case_samples, 0, CASES * 256 - 1);
@@ -184,6 +192,15 @@ module msdd_tb;
     alt_delta = case_config[4];
     alt_forget = case_config[5];
 
+    // Fine grid
+    $readmemh({case_dir, "/fine_bursts.hex"}, case_samples, FINE_FIRST * 256, (FINE_FIRST + FINE_CASES) * 256 - 1);
+    $readmemh({case_dir, "/fine_expected.hex"}, case_fine, FINE_FIRST * 9, (FINE_FIRST + FINE_CASES) * 9 - 1);
+    $readmemh({case_dir, "/fine_info.hex"}, case_info, FINE_FIRST * 12, (FINE_FIRST + FINE_CASES) * 12 - 1);
+    $readmemh({case_dir, "/fine_config.hex"}, fine_config, 0, 2);
+    fine_base = fine_config[0];
+    fine_delta = fine_config[1];
+    fine_forget = fine_config[2];
+
     // Check that the files match the register reset values and hold no gaps
     if (case_config[0] !== DEFAULT_BASE || case_config[1] !== DEFAULT_DELTA || case_config[2] !== DEFAULT_FORGET)
       fail($sformatf("config.hex default set %h %h %h differs from the reset values", case_config[0],
@@ -191,6 +208,13 @@ module msdd_tb;
     for (int i = 0; i < (CASES + 1) * 9; i++)
       if ($isunknown(case_default[i]) || (i < CASES * 9 && $isunknown(case_alt[i])))
         fail($sformatf("expected result word %0d unknown after loading", i));
+    for (int i = FINE_FIRST * 9; i < (FINE_FIRST + FINE_CASES) * 9; i++)
+      if ($isunknown(case_fine[i]))
+        fail($sformatf("fine-grid result word %0d unknown after loading", i));
+    if ($isunknown(case_samples[(FINE_FIRST + FINE_CASES) * 256 - 1]))
+      fail("fine_bursts.hex holds fewer bursts than expected");
+    if ($isunknown({fine_base, fine_delta, fine_forget}))
+      fail("fine_config.hex holds fewer than three words");
     if (alt_forget === DEFAULT_FORGET)
       fail("the alternative set must differ from the default in its forgetting factor");
   endtask
@@ -198,7 +222,7 @@ module msdd_tb;
   // Scoreboard
   typedef struct {
     int          case_index;
-    logic [1:0]  sets;
+    set_mask_t   sets;
     int          order;
     longint      first_in;
     longint      last_in;
@@ -304,6 +328,7 @@ module msdd_tb;
     burst_t      entry;
     bit          default_ok;
     bit          alt_ok;
+    bit          fine_ok;
     result_t     result;
 
     desc = words[0][31:16];
@@ -317,8 +342,9 @@ module msdd_tb;
 
     default_ok = entry.sets[0] && result_matches(case_default, entry.case_index, words);
     alt_ok = entry.sets[1] && entry.case_index < CASES && result_matches(case_alt, entry.case_index, words);
-    result.set_used = default_ok ? 0 : 1;
-    if (!default_ok && !alt_ok) begin
+    fine_ok = entry.sets[2] && result_matches(case_fine, entry.case_index, words);
+    result.set_used = default_ok ? 0 : alt_ok ? 1 : 2;
+    if (!default_ok && !alt_ok && !fine_ok) begin
       result.set_used = -1;
       if (entry.sets[0])
         fail($sformatf("burst %h case %0d differs from the default set: %s", desc, entry.case_index,
@@ -326,6 +352,9 @@ module msdd_tb;
       if (entry.sets[1])
         fail($sformatf("burst %h case %0d differs from the alternative set: %s", desc, entry.case_index,
                        describe_mismatch(case_alt, entry.case_index, words)));
+      if (entry.sets[2])
+        fail($sformatf("burst %h case %0d differs from the fine set: %s", desc, entry.case_index,
+                       describe_mismatch(case_fine, entry.case_index, words)));
     end
 
     result.desc = desc;
@@ -354,10 +383,18 @@ module msdd_tb;
   int          east_index = -1;
   longint      reset_fell = -100;
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     reset_fell = cycle;
+    core_resets++;
+  end
 
   logic last_rst_n = 1'b0;
+
+  // Every-cycle checks report the first cycle of each violation
+  bit   east_reset_bad = 1'b0;
+  bit   prdata_bad = 1'b0;
+  bit   pslverr_bad = 1'b0;
+  bit   bist_fail_bad = 1'b0;
 
   always @(negedge clk) begin
     if (armed) begin
@@ -366,6 +403,13 @@ module msdd_tb;
           fail($sformatf("out_valid = %b during core reset", out_valid));
         if (last_rst_n === 1'b0 && in_ready !== 1'b0)
           fail($sformatf("in_ready = %b during core reset", in_ready));
+        if (last_rst_n === 1'b0 && (out_first !== 1'b0 || out_data !== '0)) begin
+          if (!east_reset_bad)
+            fail($sformatf("out_first %b, out_data %h during core reset", out_first, out_data));
+          east_reset_bad = 1'b1;
+        end else begin
+          east_reset_bad = 1'b0;
+        end
         east_index = -1;
       end else if (out_valid !== 1'b1) begin
         if (out_valid !== 1'b0)
@@ -405,12 +449,36 @@ module msdd_tb;
     if (armed && presetn !== 1'b1 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready = %b during APB reset", apb_pready));
 
+  // APB read data and error outside their access phase
+  // Sample on the rising edge, where the bench's inputs and the slave's registered outputs both still
+  // show the cycle that ends. The bench changes its inputs on the falling edge.
+  always @(posedge pclk)
+    if (armed) begin
+      if (apb_prdata !== '0 && !(presetn === 1'b1 && apb_psel && apb_penable && !apb_pwrite)) begin
+        if (!prdata_bad)
+          fail($sformatf("apb_prdata = %h outside the access phase of a read (presetn %b, psel %b, penable %b, pwrite %b)",
+                         apb_prdata, presetn, apb_psel, apb_penable, apb_pwrite));
+        prdata_bad = 1'b1;
+      end else begin
+        prdata_bad = 1'b0;
+      end
+      if (apb_pslverr !== 1'b0 && !(presetn === 1'b1 && apb_psel && apb_penable)) begin
+        if (!pslverr_bad)
+          fail($sformatf("apb_pslverr = %b outside an access phase (presetn %b, psel %b, penable %b)", apb_pslverr,
+                         presetn, apb_psel, apb_penable));
+        pslverr_bad = 1'b1;
+      end else begin
+        pslverr_bad = 1'b0;
+      end
+    end
+
   // BIST pin monitor
   bit     bist_open = 1'b0;
   bit     bist_from_pin = 1'b0;
   bit     bist_new_request = 1'b0;
   bit     done_from_pin = 1'b0;
   bit     bist_window = 1'b0;
+  bit     bist_starting = 1'b0;
   longint bist_request = 0;
   longint bist_done_rise = 0;
   longint fail_change = 0;
@@ -444,6 +512,11 @@ module msdd_tb;
           fail("bist_done fell before bist_start fell or a new session started");
       if (bist_window && in_ready !== 1'b0)
         fail("in_ready = 1 during a BIST session");
+
+      // No macro of the top-level bench has a fault
+      if (bist_fail !== 1'b0 && !bist_fail_bad)
+        fail($sformatf("bist_fail = %b with fault-free macros", bist_fail));
+      bist_fail_bad = bist_fail !== 1'b0;
       pins_primed = 1'b1;
     end
     last_done = bist_done;
@@ -455,7 +528,8 @@ module msdd_tb;
   int          west_bubbles = 0;
   longint      west_last_taken = 0;
   int          west_word = -1;
-  logic [1:0]  west_sets = DEFAULT_SET;
+  bit          west_cut = 1'b0;
+  set_mask_t   west_sets = DEFAULT_SET;
 
   task automatic west_idle();
     logic [31:0] noise;
@@ -472,6 +546,7 @@ module msdd_tb;
   task automatic put_word(input logic [31:0] data, input logic first, input logic last, input logic [15:0] desc,
                           output bit taken);
     logic ready;
+    bit   stalled = 1'b0;
 
     // Drive only while clk is low, so the word meets exactly one rising edge per wait
     if (clk !== 1'b0)
@@ -486,6 +561,14 @@ module msdd_tb;
     taken = 1'b0;
     while (!taken && !west_abort) begin
       ready = in_ready;
+
+      // A burst holds its queue slot from word 0, so only a reset or a BIST start may stall it
+      if (bist_open || bist_starting || rst_n !== 1'b1)
+        west_cut = 1'b1;
+      if (armed && west_word > 0 && ready !== 1'b1 && !west_cut && !stalled) begin
+        fail($sformatf("in_ready = %b at word %0d of an open burst", ready, west_word));
+        stalled = 1'b1;
+      end
       @(negedge clk);
       taken = ready === 1'b1;
     end
@@ -510,6 +593,7 @@ module msdd_tb;
         return;
       end
       if (w == 0) begin
+        west_cut = 1'b0;
         entry.case_index = case_index;
         entry.sets = west_sets;
         entry.order = opened;
@@ -715,13 +799,13 @@ module msdd_tb;
   endtask
 
   // Configuration
-  task automatic load_set(input logic [1:0] set);
-    apb_write(BASE_ADDR, set == ALT_SET ? alt_base : DEFAULT_BASE);
-    apb_write(DELTA_ADDR, set == ALT_SET ? alt_delta : DEFAULT_DELTA);
-    apb_write(FORGET_ADDR, set == ALT_SET ? alt_forget : DEFAULT_FORGET);
+  task automatic load_set(input set_mask_t set);
+    apb_write(BASE_ADDR, set == ALT_SET ? alt_base : set == FINE_SET ? fine_base : DEFAULT_BASE);
+    apb_write(DELTA_ADDR, set == ALT_SET ? alt_delta : set == FINE_SET ? fine_delta : DEFAULT_DELTA);
+    apb_write(FORGET_ADDR, set == ALT_SET ? alt_forget : set == FINE_SET ? fine_forget : DEFAULT_FORGET);
   endtask
 
-  task automatic commit_set(input logic [1:0] set);
+  task automatic commit_set(input set_mask_t set);
     logic [31:0] status;
     load_set(set);
     apb_write(COMMIT_ADDR, 32'h1);
@@ -801,7 +885,9 @@ module msdd_tb;
   endtask
 
   task automatic bist_apb_start();
+    bist_starting = 1'b1;
     apb_write(BIST_CTRL_ADDR, 32'h1);
+    bist_starting = 1'b0;
     bist_open = 1'b1;
     bist_from_pin = 1'b0;
     bist_new_request = 1'b1;
@@ -822,7 +908,7 @@ module msdd_tb;
       note($sformatf("%s: session of %0d cycles", what, bist_done_rise - bist_request));
       if (bist_done_rise - bist_request > BIST_BOUND + allowance)
         fail($sformatf("%s: session took %0d cycles, bound %0d", what, bist_done_rise - bist_request, BIST_BOUND));
-      if (bist_done_rise - bist_request < MARCH_CYCLES)
+      if (bist_done_rise - bist_request < MARCH_OPERATIONS)
         fail($sformatf("%s: bist_done after %0d cycles, shorter than the March", what, bist_done_rise - bist_request));
     end
   endtask
@@ -844,6 +930,23 @@ module msdd_tb;
     bist_wait_done(3, what);
     wait_cycles(4);
     bist_pin_fall();
+  endtask
+
+  // Check that every engine clock stops once the block is idle
+  task automatic check_engine_clocks();
+    longint snapshot [$];
+    int     running = 0;
+    wait_idle("end of run");
+    wait_cycles(200);
+    snapshot = gate_edges;
+    wait_cycles(100);
+    foreach (gate_edges[i])
+      if (gate_edges[i] != snapshot[i]) begin
+        running++;
+        fail($sformatf("%s: engine clock ran %0d cycles with the block idle", gate_names[i],
+                       gate_edges[i] - snapshot[i]));
+      end
+    note($sformatf("%0d of %0d engine clocks stopped while idle", gate_count - running, gate_count));
   endtask
 
   `include "msdd_tb_tests.svh"
@@ -890,6 +993,10 @@ module msdd_tb;
         fail($sformatf("%0d detector probes bound, expected %0d", probe_count, DETECTORS));
       if (probe_count == 0)
         note("no msdd_detector in the hierarchy, so the dispatch order is not checked");
+      if (gate_count != DETECTORS * ENGINES)
+        fail($sformatf("%0d engine clock gates probed, expected %0d", gate_count, DETECTORS * ENGINES));
+      else
+        check_engine_clocks();
     end
     if (guard_errors + probe_errors > 0)
       fail($sformatf("%0d macro guard and %0d probe errors", guard_errors, probe_errors));

@@ -103,7 +103,7 @@
   task automatic report_doppler(input int from, input string grid);
     for (int i = from; i < finished.size(); i++) begin
       int case_index = finished[i].case_index;
-      if (case_index < CASES)
+      if (case_index != NORMALIZATION_CASE)
         note($sformatf("%s grid, case %0d at %0d Hz: h %0d metric %0d", grid, case_index,
                        $signed(case_info[case_index * 12]), finished[i].header[15:11], finished[i].header[10:0]));
       else
@@ -136,6 +136,20 @@
     wait_results(from + CASES, burst_time(CASES), "alternative grid");
     report_doppler(from, "alternative");
     wait_idle("alternative grid");
+
+    // Fine grid, whose small steps read every entry of the sine table
+    commit_set(FINE_SET);
+    west_sets = FINE_SET;
+    from = finished.size();
+    fork
+      for (int n = 0; n < FINE_CASES; n++) begin
+        bit complete;
+        send_burst(FINE_FIRST + n, new_desc(), complete);
+      end
+    join_none
+    wait_results(from + FINE_CASES, burst_time(FINE_CASES), "fine grid");
+    report_doppler(from, "fine");
+    wait_idle("fine grid");
   endtask
 
   // Configuration changes: drained, during traffic, and overlapping commits
@@ -771,6 +785,36 @@
     bist_wait_done(3, "session across presetn");
     check_bist_pass("session across presetn");
     bist_pin_fall();
+
+    // An APB reset in the access phase of a read must clear apb_prdata at once
+    note("presetn in the access phase of a read, and a read held through the reset");
+    fork
+      apb_access(1'b0, ID_ADDR, '0, rdata, slverr, waits, aborted);
+      begin
+        @(apb_access_phase);
+        #(PCLK_PERIOD / 4.0);
+        presetn = 1'b0;
+      end
+    join
+    if (rdata !== ID_VALUE || slverr)
+      fail($sformatf("ID read cut by presetn: %h, pslverr %b", rdata, slverr));
+
+    // Hold a read through the reset
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = ID_ADDR;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (3) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #(PCLK_PERIOD / 4.0);
+    presetn = 1'b1;
+    wait_status(CORE_READY, 1'b1, 100, "after presetn in a read");
+
+    // Let the reset-value set reach the core, so the next COMMIT is held only behind its own transfer
+    wait_cycles(100);
 
     // A COMMIT held behind a transfer ends with pslverr when the core is reset
     note("core reset while a COMMIT is held");
