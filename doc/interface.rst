@@ -171,7 +171,7 @@ takes the same number of cycles in an instance, the instance in turn is always
 the first to become free, and a burst never waits while another instance is
 idle. Without contention, the last decided bit of a burst leaves the east edge
 within 8,192/E + 2,800 cycles of its last sample entering the west edge
-(E = ``ENGINES``, 2 in this design, so 6,896 cycles).
+(E = ``ENGINES``, 1 in this design, so 10,992 cycles).
 
 Decision stream (east)
 ----------------------

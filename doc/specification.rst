@@ -40,8 +40,9 @@ Levels
        macros
 
 The sizing parameter is ``ENGINES`` (E) in ``msdd_pkg``, accepted from 1 to 2.
-The design is built at E = 2. The parameter is never overridden at
-instantiation.
+The design is built at E = 1, the value nearest the planned 138,000 cells
+at the first synthesis (``runs/synthesis_sizing.rst``). The parameter is never
+overridden at instantiation.
 
 Throughput and latency
 ----------------------
@@ -78,12 +79,14 @@ LOAD of the next burst overlaps SEARCH of the current one, because the two
 sample buffers work in ping-pong. Four instances at 6,496 cycles a burst give
 4 x 153.6e6 / 6,496 = 94,600 bursts per second at E = 2 (58,000 at E = 1),
 against the payload's peak of 48,000 (3,000 bursts per second at four timing
-offsets through four interference-cancellation passes).
+offsets through four interference-cancellation passes). The workload run of
+the testbench measures 58,336 bursts per second at E = 1.
 
 Without contention, a burst's last decided bit must leave the east edge within
 8,192/E + 2,800 cycles of its last sample entering the west edge. The queue is
 store-and-forward, so the path is 256 cycles of dispatch, a few bus stages,
-the instance's own time and nine words of output. At E = 2 this is about
+the instance's own time and nine words of output. At E = 1 the bench measures
+10,819 cycles against 10,992. At E = 2 it would be about
 256 + 8 + 6,496 + 20 = 6,780 cycles against 6,896, which leaves over 100
 cycles. Round-robin dispatch finds the instance in turn idle whenever no other
 burst contends (design review finding R1).
