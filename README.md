@@ -25,16 +25,19 @@ slack in all three modes at every corner) and fails on coverage (branches
 figures, which had no committed row. The top's whole run at the same commit
 passes the same checks and fails on mutants (24 of 30), on `levels` (the
 detector's run fails) and on the record. The runs are described in
-`runs/signoff_first_whole.rst`, and every miss stands in `signoff/pending`
-with its figure.
+`runs/signoff_first_whole.rst`. Better tests then closed the test misses:
+`--only coverage,mutants` at `ce894ff` gives the detector 100% of lines,
+99.8% of branches and 26 of 30 mutants (86.7%, control 85%), and the top
+26 of 30 mutants (control 20 of 20). A whole run of both levels on that
+commit has not been made, so the top's `levels` check and its record row stay
+open in `signoff/pending`.
 
 Closed: the specification, reference model, RTL at full size (`ENGINES` = 1,
 see `runs/synthesis_sizing.rst`), the self-checking testbench (ten runs, all
 passing), constraints for `func`, `bist` and `shift` at both levels, the flow
 through synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO,
 GDS with the instance merged, and the instance's abstract and three timing
-views. Open: the coverage and mutant bars above, and the items listed in
-`signoff/pending`. RTL freeze has not been declared.
+views. Open: the items listed in `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -56,8 +59,8 @@ detector's whole run at `a8f57b0`), unless the row names another source.
 | Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift` |
 | BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist` |
 | DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, `a8f57b0` |
-| Coverage | 90% lines and branches | top passes; detector 92.9% lines, 88.2% branches | sign-off, `a8f57b0` |
-| Mutants | 26 of 30, 14 of 20 in control | detector 25 of 30, top 24 of 30; control passes | sign-off, `a8f57b0` |
+| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off `--only coverage`, `ce894ff` |
+| Mutants | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | sign-off `--only mutants`, `ce894ff` |
 
 ## Using the repository
 
