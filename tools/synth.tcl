@@ -35,7 +35,9 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize
+# Synthesize, keeping the inner stages
+# The equivalence check reads the stages as hints, so they must come from the run that wrote the netlist.
+synthesize -stages $out_dir/stages
 
 # Write the netlist
 write_netlist -noattr $out_dir/$design.v
