@@ -106,7 +106,10 @@ help:
 	@echo "  route-check     constraints, macros, supplies, wiring, router and antenna rules, slack"
 	@echo "  route-check-selftest  the route check on a spoiled copy, which must fail"
 	@echo "  all        everything above for the level"
-	@echo "  ci         all and both self-tests for both levels"
+	@echo "  equiv      the routed netlist against the RTL, through the synthesized netlist"
+	@echo "  equiv-selftest  the equivalence check on a spoiled netlist, which must fail"
+	@echo "  early      early sign-off run on the placed level"
+	@echo "  ci         all and both self-tests for both levels, then the checks of checks/ci.mk"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
@@ -119,6 +122,7 @@ ci:
 	for level in $(LEVELS); do \
 	  $(MAKE) -k --no-print-directory LEVEL=$$level all check-selftest route-check-selftest || status=1; \
 	done; \
+	$(MAKE) --no-print-directory ci-checks || status=1; \
 	exit $$status
 
 # Input stamps
@@ -359,3 +363,7 @@ FORCE:
 
 # Netlist checks
 include checks/checks.mk
+
+# Equivalence and continuous integration checks
+include tools/equiv.mk
+include checks/ci.mk
