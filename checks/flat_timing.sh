@@ -33,6 +33,16 @@ if [ $found -eq ${#signoff_files[@]} ]; then
   export TOP_SPEF_SLOW=$top_out/parasitics/slow.spef TOP_SPEF_FAST=$top_out/parasitics/fast.spef
   export DETECTOR_SPEF_SLOW=$detector_out/parasitics/slow.spef DETECTOR_SPEF_FAST=$detector_out/parasitics/fast.spef
   export CLOCK_TREE_BUILT=1
+elif [ -f build/msdd_top/final.v ] && [ -f build/msdd_top/final.spef ] && \
+     [ -f build/msdd_detector/final.v ] && [ -f build/msdd_detector/final.spef ]; then
+  # Use the flow's routed netlists and extracted wires
+  # The flow extracts at the slow corner only, so the fast corner reads the same wires.
+  echo "flat: no sign-off outputs, using the flow's routed netlists and extracted wires"
+  source="routed layouts from the flow with its extracted wires"
+  export TOP_NETLIST=build/msdd_top/final.v DETECTOR_NETLIST=build/msdd_detector/final.v
+  export TOP_SPEF_SLOW=build/msdd_top/final.spef TOP_SPEF_FAST=build/msdd_top/final.spef
+  export DETECTOR_SPEF_SLOW=build/msdd_detector/final.spef DETECTOR_SPEF_FAST=build/msdd_detector/final.spef
+  export CLOCK_TREE_BUILT=1
 else
   # Fall back on the latest layouts with estimated wires
   # The estimate does not depend on the corner, so both corners read one file per level.
