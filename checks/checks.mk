@@ -1,8 +1,12 @@
 # Netlist checks
 
-CHECK_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
-CHECK_FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+# Flat timing reads the standard cells from the stock flow's platform, as sign-off does (revision 0.1.3), so that
+# it differs from each level's sign-off only in the hierarchy. The flow and the detector's views read the kit's
+# own copy (revision 0.1.4), whose wider pin capacitance ranges make it slower by about 0.1 ns on the top's
+# west inputs: doc/constraints.rst gives both results.
+CHECK_STD_LIB_DIR ?= $(PLATFORM_DIR)/lib
+CHECK_SLOW_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+CHECK_FAST_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 CHECK_SETTINGS = PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" \
   CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)"
 

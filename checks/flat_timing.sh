@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 work=build/checks/flat_timing
 limit=${CHECK_TIMEOUT:-900}
 mkdir -p "$work"
-rm -f "$work"/*.rpt "$work"/*.log
+rm -f "$work"/*.rpt "$work"/*.log "$work"/*.exit
 
 verdict() {
   echo "FLAT TIMING $1"
@@ -16,22 +16,26 @@ verdict() {
 }
 
 # Take the sign-off outputs of both levels where they exist
-top_out=build/signoff/msdd_top/OUT
-detector_out=build/signoff/msdd_detector/OUT
+# The command names each extraction after its corner's library, as slow_1p08V_125C.spef and fast_1p32V_m40C.spef.
+top_out=${SIGNOFF_OUT:-build/signoff}/msdd_top
+detector_out=${SIGNOFF_OUT:-build/signoff}/msdd_detector
+spef() {
+  ls "$1"/parasitics/"$2"_*.spef 2>/dev/null | head -n 1
+}
 signoff_files=("$top_out/layout/final.v" "$detector_out/layout/final.v")
 for corner in slow fast; do
-  signoff_files+=("$top_out/parasitics/$corner.spef" "$detector_out/parasitics/$corner.spef")
+  signoff_files+=("$(spef "$top_out" $corner)" "$(spef "$detector_out" $corner)")
 done
 found=0
 for file in "${signoff_files[@]}"; do
-  [ -f "$file" ] && found=$((found + 1))
+  [ -n "$file" ] && [ -f "$file" ] && found=$((found + 1))
 done
 
 if [ $found -eq ${#signoff_files[@]} ]; then
-  source="routed layouts from the sign-off outputs"
+  source="routed layouts and per-corner extraction from the sign-off outputs in ${SIGNOFF_OUT:-build/signoff}"
   export TOP_NETLIST=$top_out/layout/final.v DETECTOR_NETLIST=$detector_out/layout/final.v
-  export TOP_SPEF_SLOW=$top_out/parasitics/slow.spef TOP_SPEF_FAST=$top_out/parasitics/fast.spef
-  export DETECTOR_SPEF_SLOW=$detector_out/parasitics/slow.spef DETECTOR_SPEF_FAST=$detector_out/parasitics/fast.spef
+  export TOP_SPEF_SLOW=$(spef "$top_out" slow) TOP_SPEF_FAST=$(spef "$top_out" fast)
+  export DETECTOR_SPEF_SLOW=$(spef "$detector_out" slow) DETECTOR_SPEF_FAST=$(spef "$detector_out" fast)
   export CLOCK_TREE_BUILT=1
 elif [ -f build/msdd_top/final.v ] && [ -f build/msdd_top/final.spef ] && \
      [ -f build/msdd_detector/final.v ] && [ -f build/msdd_detector/final.spef ]; then
@@ -63,24 +67,36 @@ fi
 export REPORT_DIR=$work SLOW_LIBS="$CHECK_SLOW_LIBS" FAST_LIBS="$CHECK_FAST_LIBS"
 echo "flat: timing $source"
 
-# Time every mode at both corners
+# Time every mode at both corners, one corner a session, three sessions at a time
 status=0
+run_one() {
+  local mode=$1 corner=$2 log=$work/$1.$2.log
+  MODE=$mode CORNER=$corner MODE_SDC=constraints/msdd_top/$mode.sdc timeout "$limit" $PNR_RUN -log "$log" \
+    checks/flat_timing.tcl > /dev/null
+  echo $? > "$work/$mode.$corner.exit"
+}
+for corner in slow fast; do
+  for mode in func bist shift; do
+    run_one $mode $corner &
+  done
+  wait
+done
 for mode in func bist shift; do
-  log=$work/$mode.log
-  echo "flat: $mode mode"
-  MODE=$mode MODE_SDC=constraints/msdd_top/$mode.sdc timeout "$limit" $PNR_RUN -log "$log" checks/flat_timing.tcl > /dev/null
-  code=$?
-  grep "^flat:" "$log" | grep -v "detector instances"
-  if [ $code -ne 0 ] || [ "$(grep -c "^flat: $mode .* setup .* hold " "$log")" != 2 ]; then
-    echo "flat: the $mode run failed (exit $code), see $log"
-    grep -E "^(Error|\[ERROR)" "$log" | head -5
-    status=1
-  fi
+  for corner in slow fast; do
+    log=$work/$mode.$corner.log
+    code=$(cat "$work/$mode.$corner.exit" 2>/dev/null || echo missing)
+    grep "^flat:" "$log" 2>/dev/null | grep -v "detector instances"
+    if [ "$code" != 0 ] || [ "$(grep -c "^flat: $mode .* setup .* hold " "$log")" != 1 ]; then
+      echo "flat: the $mode run at the $corner corner failed (exit $code), see $log"
+      grep -E "^(Error|\[ERROR)" "$log" | head -5
+      status=1
+    fi
+  done
 done
 
 # Judge the slacks
 # Hold is judged only behind a clock tree, because it is repaired there.
-slacks=$(cat "$work/func.log" "$work/bist.log" "$work/shift.log" 2>/dev/null | grep "^flat: [a-z]* *[a-z]* *setup")
+slacks=$(cat "$work"/{func,bist,shift}.{slow,fast}.log 2>/dev/null | grep "^flat: [a-z]* *[a-z]* *setup")
 summary=$work/summary.rpt
 {
   echo "Flat timing of msdd_top with four msdd_detector instances"
@@ -90,8 +106,11 @@ summary=$work/summary.rpt
   printf "%-6s %-5s %9s %10s %9s %10s\n" mode corner setup "setup tns" hold "hold tns"
   echo "$slacks" | awk '{ printf "%-6s %-5s %9s %10s %9s %10s\n", $2, $3, $5, $8, $11, $14 }'
   echo
+  echo "Port budgets counted from the register nearest the mean clock arrival of the top's own registers"
+  cat "$work"/{func,bist,shift}.{slow,fast}.log 2>/dev/null | grep "^flat: .* reference " | sed "s/^flat: /  /"
+  echo
   echo "Worst path of each group"
-  cat "$work/func.worst.rpt" "$work/bist.worst.rpt" "$work/shift.worst.rpt" 2>/dev/null
+  cat "$work"/{func,bist,shift}.{slow,fast}.worst.rpt 2>/dev/null
 } > "$summary"
 judged=$(echo "$slacks" | awk -v hold="$CLOCK_TREE_BUILT" '
   $5 < 0 { print "flat: setup fails in " $2 " mode at the " $3 " corner"; bad = 1 }

@@ -1,15 +1,14 @@
 # Flat timing of both levels
+# One corner a session, as sign-off times each corner alone: with two loaded, clock latencies mix the corners.
 
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set reports $::env(REPORT_DIR)
-set corners {slow fast}
 
-# Read both corners
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+# Read the corner's libraries
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty -corner $corner $lib
 }
 
 # Link the top over the detector netlist
@@ -24,14 +23,14 @@ foreach cell [get_cells *] {
     lappend instances [get_property $cell name]
   }
 }
-puts "flat: $mode, detector instances [lsort $instances]"
+puts "flat: $mode $corner, detector instances [lsort $instances]"
 if {[llength $instances] != 4} {
   error "flat: expected four detector instances, found [llength $instances]"
 }
 
-# Read the mode's constraints
-# The port budgets count from the mean clock arrival only once the tree is marked as built.
+# Read the mode's constraints, first with the port budgets counted from the clock edge alone
 set clock_tree_built $::env(CLOCK_TREE_BUILT)
+set ::flat_reference {}
 read_sdc $::env(MODE_SDC)
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -40,11 +39,47 @@ if {$clock_tree_built} {
 # Read each level's parasitics
 # The constraints come first, because a load set after the parasitics is timed wrongly until they are read again.
 # The detector's file describes one instance, so it is read once for every copy.
-foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_SPEF_[string toupper $corner])
-  foreach instance $instances {
-    read_spef -corner $corner -path $instance $::env(DETECTOR_SPEF_[string toupper $corner])
+read_spef -corner $corner $::env(TOP_SPEF_[string toupper $corner])
+foreach instance $instances {
+  read_spef -corner $corner -path $instance $::env(DETECTOR_SPEF_[string toupper $corner])
+}
+
+# Count the port budgets from the top's own registers
+# The top's sign-off sees each instance as one macro, so its mean clock arrival covers the top's registers alone;
+# the register nearest that mean becomes the reference, and the budgets are set again from it.
+proc top_register {pin instances} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    return 0
   }
+  set name [get_full_name $cell]
+  foreach instance $instances {
+    if {[string match "$instance/*" $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+# The SDC's helper gives each rising-edge register's latency, midway between early and late.
+if {$clock_tree_built} {
+  foreach clock {clk pclk} {
+    set times {}
+    dict for {pin time} [dict get [::clock_arrival::sinks $clock] $corner] {
+      if {[top_register $pin $instances]} {
+        dict set times [get_full_name $pin] $time
+      }
+    }
+    if {![dict size $times]} {
+      error "flat: no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set ranked [lmap {pin time} $times { list [expr {abs($time - $mean)}] $pin }]
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    dict set ::flat_reference $clock $chosen
+    puts [format "flat: %s %s, %s reference %s, mean of %d top registers %.3f" $mode $corner $clock $chosen \
+      [dict size $times] $mean]
+  }
+  source [file dirname $::env(MODE_SDC)]/ports.sdc
 }
 
 # Follow a driver back through buffers and inverters to a tie cell
@@ -78,7 +113,7 @@ proc constant_driver {pin} {
 
 # Check the annotation
 # Tie nets with their buffers and ports that drive nothing carry no wires, so they are left out of the count.
-set annotation $reports/$mode.annotation.rpt
+set annotation $reports/$mode.$corner.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set unannotated {}
 set constants 0
@@ -100,26 +135,22 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "flat: $mode, [llength $unannotated] drivers without parasitics, besides $constants on tie nets and $unloaded unloaded ports"
+puts "flat: $mode $corner, [llength $unannotated] drivers without parasitics, besides $constants on tie nets and $unloaded unloaded ports"
 foreach name [lrange $unannotated 0 9] {
-  puts "flat: $mode, no parasitics on $name"
+  puts "flat: $mode $corner, no parasitics on $name"
 }
 
 # Report the worst paths
-set summary $reports/$mode.worst.rpt
+set summary $reports/$mode.$corner.worst.rpt
 file delete -force $summary
-foreach corner $corners {
-  set base $reports/$mode.$corner
-  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $base.setup.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 > $base.hold.rpt
-  foreach {check side} {setup max hold min} {
-    set file [open $summary a]
-    puts $file "\n$mode mode, $corner corner, $check"
-    close $file
-    report_checks -path_delay $side -corner $corner -group_path_count 1 -format summary -digits 3 >> $summary
-  }
-  puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
-    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+set base $reports/$mode.$corner
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $base.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $base.hold.rpt
+foreach {check side} {setup max hold min} {
+  set file [open $summary a]
+  puts $file "\n$mode mode, $corner corner, $check"
+  close $file
+  report_checks -path_delay $side -group_path_count 1 -format summary -digits 3 >> $summary
 }
+puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

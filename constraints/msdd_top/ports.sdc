@@ -5,9 +5,20 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Count budgets from the mean clock arrival
+# Flat timing of both levels sets flat_reference to registers of the top alone, because the mean over the flat
+# netlist would count the instances' registers too; it is empty while the tree's arrivals are measured.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set apb_clock [at_mean_arrival pclk]
+if {[info exists ::flat_reference]} {
+  set core_clock [list -clock clk]
+  set apb_clock [list -clock pclk]
+  if {[dict size $::flat_reference]} {
+    lappend core_clock -reference_pin [get_pins [dict get $::flat_reference clk]]
+    lappend apb_clock -reference_pin [get_pins [dict get $::flat_reference pclk]]
+  }
+} else {
+  set core_clock [at_mean_arrival clk]
+  set apb_clock [at_mean_arrival pclk]
+}
 
 # West samples
 set west_inputs [get_ports {in_valid in_first in_last in_data[*] in_desc[*]}]
