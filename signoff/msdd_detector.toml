@@ -1,6 +1,13 @@
 include = "signoff/msdd_detector.limits.toml"
 design = "designs/msdd_detector.json"
 
+# Power workload, which a BIST-mode run sets with -D
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+power_from = "traffic_from_ns"
+power_to = "traffic_to_ns"
+
 [files]
 synth = "build/msdd_detector/synth/msdd_detector.v"
 def = "build/msdd_detector/final.def"
@@ -81,5 +88,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
 
+# Power and IR: the functional workload over its sustained traffic, or with
+# -D power_mode=bist -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns
+# the March on all 20 macros at once
 [power]
-workload = "test=workload"
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

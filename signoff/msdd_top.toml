@@ -4,6 +4,10 @@ design = "design.json"
 # Detector views, which an early run may point elsewhere with -D
 [vars]
 detector_views = "build/msdd_detector/abstract"
+power_mode = "func"
+power_run = "test=workload"
+power_from = "traffic_from_ns"
+power_to = "traffic_to_ns"
 
 [files]
 synth = "build/msdd_top/synth/msdd_top.v"
@@ -105,5 +109,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
 
+# Power and IR: the functional workload over its sustained traffic, or with
+# -D power_mode=bist -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns
+# the March on all 20 macros at once
 [power]
-workload = "test=workload"
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -54,10 +54,13 @@
     start_up(1'b0);
     read_counters(baseline);
     note($sformatf("offering %0d bursts back to back", count));
+    // Window of the traffic, from the first burst offered to the last result out, for power and IR
+    $display("FIGURE traffic_from_ns %0d", longint'($realtime));
     fork
       send_cases(0, count);
     join_none
     wait_results(count, burst_time(count), "workload");
+    $display("FIGURE traffic_to_ns %0d", longint'($realtime));
 
     // Measure from the fourth result, when every instance has been busy
     window = finished[count - 1].out_cycle - finished[3].out_cycle;
@@ -354,6 +357,8 @@
     note("session from bist_start");
     changes = guard_changes;
     bist_pin_rise();
+    // Window of the March on all 20 macros, for the BIST-mode power and IR run
+    $display("FIGURE bist_from_ns %0d", longint'($realtime) + 100);
     wait_cycles(4);
     bist_window = 1'b1;
     wait_cycles(300);
@@ -362,6 +367,7 @@
       fail($sformatf("STATUS %h during a session", status));
     apb_write(BIST_CTRL_ADDR, 32'h1);
     bist_wait_done(3, "pin session");
+    $display("FIGURE bist_to_ns %0d", longint'($realtime) - 100);
     if (inside_checks)
       check_guards(changes, "pin session");
     check_bist_pass("pin session");
