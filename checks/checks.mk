@@ -10,7 +10,8 @@ CHECK_FAST_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRA
 CHECK_SETTINGS = PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" \
   CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)"
 
-.PHONY: check-scan-shift check-xprop check-bist-netlist check-flat-timing check-netlists
+.PHONY: check-scan-shift check-xprop check-bist-netlist check-flat-timing check-netlists check-ir-bist \
+  check-ir-bist-selftest check-antenna-strict check-antenna-strict-selftest
 
 check-scan-shift:
 	@$(CHECK_SETTINGS) checks/scan_shift.sh
@@ -23,6 +24,26 @@ check-bist-netlist:
 
 check-flat-timing:
 	@$(CHECK_SETTINGS) checks/flat_timing.sh
+
+# Static IR drop of both levels with the BIST March on all 20 macros, by the sign-off command's power and ir checks
+check-ir-bist:
+	@THREADS=$(THREADS) checks/ir_bist.sh
+
+# It must fail when the power window names a figure that the bench does not print.
+check-ir-bist-selftest:
+	@if IR_BIST_DIR=build/checks/ir_bist_bad BIST_FROM=no_such_figure THREADS=$(THREADS) checks/ir_bist.sh; then \
+	  echo "ir_bist self-test: passed on a window that does not exist"; exit 1; \
+	else echo "ir_bist self-test: failed as it must"; fi
+
+# Antenna rules on the top's merged GDS, with a diode counted only from the layer that joins it (about an hour)
+check-antenna-strict:
+	@checks/antenna_strict.sh build/msdd_top/final.gds msdd_top
+
+# It must fail on one gate under a large Metal1 plate with no diffusion on its net.
+check-antenna-strict-selftest:
+	@if ANTENNA_DIR=build/checks/antenna_self SELFTEST=1 checks/antenna_strict.sh; then \
+	  echo "antenna self-test: passed on an unprotected gate"; exit 1; \
+	else echo "antenna self-test: failed as it must"; fi
 
 # All four, each run even when another fails
 check-netlists:

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Static IR drop in BIST mode, with the March on all 20 macros at once
+# The sign-off command's power and ir checks judge both levels on the bench's bist run, windowed on the pin session's
+# March. The detector runs first; its power is then set on each instance of the top, in a configuration written
+# here, because the top counts a hardened block's power from that block's functional run otherwise.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=${IR_BIST_DIR:-build/checks/ir_bist}
+threads=${THREADS:-4}
+signoff_cmd=${SIGNOFF:-signoff}
+from=${BIST_FROM:-bist_from_ns}
+bist=(-D power_mode=bist -D power_run=test=bist -D "power_from=$from" -D power_to=bist_to_ns)
+rm -rf "$work"
+mkdir -p "$work"
+
+verdict() {
+  echo "IR BIST $1"
+  [ "$1" = PASS ]
+  exit $?
+}
+
+# Print a level's figures and fail unless both checks passed
+judge() {
+  python3 - "$1" "$2" <<'EOF'
+import json, sys
+level, path = sys.argv[1], sys.argv[2]
+try:
+    report = json.load(open(path))
+    checks = report["checks"]
+    figures = report["figures"]
+    lines = []
+    for name in ("power", "ir"):
+        status = checks[name]["status"]
+        lines.append(f"ir_bist: {level} {name} {status}")
+        for item in checks[name]["items"]:
+            lines.append(f"ir_bist: {level}   {item['name']}: {item['status']}, {item['text']}")
+    print("\n".join(lines))
+    print(f"ir_bist: {level} power {figures['power_mw']:.3f} mW, macros {figures['macro_power_mw']:.3f} mW, "
+          f"drop {figures['ir_drop_pct']:.4f} % ({figures['ir_drop_mv']:.3f} mV)")
+    sys.exit(0 if all(checks[n]["status"] == "pass" for n in ("power", "ir")) else 1)
+except (OSError, KeyError, TypeError, ValueError) as error:
+    print(f"ir_bist: {level}: no readable report in {path} ({error!r})")
+    sys.exit(1)
+EOF
+}
+
+# The detector on the bist run
+echo "ir_bist: msdd_detector, log in $work/msdd_detector.log"
+"$signoff_cmd" run signoff/msdd_detector.toml --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
+  > "$work/msdd_detector.log" 2>&1
+judge msdd_detector "$work/msdd_detector/report.json" || verdict FAIL
+detector_mw=$(python3 -c "import json; print(json.load(open('$work/msdd_detector/report.json'))['figures']['power_mw'])") \
+  || verdict FAIL
+
+# The top, with each instance at the detector's BIST power
+config=$work/msdd_top_bist.toml
+cat > "$config" <<EOF
+# Written by checks/ir_bist.sh: the top's BIST-mode power and IR, each instance at its own BIST-mode power
+include = "signoff/msdd_top.toml"
+name = "msdd_top_bist"
+
+[power]
+macro_mw.msdd_detector = $detector_mw
+EOF
+echo "ir_bist: msdd_top with msdd_detector at $detector_mw mW, log in $work/msdd_top.log"
+"$signoff_cmd" run "$config" --only power,ir -j "$threads" --out "$work/msdd_top" "${bist[@]}" > "$work/msdd_top.log" 2>&1
+judge msdd_top "$work/msdd_top/report.json" || verdict FAIL
+verdict PASS
