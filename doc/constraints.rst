@@ -442,3 +442,33 @@ each run its own output folder:
 The early run judges the budgets, the derates, the exceptions and whether
 every endpoint is constrained, in every mode and corner, with ideal clocks.
 Only a whole run judges the budgets against the measured mean clock arrival.
+
+Clock-pin slew
+--------------
+
+The SDC sets no slew limit on clock paths, so no clock-pin slew check of the
+project's own is needed. Sign-off holds clock pins to 150 ps at the typical
+corner (its ``clocks`` check) and every pin, clock pins included, to the
+Liberty limits at every corner and mode (its ``electrical`` check).
+
+Flat timing and the two Liberty revisions
+-----------------------------------------
+
+``make check-flat-timing`` times the top with the detector's routed netlist
+linked into its four instances, each level on its sign-off extraction, in
+every mode at the slow and fast corners, one corner a session. The port
+budgets count from the same registers as in the top's own sign-off (see
+``checks/README.rst``), so flat and hierarchical timing differ only in the
+detector, which the top's sign-off sees through its timing views.
+
+Sign-off reads the standard cells from the stock flow's platform, Liberty
+revision 0.1.3. The layout flow, and with it the detector's timing views,
+reads the kit's own copy, revision 0.1.4, whose pins have wider capacitance
+ranges; the delay tables are nearly the same. The flow therefore repairs
+against slightly slower cells than sign-off judges. Flat timing reads
+revision 0.1.3 like sign-off. With 0.1.4 (``CHECK_STD_LIB_DIR`` set to the
+kit's folder) it misses setup by 0.091 ns on ``in_data[19]`` into the queue's
+write registers and hold by 0.017 ns on ``scan_out[52]``, both at the top's
+ports, which the top's budgets alone do not cover. Closing on the newer
+revision would need the flow's repair margin at the top's west inputs raised
+and a new whole run; it is listed as open in the README.

@@ -274,6 +274,46 @@ queue column, 4 x 0.80 mm of instances, 3 x 0.04 mm of channels and a
 figures are replaced by measured ones in :doc:`floorplan` and are fixed at RTL
 freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``0a8902f``, the last commit that
+changed ``rtl/``; the freeze was declared in the commit that added this
+section. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+
+The outline that the measured instance area and the top's regions call for,
+and that joins the specification's limits at the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die, width x height (um)
+     - Core, width x height (um)
+     - From
+   * - ``msdd_detector``
+     - 668.64 x 1421.28
+     - 659.04 x 1413.72
+     - 0.455 mm2 of placed cells and 0.127 mm2 of SRAMs at 62.4%
+   * - ``msdd_top``
+     - 3472.32 x 1701.00
+     - 3462.72 x 1693.44
+     - four instances in a row with 36 um channels, the 600 um queue column,
+       the 80 um collector strip and the 121 um south and 151 um north strips
+
+:doc:`floorplan` derives both. The reports read before the freeze asked for
+no RTL change: every timing, physical and logic check of both levels passed
+in the whole sign-off runs, and the flat top meets setup and hold in every
+mode. Two readings that the equivalence check flags were left as they are,
+because neither can be reached: ``msdd_engine.sv`` indexes its five rotation
+multiples with a 3-bit select from ``phase_4``, which every clock edge loads
+with a sum of at most 8, so from the first edge on the select stays within 0
+to 4, and ``msdd_result.sv`` reads its 256 bits
+only for words 1 to 8. The equivalence check treats the values there as
+don't care (``tools/README.rst``).
+
 Power
 -----
 
