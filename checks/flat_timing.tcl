@@ -152,5 +152,13 @@ foreach {check side} {setup max hold min} {
   close $file
   report_checks -path_delay $side -group_path_count 1 -format summary -digits 3 >> $summary
 }
+# Worst paths across an instance's edge, which the top's sign-off times through the instance's views
+set edge_pins [get_pins -of_objects [get_cells $instances]]
+foreach {check side} {setup max hold min} {
+  set file [open $summary a]
+  puts $file "\n$mode mode, $corner corner, $check, worst path through a detector pin"
+  close $file
+  report_checks -path_delay $side -through $edge_pins -format summary -digits 3 >> $summary
+}
 puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
