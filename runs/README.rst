@@ -5,6 +5,10 @@ Each row is a run that decided something. Slack is the worst over modes and
 corners, in ns; hold is at the fast corner. A dash marks a figure that the run
 did not produce. The records beside this file give the cause and fix.
 
+``signoff.csv`` is generated: the sign-off command writes it when run with
+``--record`` (last at ``515509f``), and later whole runs compare their
+figures against it.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 12 10 8 8 8 8 8 16
@@ -115,5 +119,41 @@ did not produce. The records beside this file give the cause and fix.
      - 0
      - +0.061
      - 0
+     - 0
+     - 5.906 die
+   * - Whole sign-off at ``515509f`` and ``6e4e320`` (``signoff_second_whole``)
+     - detector
+     - sign-off
+     - +0.309
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.950 die
+   * - Whole sign-off at ``515509f`` and ``6e4e320`` (``signoff_second_whole``)
+     - top
+     - sign-off
+     - +0.020
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 5.906 die
+   * - Flat top, sign-off outputs (``flat_timing``)
+     - both
+     - flat timing
+     - +0.021
+     - 0
+     - +0.047
+     - -
+     - -
+     - -
+   * - ECO trial, west-input delay cells off (``eco_west_inputs``)
+     - top
+     - ECO, flow figures
+     - +0.073
+     - 0
+     - +0.082
+     - -
      - 0
      - 5.906 die

@@ -17,50 +17,72 @@ result buses in the south strip, configuration and test in the north strip.
 
 ## Status
 
-**Not signed off.** The detector's whole sign-off run at commit `a8f57b0`
-passes every physical, timing and logic check (placement, routing, antennas,
-grid, IR drop, DRC, LVS, equivalence, RTL match, gate simulation, crossings,
-slack in all three modes at every corner) and fails on coverage (branches
-88.2% against 90%), mutants (25 of 30 caught against 26) and the record of
-figures, which had no committed row. The top's whole run at the same commit
-passes the same checks and fails on mutants (24 of 30), on `levels` (the
-detector's run fails) and on the record. The runs are described in
-`runs/signoff_first_whole.rst`. Better tests then closed the test misses:
-`--only coverage,mutants` at `ce894ff` gives the detector 100% of lines,
-99.8% of branches and 26 of 30 mutants (86.7%, control 85%), and the top
-26 of 30 mutants (control 20 of 20). A whole run of both levels on that
-commit has not been made, so the top's `levels` check and its record row stay
-open in `signoff/pending`.
+**Signed off at both levels.** The sign-off command's whole run of the
+detector at commit `515509f` and of the top at commit `6e4e320` both end in
+SIGNOFF PASS, in the `func`, `bist` and `shift` modes at the slow, typical
+and fast corners, with nothing in `signoff/pending`. The layouts are those
+that the flow builds from these commits; they have not changed since
+`a8f57b0`. The runs are described in `runs/signoff_second_whole.rst`, the
+first whole runs and their misses in `runs/signoff_first_whole.rst`.
+
+RTL freeze is declared at `0a8902f`, the last RTL change, with the die
+outline of both levels (detector 668.64 x 1421.28 um, top 3472.32 x
+1701.00 um): see the section "RTL freeze" in `doc/specification.rst`.
 
 Closed: the specification, reference model, RTL at full size (`ENGINES` = 1,
 see `runs/synthesis_sizing.rst`), the self-checking testbench (ten runs, all
 passing), constraints for `func`, `bist` and `shift` at both levels, the flow
 through synthesis, scan, floorplan, grid, placement, clock tree, routing, ECO,
-GDS with the instance merged, and the instance's abstract and three timing
-views. Open: the items listed in `signoff/pending`. RTL freeze has not been declared.
+GDS with the instance merged, the instance's abstract and its three timing
+views (one corner a session), flat timing across both levels in every mode,
+BIST-mode IR drop at both levels, and the stricter antenna rules on the
+merged GDS.
+
+Open, and weaknesses found by the runs (none of them is a sign-off miss):
+
+- The top's setup margin is thin: +0.020 ns on the west inputs into the
+  queue's write registers, where the hold repair on the global-route
+  estimate left 0.8 ns of delay cells. An ECO trial that took them off put
+  hold cells back elsewhere and lowered the flow's slack
+  (`runs/eco_west_inputs.rst`), so it was not adopted.
+- Sign-off reads the standard cells from the stock flow's platform (Liberty
+  revision 0.1.3); the flow and the detector's timing views read the kit's
+  own copy (0.1.4). With 0.1.4, flat timing misses setup by 0.091 ns and hold
+  by 0.017 ns at the top's ports (`doc/constraints.rst`).
+- At a release, where only the design's own bench counts, both levels catch
+  25 of 30 mutants (83.3%) against the 85% bar; the whole runs count the
+  `+inside` extra bench as well (26 of 30).
+- Density rules were not run, and the layouts carry no metal fill.
+- The equivalence check treats x in the RTL as don't care and has the control
+  rule off (`tools/README.rst`).
+- IR figures come from supplies fed over every top pin shape, so they are
+  lower bounds on what a package feed gives.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the commit named in each row (the
-detector's whole run at `a8f57b0`), unless the row names another source.
+Figures come from the whole sign-off runs (the detector's at `515509f`, the
+top's at `6e4e320`), unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns detector, +0.020 ns top | sign-off, `a8f57b0` |
-| Hold, every corner | no violation | +0.078 ns detector, +0.061 ns top | sign-off, `a8f57b0` |
-| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off, `a8f57b0` |
-| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload`, `a8f57b0` |
-| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended`, `a8f57b0` |
+| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns detector, +0.020 ns top | sign-off |
+| Hold, every corner | no violation | +0.078 ns detector, +0.061 ns top | sign-off |
+| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off |
+| Flat timing across both levels | no violation | setup +0.021 ns, hold +0.047 ns, every mode | `make check-flat-timing`, `a7d9173`, `runs/flat_timing.rst` |
+| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off |
+| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off |
 | Cells, whole design | about 138,000 | 107,100 synthesized (4 x 25,390 + 5,409) | `runs/synthesis_sizing.rst` |
-| Instance utilization | 62% | 63.7% placed (sign-off), 62.4% (floorplan check) | `a8f57b0` |
+| Instance utilization | 62% | 63.7% placed (sign-off), 62.4% (floorplan check) | sign-off, `make check` |
 | Outline | about 2:1 | 3,472 x 1,701 um, 2.04:1 | `doc/floorplan.rst` |
 | Channels between instances | at most 40 um | 36 um | floorplan check |
-| Static IR drop, 1.5% per level | 3% in all | detector 0.06%, top 0.08% (functional workload; BIST workload not run) | sign-off, `a8f57b0` |
+| Static IR drop, functional | 1.5% per level | detector 0.056%, top 0.079% | sign-off |
+| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.070%, top 0.078% | `make check-ir-bist`, `cd40740` |
 | Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift` |
 | BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist` |
-| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, `a8f57b0` |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off `--only coverage`, `ce894ff` |
-| Mutants | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | sign-off `--only mutants`, `ce894ff` |
+| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off |
+| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict`, `cd40740` |
+| Coverage | 90% lines and branches | detector 100% and 99.8%, top 100% and 99.8% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | sign-off |
 
 ## Using the repository
 
@@ -74,6 +96,8 @@ run each step, their versions and their own settings are in
 | `make ci` | The test command: the flow at full size through routing at both levels, the floorplan, scan and route checks and their self-tests, and the checks that CI adds (see `.ci/run`) |
 | `make all LEVEL=msdd_detector` | One level from RTL to GDS and views (`make help` lists the stages) |
 | `make check-netlists` | Scan shift through every chain, four-state reset check, netlist BIST, flat timing |
+| `make check-ir-bist` | Static IR drop of both levels in BIST mode, by the sign-off command's power and ir checks |
+| `make check-antenna-strict` | Antenna rules on the merged top GDS with a diode counted per layer (about 10 minutes) |
 | `tb/run_bench.sh` | The top-level testbench's runs in Verilator |
 | `signoff run signoff/msdd_detector.toml` | The detector's sign-off, then `signoff/msdd_top.toml` |
 
