@@ -45,7 +45,9 @@ export PLACE_DENSITY = 0.65
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
-export SETUP_MARGIN = 0.05
+# Setup is repaired with this margin, because sign-off read the routed top 0.095 ns worse than the flow's own
+# extraction, and the west inputs into the queue's write registers kept only +0.020 ns at a margin of 0.05.
+export SETUP_MARGIN = 0.2
 # Hold into the SRAM inputs is repaired with this margin, which covers the fast corner's minimum wire capacitance.
 export HOLD_MARGIN = 0.1
 
