@@ -2,8 +2,8 @@
 
 # Flat timing reads the standard cells from the stock flow's platform, as sign-off does (revision 0.1.3), so that
 # it differs from each level's sign-off only in the hierarchy. The flow and the detector's views read the kit's
-# own copy (revision 0.1.4), whose wider pin capacitance ranges make it slower by about 0.1 ns on the top's
-# west inputs: doc/constraints.rst gives both results.
+# own copy (revision 0.1.4), whose wider pin capacitance ranges move the top's port paths by up to 0.16 ns:
+# doc/constraints.rst gives both results.
 CHECK_STD_LIB_DIR ?= $(PLATFORM_DIR)/lib
 CHECK_SLOW_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 CHECK_FAST_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)

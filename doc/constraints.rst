@@ -467,8 +467,11 @@ reads the kit's own copy, revision 0.1.4, whose pins have wider capacitance
 ranges; the delay tables are nearly the same. The flow therefore repairs
 against slightly slower cells than sign-off judges. Flat timing reads
 revision 0.1.3 like sign-off. With 0.1.4 (``CHECK_STD_LIB_DIR`` set to the
-kit's folder) it misses setup by 0.091 ns on ``in_data[19]`` into the queue's
-write registers and hold by 0.017 ns on ``scan_out[52]``, both at the top's
-ports, which the top's budgets alone do not cover. Closing on the newer
-revision would need the flow's repair margin at the top's west inputs raised
-and a new whole run; it is listed as open in the README.
+kit's folder) it misses hold by 0.029 ns on ``scan_out[52]`` at the fast
+corner in every mode, an output that the tester samples only in shift and
+whose hold the top's budget of 0 ns holds in every mode; setup then has
++0.086 ns (layout of ``39b350e``). Before the top's setup margin was raised
+(layout of ``a8f57b0``), 0.1.4 also missed setup by 0.091 ns on
+``in_data[19]``. Closing hold on the newer revision would need a larger hold
+margin on the top's scan outputs and a new whole run; it is listed as open in
+the README.

@@ -6,7 +6,7 @@ corners, in ns; hold is at the fast corner. A dash marks a figure that the run
 did not produce. The records beside this file give the cause and fix.
 
 ``signoff.csv`` is generated: the sign-off command writes it when run with
-``--record`` (last at ``515509f``), and later whole runs compare their
+``--record`` (last at ``515509f`` for the detector and ``39b350e`` for the top), and later whole runs compare their
 figures against it.
 
 .. list-table::
@@ -139,7 +139,7 @@ figures against it.
      - 0
      - 0
      - 5.906 die
-   * - Flat top, sign-off outputs (``flat_timing``)
+   * - Flat top, sign-off outputs of ``6e4e320`` (``flat_timing``)
      - both
      - flat timing
      - +0.021
@@ -157,3 +157,21 @@ figures against it.
      - -
      - 0
      - 5.906 die
+   * - Top setup margin 0.2 ns, whole sign-off at ``39b350e`` (``signoff_top_margin``)
+     - top
+     - sign-off
+     - +0.244
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 5.906 die
+   * - Flat top on the re-laid top (``flat_timing``)
+     - both
+     - flat timing
+     - +0.244
+     - 0
+     - +0.035
+     - -
+     - -
+     - -

@@ -56,3 +56,13 @@ in both rounds. The setup repair found no endpoint to work on. Sign-off reads
 the top 0.095 ns worse in setup than the flow, so neither round would
 improve on +0.020 ns. The top's west-input setup margin therefore stays thin,
 and is listed as open in the README.
+
+What was done instead
+---------------------
+
+The flow's setup repair at the clock tree and global route ran with a margin
+of 0.05 ns, below the 0.095 ns by which sign-off read the routed top worse
+than the flow's own extraction. With a margin of 0.2 ns (``39b350e``) the
+flow's routed top reads +0.325 ns setup and +0.089 ns hold, and the sign-off
+command's slack check +0.244 ns setup and +0.078 ns hold; the whole run is in
+``runs/signoff_top_margin.rst``.

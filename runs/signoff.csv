@@ -28,17 +28,17 @@ msdd_top,bench_engines,1
 msdd_top,bench_latency_cycles,10819
 msdd_top,bench_traffic_from_ns,407
 msdd_top,bench_traffic_to_ns,488870
-msdd_top,cell_area_um2,232309
+msdd_top,cell_area_um2,231530
 msdd_top,core_area_um2,5.86391e+06
 msdd_top,die_area_um2,5.90642e+06
 msdd_top,excepted_endpoints,3256
 msdd_top,exceptions,17
-msdd_top,hold_slack_ns,0.061165
+msdd_top,hold_slack_ns,0.078301
 msdd_top,latency_margin_cycles,173
 msdd_top,max_delays_ns,42
 msdd_top,period_ns,6.51
-msdd_top,power_mw,202.352
-msdd_top,setup_slack_ns,0.020385
+msdd_top,power_mw,202.357
+msdd_top,setup_slack_ns,0.244394
 msdd_top,synth_cells,5430
 msdd_top,timed_endpoints,20140
-msdd_top,wire_length_um,1.3809e+06
+msdd_top,wire_length_um,1.36736e+06

@@ -18,12 +18,13 @@ result buses in the south strip, configuration and test in the north strip.
 ## Status
 
 **Signed off at both levels.** The sign-off command's whole run of the
-detector at commit `515509f` and of the top at commit `6e4e320` both end in
+detector at commit `515509f` and of the top at commit `39b350e` both end in
 SIGNOFF PASS, in the `func`, `bist` and `shift` modes at the slow, typical
 and fast corners, with nothing in `signoff/pending`. The layouts are those
-that the flow builds from these commits; they have not changed since
-`a8f57b0`. The runs are described in `runs/signoff_second_whole.rst`, the
-first whole runs and their misses in `runs/signoff_first_whole.rst`.
+that the flow builds from these commits; the detector's has not changed since
+`a8f57b0`, and the top was laid out again at `39b350e` with a larger setup
+margin (`runs/signoff_top_margin.rst`). The earlier runs are described in
+`runs/signoff_second_whole.rst` and `runs/signoff_first_whole.rst`.
 
 RTL freeze is declared at `0a8902f`, the last RTL change, with the die
 outline of both levels (detector 668.64 x 1421.28 um, top 3472.32 x
@@ -40,15 +41,17 @@ merged GDS.
 
 Open, and weaknesses found by the runs (none of them is a sign-off miss):
 
-- The top's setup margin is thin: +0.020 ns on the west inputs into the
-  queue's write registers, where the hold repair on the global-route
-  estimate left 0.8 ns of delay cells. An ECO trial that took them off put
-  hold cells back elsewhere and lowered the flow's slack
-  (`runs/eco_west_inputs.rst`), so it was not adopted.
+- The top's hold margin is thin: +0.078 ns in its sign-off and +0.035 ns in
+  flat timing, on `scan_out[52]`, whose hold the top's 0 ns budget holds in
+  every mode.
 - Sign-off reads the standard cells from the stock flow's platform (Liberty
   revision 0.1.3); the flow and the detector's timing views read the kit's
-  own copy (0.1.4). With 0.1.4, flat timing misses setup by 0.091 ns and hold
-  by 0.017 ns at the top's ports (`doc/constraints.rst`).
+  own copy (0.1.4). With 0.1.4, flat timing misses hold by 0.029 ns on
+  `scan_out[52]` at the fast corner (`doc/constraints.rst`).
+- The hold repair on the global-route estimate leaves up to 0.8 ns of delay
+  cells on the west inputs, which hold with room to spare on extracted wires.
+  An ECO trial that took them off lowered the flow's setup slack
+  (`runs/eco_west_inputs.rst`) and was not adopted.
 - At a release, where only the design's own bench counts, both levels catch
   25 of 30 mutants (83.3%) against the 85% bar; the whole runs count the
   `+inside` extra bench as well (26 of 30).
@@ -61,14 +64,14 @@ Open, and weaknesses found by the runs (none of them is a sign-off miss):
 ## Targets and results
 
 Figures come from the whole sign-off runs (the detector's at `515509f`, the
-top's at `6e4e320`), unless the row names another source.
+top's at `39b350e`), unless the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns detector, +0.020 ns top | sign-off |
-| Hold, every corner | no violation | +0.078 ns detector, +0.061 ns top | sign-off |
+| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.309 ns detector, +0.244 ns top | sign-off |
+| Hold, every corner | no violation | +0.078 ns detector, +0.078 ns top | sign-off |
 | Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off |
-| Flat timing across both levels | no violation | setup +0.021 ns, hold +0.047 ns, every mode | `make check-flat-timing`, `a7d9173`, `runs/flat_timing.rst` |
+| Flat timing across both levels | no violation | setup +0.244 ns, hold +0.035 ns, every mode | `make check-flat-timing`, `runs/flat_timing.rst` |
 | Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off |
 | Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off |
 | Cells, whole design | about 138,000 | 107,100 synthesized (4 x 25,390 + 5,409) | `runs/synthesis_sizing.rst` |
@@ -76,11 +79,11 @@ top's at `6e4e320`), unless the row names another source.
 | Outline | about 2:1 | 3,472 x 1,701 um, 2.04:1 | `doc/floorplan.rst` |
 | Channels between instances | at most 40 um | 36 um | floorplan check |
 | Static IR drop, functional | 1.5% per level | detector 0.056%, top 0.079% | sign-off |
-| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.070%, top 0.078% | `make check-ir-bist`, `cd40740` |
+| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.070%, top 0.077% | `make check-ir-bist` on the layouts of `39b350e` |
 | Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift` |
 | BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist` |
 | DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off |
-| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict`, `cd40740` |
+| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict` on the layouts of `39b350e` |
 | Coverage | 90% lines and branches | detector 100% and 99.8%, top 100% and 99.8% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | sign-off |
 
