@@ -88,3 +88,8 @@ The project's own checks on the re-laid top: ``make check-ir-bist`` passes
 (detector 21.8 mW and 0.070%, top 143.4 mW and 0.077%), ``make
 check-antenna-strict`` finds no marker on the merged GDS (579 s), and flat
 timing passes in every mode (``runs/flat_timing.rst``).
+
+Both levels were then run whole again at ``39edc21``, the commit that
+committed these figures, without ``--record``: the detector in 21 minutes and
+the top in 20, at 6 cores beside a CI run. Both ended in SIGNOFF PASS, with
+``record`` comparing every figure (23 and 24 items) within 2%.

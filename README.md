@@ -23,8 +23,12 @@ SIGNOFF PASS, in the `func`, `bist` and `shift` modes at the slow, typical
 and fast corners, with nothing in `signoff/pending`. The layouts are those
 that the flow builds from these commits; the detector's has not changed since
 `a8f57b0`, and the top was laid out again at `39b350e` with a larger setup
-margin (`runs/signoff_top_margin.rst`). The earlier runs are described in
-`runs/signoff_second_whole.rst` and `runs/signoff_first_whole.rst`.
+margin (`runs/signoff_top_margin.rst`). Whole runs of both levels at
+`39edc21`, the commit that recorded these figures, end in SIGNOFF PASS too,
+with `record` comparing every figure. The earlier runs are described in
+`runs/signoff_second_whole.rst` and `runs/signoff_first_whole.rst`. `.ci/run`
+passed in a fresh clone of `39edc21` (41 minutes at 4 threads,
+`checks/ci.rst`).
 
 RTL freeze is declared at `0a8902f`, the last RTL change, with the die
 outline of both levels (detector 668.64 x 1421.28 um, top 3472.32 x
