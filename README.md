@@ -45,8 +45,9 @@ merged GDS.
 
 Open, and weaknesses found by the runs (none of them is a sign-off miss):
 
-- The top's hold margin is thin: +0.078 ns in its sign-off and +0.035 ns in
-  flat timing, on `scan_out[52]`, whose hold the top's 0 ns budget holds in
+- The top's hold margin is thin: +0.078 ns in its sign-off, into a queue
+  SRAM's BIST data pin, and on `scan_out[52]` +0.111 ns in its sign-off but
+  +0.035 ns in flat timing, where the top's 0 ns output budget holds it in
   every mode.
 - Sign-off reads the standard cells from the stock flow's platform (Liberty
   revision 0.1.3); the flow and the detector's timing views read the kit's
