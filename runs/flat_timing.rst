@@ -8,9 +8,10 @@ meets setup and hold at both corners. The block below is the check's own
 summary, ``build/checks/flat_timing/summary.rpt``, as the script wrote it.
 
 Against the levels' own sign-off: the top's worst setup, +0.244 ns at the top,
-is +0.244 ns flat; the top's worst hold, +0.078 ns at the top, is +0.035 ns
-flat on ``scan_out[52]``, where the top's sign-off reads the instances
-through their timing views and the flat top reads their netlists and wires.
+is +0.244 ns flat. Hold on ``scan_out[52]``, +0.111 ns in the top's sign-off,
+is +0.035 ns flat, the worst hold there; the top's sign-off reads the
+instances through their timing views, and the flat top reads their netlists
+and wires.
 Paths through an instance's pins have at least +0.812 ns setup and +0.090 ns
 hold.
 
