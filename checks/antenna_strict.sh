@@ -16,11 +16,8 @@ top=${2:-msdd_top}
 mkdir -p "$work"
 rm -f "$work"/*.lyrdb "$work"/*.log "$work"/*.drc
 
-verdict() {
-  echo "ANTENNA STRICT $1"
-  [ "$1" = PASS ]
-  exit $?
-}
+check_name="ANTENNA STRICT"
+source checks/verdict.sh
 
 [ -f "$deck_dir/antenna.drc" ] || { echo "antenna: no kit deck in $deck_dir"; verdict FAIL; }
 command -v klayout > /dev/null || { echo "antenna: klayout is not installed"; verdict FAIL; }

@@ -9,11 +9,8 @@ netlist=$work/netlist
 limit=${CHECK_TIMEOUT:-600}
 mkdir -p "$work"
 
-verdict() {
-  echo "BIST NETLIST $1"
-  [ "$1" = PASS ]
-  exit $?
-}
+check_name="BIST NETLIST"
+source checks/verdict.sh
 
 # Write both netlists
 NETLIST_DIR=$netlist checks/write_netlists.sh || verdict FAIL

@@ -9,11 +9,8 @@ limit=${CHECK_TIMEOUT:-900}
 mkdir -p "$work"
 rm -f "$work"/*.rpt "$work"/*.log "$work"/*.exit
 
-verdict() {
-  echo "FLAT TIMING $1"
-  [ "$1" = PASS ]
-  exit $?
-}
+check_name="FLAT TIMING"
+source checks/verdict.sh
 
 # Take the sign-off outputs of both levels where they exist
 # The command names each extraction after its corner's library, as slow_1p08V_125C.spef and fast_1p32V_m40C.spef.
@@ -40,7 +37,7 @@ if [ $found -eq ${#signoff_files[@]} ]; then
 elif [ -f build/msdd_top/final.v ] && [ -f build/msdd_top/final.spef ] && \
      [ -f build/msdd_detector/final.v ] && [ -f build/msdd_detector/final.spef ]; then
   # Use the flow's routed netlists and extracted wires
-  # The flow extracts at the slow corner only, so the fast corner reads the same wires.
+  # The flow extracts once, with the nominal rules, so both corners read the same wires.
   echo "flat: no sign-off outputs, using the flow's routed netlists and extracted wires"
   source="routed layouts from the flow with its extracted wires"
   export TOP_NETLIST=build/msdd_top/final.v DETECTOR_NETLIST=build/msdd_detector/final.v

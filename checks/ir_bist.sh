@@ -15,11 +15,8 @@ bist=(-D power_mode=bist -D power_run=test=bist -D "power_from=$from" -D power_t
 rm -rf "$work"
 mkdir -p "$work"
 
-verdict() {
-  echo "IR BIST $1"
-  [ "$1" = PASS ]
-  exit $?
-}
+check_name="IR BIST"
+source checks/verdict.sh
 
 # Print a level's figures and fail unless both checks passed
 judge() {

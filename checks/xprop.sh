@@ -9,11 +9,8 @@ netlist=$work/netlist
 limit=${CHECK_TIMEOUT:-600}
 mkdir -p "$work"
 
-verdict() {
-  echo "XPROP $1"
-  [ "$1" = PASS ]
-  exit $?
-}
+check_name="XPROP"
+source checks/verdict.sh
 
 # Write both netlists
 NETLIST_DIR=$netlist checks/write_netlists.sh || verdict FAIL
