@@ -175,3 +175,12 @@ figures against it.
      - -
      - -
      - -
+   * - Whole sign-off of both levels at ``39edc21``, record compared (``signoff_top_margin``)
+     - both
+     - sign-off
+     - +0.244
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.950 and 5.906 die
