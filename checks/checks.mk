@@ -30,20 +30,30 @@ check-ir-bist:
 	@THREADS=$(THREADS) checks/ir_bist.sh
 
 # It must fail when the power window names a figure that the bench does not print.
+# The failure must come from the window, not from some other fault.
 check-ir-bist-selftest:
-	@if IR_BIST_DIR=build/checks/ir_bist_bad BIST_FROM=no_such_figure THREADS=$(THREADS) checks/ir_bist.sh; then \
-	  echo "ir_bist self-test: passed on a window that does not exist"; exit 1; \
-	else echo "ir_bist self-test: failed as it must"; fi
+	@mkdir -p build/checks; \
+	if IR_BIST_DIR=build/checks/ir_bist_bad BIST_FROM=no_such_figure THREADS=$(THREADS) checks/ir_bist.sh \
+	  > build/checks/ir_bist_selftest.log 2>&1; then \
+	  cat build/checks/ir_bist_selftest.log; echo "ir_bist self-test: passed on a window that does not exist"; exit 1; \
+	elif ! grep -q "power: error\|power error" build/checks/ir_bist_selftest.log || \
+	     ! grep -q "from_ns" build/checks/ir_bist_selftest.log; then \
+	  cat build/checks/ir_bist_selftest.log; echo "ir_bist self-test: failed, but not on the window"; exit 1; \
+	else echo "ir_bist self-test: failed on the window, as it must"; fi
 
 # Antenna rules on the top's merged GDS, with a diode counted only from the layer that joins it (540 s on the routed top)
 check-antenna-strict:
 	@checks/antenna_strict.sh build/msdd_top/final.gds msdd_top
 
 # It must fail on one gate under a large Metal1 plate with no diffusion on its net.
+# Every layer from Metal1 to TopMetal2 must carry the marker.
 check-antenna-strict-selftest:
-	@if ANTENNA_DIR=build/checks/antenna_self SELFTEST=1 checks/antenna_strict.sh; then \
-	  echo "antenna self-test: passed on an unprotected gate"; exit 1; \
-	else echo "antenna self-test: failed as it must"; fi
+	@mkdir -p build/checks; \
+	if ANTENNA_DIR=build/checks/antenna_self SELFTEST=1 checks/antenna_strict.sh > build/checks/antenna_selftest.log 2>&1; then \
+	  cat build/checks/antenna_selftest.log; echo "antenna self-test: passed on an unprotected gate"; exit 1; \
+	elif [ "$$(grep -cE "^antenna: Ant.b_(Metal[1-5]|TopMetal[12]): [1-9]" build/checks/antenna_selftest.log)" != 7 ]; then \
+	  cat build/checks/antenna_selftest.log; echo "antenna self-test: failed, but not on every layer of the gate's net"; exit 1; \
+	else echo "antenna self-test: failed on every layer of the gate's net, as it must"; fi
 
 # All four, each run even when another fails
 check-netlists:
