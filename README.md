@@ -27,8 +27,8 @@ margin (`runs/signoff_top_margin.rst`). Whole runs of both levels at
 `39edc21`, the commit that recorded these figures, end in SIGNOFF PASS too,
 with `record` comparing every figure. The earlier runs are described in
 `runs/signoff_second_whole.rst` and `runs/signoff_first_whole.rst`. `.ci/run`
-passed in a fresh clone of `39edc21` (41 minutes at 4 threads,
-`checks/ci.rst`).
+passed in a fresh clone of `4f06699` with an empty HOME in 29 minutes at its
+default 8 threads (`checks/ci.rst`).
 
 RTL freeze is declared at `0a8902f`, the last RTL change, with the die
 outline of both levels (detector 668.64 x 1421.28 um, top 3472.32 x
