@@ -27,3 +27,8 @@ period_ns = 6.51
 name = "clk"
 modes = ["shift"]
 period_ns = 40.0
+
+# Outline, fixed at RTL freeze: 668.64 x 1,421.28 um, which places the instance at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 950400

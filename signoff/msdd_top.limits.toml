@@ -81,3 +81,14 @@ min = 48000
 figure = "latency_margin_cycles"
 value = "8192 / bench_engines + 2800 - bench_latency_cycles"
 min = 0
+
+# Outline, fixed at RTL freeze: 3,472.32 x 1,701.00 um, about twice as wide (west to east) as it is tall
+[[goal]]
+figure = "die_area_um2"
+max = 5906500
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
