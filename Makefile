@@ -35,9 +35,12 @@ SRAM_LEFS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_TYP_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-STD_SLOW_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-STD_TYP_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-STD_FAST_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Standard cells from the stock flow's platform (Liberty revision 0.1.3), the copy that sign-off reads, so that
+# synthesis, the flow, the detector's timing views and flat timing all time the cells that sign-off judges.
+STD_LIB_DIR := $(PLATFORM_DIR)/lib
+STD_SLOW_LIB := $(STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_TYP_LIB := $(STD_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_FAST_LIB := $(STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SC_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS := $(foreach m,$(SRAMS),$(PDK_REF)/sg13g2_sram/gds/$(m).gds)
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -367,3 +370,4 @@ include checks/checks.mk
 # Equivalence and continuous integration checks
 include tools/equiv.mk
 include checks/ci.mk
+include checks/signoff.mk
