@@ -35,6 +35,10 @@ if {!$from_db} {
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
+# A level may repair its output ports to a tighter hold budget than sign-off judges, which the SDC reads from this flag.
+if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

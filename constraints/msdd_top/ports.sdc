@@ -20,17 +20,23 @@ if {[info exists ::flat_reference]} {
   set apb_clock [at_mean_arrival pclk]
 }
 
+# Tighten the output hold budgets in the flow alone
+# The flow's reference register shares up to 0.1 ns of the tree with the output registers, which a chip's capture
+# register never does, and the kit's newer Liberty revision reads those paths up to 0.07 ns faster. The flow sets
+# port_hold_margin, so that its hold repair pads the output paths; sign-off and flat timing leave it at 0.
+set output_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0.0}]
+
 # West samples
 set west_inputs [get_ports {in_valid in_first in_last in_data[*] in_desc[*]}]
 set_input_delay {*}$core_clock -max 2.9 $west_inputs
 set_input_delay {*}$core_clock -min 0.0 $west_inputs
 set_output_delay {*}$core_clock -max 2.9 [get_ports in_ready]
-set_output_delay {*}$core_clock -min 0.0 [get_ports in_ready]
+set_output_delay {*}$core_clock -min $output_hold [get_ports in_ready]
 
 # East decisions
 set east_outputs [get_ports {out_valid out_first out_data[*]}]
 set_output_delay {*}$core_clock -max 2.6 $east_outputs
-set_output_delay {*}$core_clock -min 0.0 $east_outputs
+set_output_delay {*}$core_clock -min $output_hold $east_outputs
 
 # North APB
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
@@ -38,7 +44,7 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_clock -max 8.0 $apb_inputs
 set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
-set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
+set_output_delay {*}$apb_clock -min $output_hold $apb_outputs
 
 # North test pins
 set test_inputs [get_ports {test_mode scan_en bist_start}]
@@ -46,7 +52,7 @@ set test_outputs [get_ports {bist_done bist_fail}]
 set_input_delay {*}$core_clock -max 16.0 $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
 set_output_delay {*}$core_clock -max 16.0 $test_outputs
-set_output_delay {*}$core_clock -min 0.0 $test_outputs
+set_output_delay {*}$core_clock -min $output_hold $test_outputs
 
 # Split the scan pins by the clock of their chain
 # The APB flops form the last top chain, which shifts on pclk.
@@ -65,10 +71,10 @@ set apb_scan_out [get_ports {scan_out[55]}]
 set_input_delay {*}$core_clock -max 16.0 $core_scan_in
 set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max 16.0 $core_scan_out
-set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_output_delay {*}$core_clock -min $output_hold $core_scan_out
 
 # APB scan chain
 set_input_delay {*}$apb_clock -max 16.0 $apb_scan_in
 set_input_delay {*}$apb_clock -min 0.0 $apb_scan_in
 set_output_delay {*}$apb_clock -max 16.0 $apb_scan_out
-set_output_delay {*}$apb_clock -min 0.0 $apb_scan_out
+set_output_delay {*}$apb_clock -min $output_hold $apb_scan_out

@@ -50,6 +50,10 @@ export CTS_CLUSTER_SIZE = 8
 export SETUP_MARGIN = 0.2
 # Hold into the SRAM inputs is repaired with this margin, which covers the fast corner's minimum wire capacitance.
 export HOLD_MARGIN = 0.1
+# Output ports are repaired to a hold budget 0.15 ns tighter than sign-off's. The flow's budget register shares
+# up to 0.105 ns of the tree with the output registers, where flat timing's shares 0.04 ns, and the kit's Liberty
+# revision 0.1.4 reads the shortest output path 0.064 ns faster than revision 0.1.3.
+export PORT_HOLD_MARGIN = 0.15
 
 # Routing
 export DIODE_CELL = sg13g2_antennanp
