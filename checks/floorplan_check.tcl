@@ -514,7 +514,7 @@ proc scan_next {net} {
   set found {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)_} [$master getName] -> kind]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[0-9]|inv)_} [$master getName] -> kind]} {
       set output [expr {$kind eq "inv" ? "Y" : "X"}]
       set found [concat $found [scan_next [[[$iterm getInst] findITerm $output] getNet]]]
     } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
