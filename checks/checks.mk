@@ -1,16 +1,16 @@
 # Netlist checks
 
-# Flat timing reads the standard cells from the stock flow's platform, as sign-off does (revision 0.1.3), so that
-# it differs from each level's sign-off only in the hierarchy. The flow and the detector's views read the kit's
-# own copy (revision 0.1.4), whose wider pin capacitance ranges move the top's port paths by up to 0.16 ns:
-# doc/constraints.rst gives both results.
-CHECK_STD_LIB_DIR ?= $(PLATFORM_DIR)/lib
+# Flat timing reads the standard cells that sign-off and the flow read, the stock flow's platform copy (Liberty
+# revision 0.1.3). check-flat-timing-kit repeats it on the kit's own copy (revision 0.1.4), whose wider pin
+# capacitance ranges move the top's port paths by up to 0.07 ns: doc/constraints.rst gives both results.
+CHECK_STD_LIB_DIR ?= $(STD_LIB_DIR)
+KIT_STD_LIB_DIR := $(PDK_REF)/sg13g2_stdcell/lib
 CHECK_SLOW_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 CHECK_FAST_LIBS := $(CHECK_STD_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 CHECK_SETTINGS = PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" \
   CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)"
 
-.PHONY: check-scan-shift check-xprop check-bist-netlist check-flat-timing check-netlists check-ir-bist \
+.PHONY: check-scan-shift check-xprop check-bist-netlist check-flat-timing check-flat-timing-kit check-netlists check-ir-bist \
   check-ir-bist-selftest check-antenna-strict check-antenna-strict-selftest
 
 check-scan-shift:
@@ -24,6 +24,9 @@ check-bist-netlist:
 
 check-flat-timing:
 	@$(CHECK_SETTINGS) checks/flat_timing.sh
+
+check-flat-timing-kit:
+	@$(MAKE) --no-print-directory check-flat-timing CHECK_STD_LIB_DIR=$(KIT_STD_LIB_DIR) FLAT_WORK=build/checks/flat_timing_kit
 
 # Static IR drop of both levels with the BIST March on all 20 macros, by the sign-off command's power and ir checks
 check-ir-bist:
@@ -55,10 +58,10 @@ check-antenna-strict-selftest:
 	  cat build/checks/antenna_selftest.log; echo "antenna self-test: failed, but not on every layer of the gate's net"; exit 1; \
 	else echo "antenna self-test: failed on every layer of the gate's net, as it must"; fi
 
-# All four, each run even when another fails
+# All five, each run even when another fails
 check-netlists:
 	@status=0; \
-	for target in check-scan-shift check-xprop check-bist-netlist check-flat-timing; do \
+	for target in check-scan-shift check-xprop check-bist-netlist check-flat-timing check-flat-timing-kit; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/checks/flat_timing
+work=${FLAT_WORK:-build/checks/flat_timing}
 limit=${CHECK_TIMEOUT:-900}
 mkdir -p "$work"
 rm -f "$work"/*.rpt "$work"/*.log "$work"/*.exit
@@ -61,6 +61,11 @@ else
     CLOCK_TREE_BUILT=0
   fi
 fi
+# Name the standard-cell Liberty revision in the summary
+revision=$(sed -n 's/.*revision : "\$Revision: \([0-9.]*\) \$".*/\1/p' "${CHECK_SLOW_LIBS%% *}" | head -n 1)
+[ -n "$revision" ] || { echo "flat: no revision in ${CHECK_SLOW_LIBS%% *}"; verdict FAIL; }
+echo "flat: standard cells of Liberty revision $revision"
+
 export REPORT_DIR=$work SLOW_LIBS="$CHECK_SLOW_LIBS" FAST_LIBS="$CHECK_FAST_LIBS"
 echo "flat: timing $source"
 
@@ -99,12 +104,16 @@ summary=$work/summary.rpt
   echo "Flat timing of msdd_top with four msdd_detector instances"
   echo "Source: $source"
   echo "Clocks: $([ "$CLOCK_TREE_BUILT" = 1 ] && echo propagated || echo ideal)"
+  echo "Standard cells: $(dirname "${CHECK_SLOW_LIBS%% *}"), Liberty revision $revision"
   echo
   printf "%-6s %-5s %9s %10s %9s %10s\n" mode corner setup "setup tns" hold "hold tns"
   echo "$slacks" | awk '{ printf "%-6s %-5s %9s %10s %9s %10s\n", $2, $3, $5, $8, $11, $14 }'
   echo
   echo "Port budgets counted from the register nearest the mean clock arrival of the top's own registers"
   cat "$work"/{func,bist,shift}.{slow,fast}.log 2>/dev/null | grep "^flat: .* reference " | sed "s/^flat: /  /"
+  echo
+  echo "Worst slack through each port group of the four detector instances (none: no path)"
+  cat "$work"/{func,bist,shift}.{slow,fast}.log 2>/dev/null | grep "^flat: .* port group " | sed "s/^flat: /  /"
   echo
   echo "Worst path of each group"
   cat "$work"/{func,bist,shift}.{slow,fast}.worst.rpt 2>/dev/null

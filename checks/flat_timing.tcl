@@ -160,5 +160,38 @@ foreach {check side} {setup max hold min} {
   close $file
   report_checks -path_delay $side -through $edge_pins -format summary -digits 3 >> $summary
 }
+
+# Report the worst slack through each port group of the instances, the groups of the detector's port budgets
+proc path_slack {report} {
+  if {[regexp {No paths found} $report]} {
+    return none
+  }
+  set slack ""
+  foreach line [split $report "\n"] {
+    if {[regexp {\s(-?[0-9]+\.[0-9]+)\s*(\(VIOLATED\)|\(MET\))?\s*$} $line -> value]} {
+      set slack $value
+    }
+  }
+  if {$slack eq ""} {
+    error "flat: no slack in the report\n$report"
+  }
+  return $slack
+}
+foreach group {smp_* res_* cfg_* bist_* scan_* test_* rst_n clk} {
+  set pins {}
+  foreach instance $instances {
+    foreach pin [get_pins -quiet $instance/$group] {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "flat: no detector pin matches $group"
+  }
+  set setup [path_slack [report_checks -path_delay max -through $pins -format summary -digits 3]]
+  set hold [path_slack [report_checks -path_delay min -through $pins -format summary -digits 3]]
+  puts [format "flat: %s %s, port group %-7s %3d pins  setup %8s  hold %8s" $mode $corner $group [llength $pins] \
+    $setup $hold]
+}
+
 puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
