@@ -1,0 +1,120 @@
+# Sign-off of both levels
+
+SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
+# The flow's results repeat at a fixed thread count, and its stamps hold THREADS, so only the sign-off runs take more.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_STEP_DIR := build/signoff_steps
+SIGNOFF_SUMMARY := build/signoff_summary.txt
+TM2_WORK := build/tm2_work
+
+.PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest
+
+signoff-help:
+	@echo "Sign-off targets:"
+	@echo "  signoff    both levels from RTL to GDS, the sign-off run of each, then every project check,"
+	@echo "             with a summary in $(SIGNOFF_SUMMARY); SIGNOFF_STEPS picks a subset of:"
+	@echo "             $(SIGNOFF_STEP_LIST)"
+	@echo "             and SIGNOFF_ARGS is added to both sign-off runs (for example --record)"
+	@echo "  check-tm2-spacing  TopMetal2 wide-line spacing on the GDS of both levels"
+	@echo "  check-tm2-spacing-selftest  the TopMetal2 check on a planted pair, which must fail"
+	@echo "Runs use THREADS=$(THREADS) threads."
+
+# TopMetal2 wide-line spacing
+check-tm2-spacing:
+	@TM2_DIR=$(TM2_WORK) checks/tm2_spacing.sh
+
+# It must fail on the planted pair alone, and on a missing GDS and an empty TopMetal2 layer.
+check-tm2-spacing-selftest:
+	@mkdir -p $(TM2_WORK); \
+	log=$(TM2_WORK)/selftest.log; \
+	if SELFTEST=1 TM2_DIR=$(TM2_WORK) checks/tm2_spacing.sh > $$log 2>&1; then \
+	  cat $$log; echo "tm2 self-test: passed on the planted pair"; exit 1; \
+	fi; \
+	grep "^tm2: tm2_planted: violation" $$log; \
+	if [ "$$(grep -c "^tm2: tm2_planted: violation [0-9]" $$log)" != 1 ] || ! grep -q "^tm2: tm2_planted: violations: 1," $$log || \
+	   ! grep -qF "violation 1: space 4.000 um over a run of 60.000 um, gap (0.000, 6.000) to (60.000, 10.000)" $$log; then \
+	  cat $$log; echo "tm2 self-test: failed, but not on exactly the planted pair"; exit 1; \
+	fi; \
+	for bad in "missing.gds missing:no GDS at" "tm2_empty.gds tm2_empty:no TopMetal2 shapes on 134/0, so the check cannot run"; do \
+	  set -- $${bad%%:*}; \
+	  if TM2_DIR=$(TM2_WORK) checks/tm2_spacing.sh $(TM2_WORK)/selftest/$$1 $$2 > $$log.$$2 2>&1 || \
+	     ! grep -qF "$${bad#*:}" $$log.$$2; then \
+	    cat $$log.$$2; echo "tm2 self-test: $$1 did not fail as it should"; exit 1; \
+	  fi; \
+	  grep "^tm2: " $$log.$$2 | tail -n 1; \
+	done; \
+	echo "tm2 self-test: failed on exactly the planted pair, a missing GDS and an empty layer, as it must"
+
+# Steps of the sign-off, in order
+SIGNOFF_STEP_LIST := flow-detector flow-top signoff-detector signoff-top scan-shift xprop bist-netlist flat flat-kit \
+  ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top
+SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS)
+
+step.flow-detector = $(SIGNOFF_MAKE) LEVEL=msdd_detector all
+step.flow-top = $(SIGNOFF_MAKE) LEVEL=msdd_top all
+step.signoff-detector = $(SIGNOFF) run signoff/msdd_detector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.signoff-top = $(SIGNOFF) run signoff/msdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift
+step.xprop = $(SIGNOFF_MAKE) check-xprop
+step.bist-netlist = $(SIGNOFF_MAKE) check-bist-netlist
+step.flat = $(SIGNOFF_MAKE) check-flat-timing
+step.flat-kit = $(SIGNOFF_MAKE) check-flat-timing-kit
+step.ir-bist = $(SIGNOFF_MAKE) check-ir-bist
+step.power-sources = $(SIGNOFF_MAKE) check-power-sources
+step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
+step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
+step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=msdd_detector check route-check
+step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=msdd_top check route-check
+
+# Steps that must have passed first, when they ran
+# The top reads the detector's views and GDS, and the netlist and layout checks read both levels.
+BOTH_FLOWS := flow-detector flow-top
+needs.flow-top := flow-detector
+needs.signoff-detector := flow-detector
+needs.signoff-top := flow-top
+needs.layout-checks-detector := flow-detector
+needs.layout-checks-top := flow-top
+$(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
+
+# Run one step into its own folder, or write down why it did not run
+# Each step is one recipe line that always succeeds, so every step runs and the summary alone sets the exit status.
+define signoff_step
+	@dir=$(SIGNOFF_STEP_DIR)/$(1); mkdir -p $$dir; echo '$(1)' >> $(SIGNOFF_STEP_DIR)/order; \
+	command='$(strip $(step.$(1)))'; echo "$$command" > $$dir/command; \
+	blocked=""; \
+	for need in $(needs.$(1)); do \
+	  if [ -f $(SIGNOFF_STEP_DIR)/$$need/not_run ] || \
+	     { [ -f $(SIGNOFF_STEP_DIR)/$$need/exit ] && [ "$$(cat $(SIGNOFF_STEP_DIR)/$$need/exit)" != 0 ]; }; then \
+	    blocked="$$blocked $$need"; \
+	  fi; \
+	done; \
+	if [ -n "$$blocked" ]; then \
+	  echo "$$blocked" > $$dir/not_run; \
+	  echo "== signoff $(1): not run, since$$blocked did not pass"; \
+	elif [ -z "$$command" ]; then \
+	  echo "make signoff: no step named '$(1)', the steps are $(SIGNOFF_STEP_LIST)" | tee $$dir/log; \
+	  echo 127 > $$dir/exit; echo 0 > $$dir/seconds; \
+	else \
+	  echo "== signoff $(1) ($(THREADS) threads, log in $$dir/log, started $$(date +%H:%M:%S))"; \
+	  date +%s > $$dir/start; \
+	  $$command > $$dir/log 2>&1 < /dev/null; \
+	  echo $$? > $$dir/exit; \
+	  echo $$(( $$(date +%s) - $$(cat $$dir/start) )) > $$dir/seconds; \
+	  tail -n 1 $$dir/log | cut -c 1-160 | sed 's/^/   /'; \
+	  echo "== signoff $(1): exit $$(cat $$dir/exit) after $$(cat $$dir/seconds) s"; \
+	fi
+
+endef
+
+# Sign-off from a clean checkout
+# The build folder may be missing or, as a link, point at a folder that is gone, so its target is made first.
+signoff:
+	@mkdir -p "$$(readlink -m build)"
+	@rm -rf $(SIGNOFF_STEP_DIR); mkdir -p $(SIGNOFF_STEP_DIR)
+	@printf '%s\n' "threads=$(THREADS)" "steps=$(strip $(SIGNOFF_STEPS))" "all_steps=$(SIGNOFF_STEP_LIST)" \
+	  "signoff_args=$(strip $(SIGNOFF_ARGS))" > $(SIGNOFF_STEP_DIR)/settings
+	@echo "== signoff: steps $(strip $(SIGNOFF_STEPS)), $(THREADS) threads"
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	@python3 checks/signoff_summary.py $(SIGNOFF_STEP_DIR) $(SIGNOFF_SUMMARY)
