@@ -8,12 +8,14 @@ set reports $::env(REPORTS_DIR)
 extract_for_timing $reports/eco.spef
 write_slack_table $reports/eco_before.rpt
 
-# Repair what misses, in one incremental round
+# Repair what misses setup or falls inside the hold margin, in one incremental round
+# The hold repairs before routing judge estimated wires, which read some short paths up to 0.05 ns slower than
+# the extraction does, so hold is brought back to its margin here on the extracted wires.
 set misses 0
 foreach corner $::env(CORNERS) {
   lassign [corner_slack $corner max] setup_worst
   lassign [corner_slack $corner min] hold_worst
-  if {$setup_worst < 0 || $hold_worst < 0} {
+  if {$setup_worst < 0 || $hold_worst < $::env(HOLD_MARGIN)} {
     incr misses
   }
 }
@@ -33,7 +35,7 @@ if {$misses > 0} {
   extract_for_timing $reports/eco.spef
   write_slack_table $reports/eco_after.rpt
 } else {
-  puts "eco: both corners meet setup and hold, nothing to repair"
+  puts "eco: both corners meet setup, and hold with its margin, nothing to repair"
 }
 
 write_db $::env(OUTPUT_DB)
