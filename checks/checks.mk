@@ -65,3 +65,33 @@ check-netlists:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Supply feed points of the top, for the sign-off command's IR check
+# The committed file must match the routed top's TopMetal2 stripes.
+.PHONY: power-sources check-power-sources check-power-sources-selftest
+POWER_DEF ?= build/msdd_top/final.def
+
+power-sources:
+	python3 flow/power_sources.py build/msdd_top/final.def signoff/msdd_top.sources.toml
+
+check-power-sources:
+	@mkdir -p build/checks
+	@python3 flow/power_sources.py $(POWER_DEF) build/checks/msdd_top.sources.toml && \
+	if cmp -s build/checks/msdd_top.sources.toml signoff/msdd_top.sources.toml; then \
+	  echo "POWER SOURCES PASS"; \
+	else \
+	  diff signoff/msdd_top.sources.toml build/checks/msdd_top.sources.toml | head -10; \
+	  echo "POWER SOURCES FAIL: signoff/msdd_top.sources.toml differs from the routed top, run make power-sources"; exit 1; \
+	fi
+
+# It must fail on a routed top that has lost one VDD stripe.
+check-power-sources-selftest:
+	@mkdir -p build/checks
+	@awk '/TopMetal2 5000 \+ SHAPE STRIPE/ && !done && net == "VDD" { done = 1; next } /^ *- VDD/ { net = "VDD" } { print }' \
+	  build/msdd_top/final.def > build/checks/power_sources_bad.def
+	@if $(MAKE) --no-print-directory check-power-sources POWER_DEF=build/checks/power_sources_bad.def \
+	  > build/checks/power_sources_selftest.log 2>&1; then \
+	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: passed on a missing stripe"; exit 1; \
+	elif ! grep -q "VDD, 41 stripes" build/checks/power_sources_selftest.log; then \
+	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: failed, but not on the missing stripe"; exit 1; \
+	else echo "power sources self-test: failed on the missing stripe, as it must"; fi

@@ -2,7 +2,8 @@
 
 SIGNOFF := signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-unit ci-early ci-equiv check-netlists check-antenna-strict-selftest check-ir-bist \
+CI_STEPS := ci-model ci-unit ci-early ci-equiv check-netlists check-power-sources check-power-sources-selftest \
+  check-antenna-strict-selftest check-ir-bist \
   check-ir-bist-selftest ci-function
 
 .PHONY: ci-checks ci-model ci-unit ci-function early ci-early ci-equiv

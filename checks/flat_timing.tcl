@@ -162,7 +162,11 @@ foreach {check side} {setup max hold min} {
 }
 
 # Report the worst slack through each port group of the instances, the groups of the detector's port budgets
-proc path_slack {report} {
+proc path_slack {side pins file} {
+  report_checks -path_delay $side -through $pins -format summary -digits 3 > $file
+  set handle [open $file]
+  set report [read $handle]
+  close $handle
   if {[regexp {No paths found} $report]} {
     return none
   }
@@ -173,11 +177,11 @@ proc path_slack {report} {
     }
   }
   if {$slack eq ""} {
-    error "flat: no slack in the report\n$report"
+    error "flat: no slack in $file"
   }
   return $slack
 }
-foreach group {smp_* res_* cfg_* bist_* scan_* test_* rst_n clk} {
+foreach group {smp_* res_* cfg_* bist_* scan_* test_* rst_n} {
   set pins {}
   foreach instance $instances {
     foreach pin [get_pins -quiet $instance/$group] {
@@ -187,11 +191,12 @@ foreach group {smp_* res_* cfg_* bist_* scan_* test_* rst_n clk} {
   if {![llength $pins]} {
     error "flat: no detector pin matches $group"
   }
-  set setup [path_slack [report_checks -path_delay max -through $pins -format summary -digits 3]]
-  set hold [path_slack [report_checks -path_delay min -through $pins -format summary -digits 3]]
+  set setup [path_slack max $pins $base.group.rpt]
+  set hold [path_slack min $pins $base.group.rpt]
   puts [format "flat: %s %s, port group %-7s %3d pins  setup %8s  hold %8s" $mode $corner $group [llength $pins] \
     $setup $hold]
 }
+file delete -force $base.group.rpt
 
 puts [format "flat: %-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

@@ -48,6 +48,7 @@ echo "ir_bist: msdd_detector, log in $work/msdd_detector.log"
 "$signoff_cmd" run signoff/msdd_detector.toml --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
   > "$work/msdd_detector.log" 2>&1
 judge msdd_detector "$work/msdd_detector/report.json" || verdict FAIL
+python3 checks/ir_worst.py "$work/msdd_detector/ir" msdd_detector 1.2 || verdict FAIL
 detector_mw=$(python3 -c "import json; print(json.load(open('$work/msdd_detector/report.json'))['figures']['power_mw'])") \
   || verdict FAIL
 
@@ -64,4 +65,5 @@ EOF
 echo "ir_bist: msdd_top with msdd_detector at $detector_mw mW, log in $work/msdd_top.log"
 "$signoff_cmd" run "$config" --only power,ir -j "$threads" --out "$work/msdd_top" "${bist[@]}" > "$work/msdd_top.log" 2>&1
 judge msdd_top "$work/msdd_top/report.json" || verdict FAIL
+python3 checks/ir_worst.py "$work/msdd_top/ir" msdd_top 1.2 || verdict FAIL
 verdict PASS

@@ -1,4 +1,4 @@
-include = "signoff/msdd_top.limits.toml"
+include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top.sources.toml"]
 design = "design.json"
 
 # Detector views, which an early run may point elsewhere with -D
