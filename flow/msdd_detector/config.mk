@@ -37,7 +37,9 @@ export PLACE_DENSITY = 0.68
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
-export SETUP_MARGIN = 0.05
+# Setup is repaired with this margin, because the kit's Liberty revision 0.1.4 reads the derotator's multiplier
+# paths up to 0.28 ns slower than revision 0.1.3, which the flow and sign-off time.
+export SETUP_MARGIN = 0.4
 # Hold into the SRAM inputs is repaired with this margin, which covers the fast corner's minimum wire capacitance.
 export HOLD_MARGIN = 0.1
 
