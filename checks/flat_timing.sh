@@ -88,7 +88,7 @@ for mode in func bist shift; do
     log=$work/$mode.$corner.log
     code=$(cat "$work/$mode.$corner.exit" 2>/dev/null || echo missing)
     grep "^flat:" "$log" 2>/dev/null | grep -v "detector instances"
-    if [ "$code" != 0 ] || [ "$(grep -c "^flat: $mode .* setup .* hold " "$log")" != 1 ]; then
+    if [ "$code" != 0 ] || [ "$(grep -cE "^flat: $mode +$corner +setup " "$log")" != 1 ]; then
       echo "flat: the $mode run at the $corner corner failed (exit $code), see $log"
       grep -E "^(Error|\[ERROR)" "$log" | head -5
       status=1
