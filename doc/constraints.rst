@@ -205,7 +205,7 @@ The route figure comes from the platform's wire values. A 0.5 mm stage takes
 that the top tree is balanced against the insertion delay that the detector's
 views give.
 
-The top is 3.40 x 1.70 mm, with the queue column in the west, the four
+The top is 3.47 x 1.70 mm, with the queue column in the west, the four
 instances in a row and a strip for the buses under them. The bus stage flops
 sit in that south strip beside each instance, within about 0.4 mm of its data
 pins. The configuration register and the BIST control sit in the north-west
@@ -451,27 +451,38 @@ project's own is needed. Sign-off holds clock pins to 150 ps at the typical
 corner (its ``clocks`` check) and every pin, clock pins included, to the
 Liberty limits at every corner and mode (its ``electrical`` check).
 
-Flat timing and the two Liberty revisions
------------------------------------------
+Standard-cell Liberty
+---------------------
+
+Synthesis, the layout flow, the detector's timing views and flat timing read
+the standard cells from the stock flow's platform, Liberty revision 0.1.3
+(``STD_LIB_DIR`` in the Makefile). That is the copy that the sign-off command
+reads, so the hand-off timing models and the sign-off time the same cells. The
+kit has a newer revision, 0.1.4, with wider pin capacitance ranges. On these
+layouts it reads the derotator's paths in the detector up to 0.28 ns slower
+and the shortest output paths of the top up to 0.064 ns faster, so the flow
+closes both levels with room for it:
+
+- The detector's setup is repaired with a margin of 0.4 ns.
+- The top's output ports are repaired to a hold budget 0.15 ns tighter than
+  sign-off's (``PORT_HOLD_MARGIN``, read by ``ports.sdc`` in the flow alone).
+  The flow counts output budgets from a register that can share 0.1 ns of the
+  tree with the launching register, which a chip's capture register never
+  does.
+- The ECO stage brings hold back to its 0.1 ns margin on the extracted wires.
+
+Flat timing
+-----------
 
 ``make check-flat-timing`` times the top with the detector's routed netlist
 linked into its four instances, each level on its sign-off extraction, in
 every mode at the slow and fast corners, one corner a session. The port
 budgets count from the same registers as in the top's own sign-off (see
 ``checks/README.rst``), so flat and hierarchical timing differ only in the
-detector, which the top's sign-off sees through its timing views.
-
-Sign-off reads the standard cells from the stock flow's platform, Liberty
-revision 0.1.3. The layout flow, and with it the detector's timing views,
-reads the kit's own copy, revision 0.1.4, whose pins have wider capacitance
-ranges; the delay tables are nearly the same. The flow therefore repairs
-against slightly slower cells than sign-off judges. Flat timing reads
-revision 0.1.3 like sign-off. With 0.1.4 (``CHECK_STD_LIB_DIR`` set to the
-kit's folder) it misses hold by 0.029 ns on ``scan_out[52]`` at the fast
-corner in every mode, an output that the tester samples only in shift and
-whose hold the top's budget of 0 ns holds in every mode; setup then has
-+0.086 ns (layout of ``39b350e``). Before the top's setup margin was raised
-(layout of ``a8f57b0``), 0.1.4 also missed setup by 0.091 ns on
-``in_data[19]``. Closing hold on the newer revision would need a larger hold
-margin on the top's scan outputs and a new whole run; it is listed as open in
-the README.
+detector, which the top's sign-off sees through its timing views. It also
+gives the worst slack through each port group of the instances, which shows
+that every instance port meets the detector's own budgets.
+``make check-flat-timing-kit`` repeats it on revision 0.1.4. On the layouts
+of ``f407f4f`` the first gives +0.470 ns of setup and +0.100 ns of hold and
+the second +0.219 and +0.074 ns, both in every mode
+(``runs/liberty_revision.rst``).

@@ -1,7 +1,10 @@
 ECO trial on the top's west inputs
 ==================================
 
-Decided: not adopted. The flow's ECO stage is unchanged.
+Decided: the trial was not adopted. The cause of its setup loss is given
+below. The ECO stage now brings hold back to its margin on the extracted wires
+(``46a6cdb``), and the few delay cells that the re-laid top keeps on the west
+inputs stay.
 
 Cause looked at
 ---------------
@@ -66,3 +69,61 @@ than the flow's own extraction. With a margin of 0.2 ns (``39b350e``) the
 flow's routed top reads +0.325 ns setup and +0.089 ns hold, and the sign-off
 command's slack check +0.244 ns setup and +0.078 ns hold; the whole run is in
 ``runs/signoff_top_margin.rst``.
+
+Cause of the trial's setup loss
+-------------------------------
+
+The trial's database was read again at the slow corner on its own extraction.
+Its worst setup paths are all ``in_data[21]`` into the write registers of the
+eight queue slots (``u_queue.g_slot[*].u_sram.din_pin[21]``). The port's input
+buffer drives one trunk net that fans out to the eight slots along the queue
+column, and the hold repair of the trial put its delay on that trunk: it sized
+the trunk's repeater ``rebuffer1469`` up to a ``sg13g2_dlygate4sd3_1`` and
+added ``hold6508`` (``sg13g2_dlygate4sd1_1``) behind it. Delay cells are weak
+drivers, and on the trunk's 0.12 pF they take 1.29 and 0.98 ns.
+
+.. code-block:: text
+
+   in_data[21] (in)                              4.802
+   input4205/X (sg13g2_buf_1)           0.359    5.161
+   rebuffer1469/X (sg13g2_dlygate4sd3_1) 1.291   6.452
+   hold6508/X (sg13g2_dlygate4sd1_1)    0.984    7.436
+   u_queue.g_slot[1].u_sram.din_pin[21]$_DFF_P_/D  7.453
+   slack (MET)                                   0.073
+
+The cells that the trial took off sat between the port and its input buffer,
+where they drive one buffer input and cost each path their own delay once. Put
+back behind the fan-out, the same hold margin cost every slot's path the
+delay of a weak cell on a long net, so setup fell although the repair found
+no setup endpoint to work on. Removing port-side delay cells therefore only
+pays where the hold that they buy is not needed again behind the fan-out.
+
+The re-laid top
+---------------
+
+With the flow on the Liberty that sign-off reads (revision 0.1.3, ``2fecbc6``),
+the global-route repair no longer pads the west inputs: the routed top of
+``f407f4f`` has 4 delay cells on the 51 west input ports (four
+``sg13g2_buf_1``, against 30 delay cells before), and the ECO stage brings
+hold to its 0.1 ns margin on the extracted wires. The flow's figures on the
+west inputs (nominal extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - Delay cells on the west inputs
+     - Setup, slow
+     - Hold, fast
+   * - ``39b350e``, Liberty 0.1.4 in the flow
+     - 30
+     - +0.325 (worst of the top)
+     - +0.089 (worst of the top)
+   * - ``f407f4f``, Liberty 0.1.3, ECO hold repair to margin
+     - 4
+     - +0.830
+     - +0.147
+
+The four cells stay: each delays one port's path by one small buffer, the west
+inputs keep +0.83 ns of setup, and their hold is above the margin with them.
