@@ -113,6 +113,9 @@ help:
 	@echo "  equiv-selftest  the equivalence check on a spoiled netlist, which must fail"
 	@echo "  early      early sign-off run on the placed level"
 	@echo "  ci         all and both self-tests for both levels, then the checks of checks/ci.mk"
+	@echo "  signoff    both levels from RTL to GDS, both sign-off runs and every project check (make signoff-help)"
+	@echo "  views      hand-off views of both levels in build/views, with a manifest and a read-back check"
+	@echo "  views-check-selftest  the views check on spoiled copies, which must fail"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
@@ -371,3 +374,4 @@ include checks/checks.mk
 include tools/equiv.mk
 include checks/ci.mk
 include checks/signoff.mk
+include flow/views.mk
