@@ -48,7 +48,7 @@ check-tm2-spacing-selftest:
 
 # Steps of the sign-off, in order
 SIGNOFF_STEP_LIST := flow-detector flow-top signoff-detector signoff-top scan-shift xprop bist-netlist flat flat-kit \
-  ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top
+  ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS)
 
@@ -67,6 +67,7 @@ step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
 step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
 step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=msdd_detector check route-check
 step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=msdd_top check route-check
+step.views = $(SIGNOFF_MAKE) views
 
 # Steps that must have passed first, when they ran
 # The top reads the detector's views and GDS, and the netlist and layout checks read both levels.
@@ -76,6 +77,7 @@ needs.signoff-detector := flow-detector
 needs.signoff-top := flow-top
 needs.layout-checks-detector := flow-detector
 needs.layout-checks-top := flow-top
+needs.views := signoff-detector signoff-top
 $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
 
 # Run one step into its own folder, or write down why it did not run

@@ -159,6 +159,14 @@ def judge_power_sources(log, start, code):
     return passed, f"feed at both ends of {found['VDD']} VDD and {found['VSS']} VSS TopMetal2 stripes"
 
 
+def judge_views(log, start, code):
+    passed = {level: bool(re.search(rf"^views check: {level} passed", log, re.MULTILINE))
+              for level in ("msdd_detector", "msdd_top")}
+    manifest = last_match(r"^manifest: (\d+ views of commit \S+)", log, "manifest line")
+    return all(passed.values()), f"{manifest}, read-back check passed at " + \
+        (" and ".join(level for level, ok in passed.items() if ok) or "neither level")
+
+
 def judge_antenna(log, start, code):
     passed = verdict_line("ANTENNA STRICT", log)
     markers = last_match(r"^antenna: (\d+) markers in all$", log, "marker count")
@@ -203,6 +211,7 @@ JUDGES = {
     "flat-kit": judge_flat("build/checks/flat_timing_kit"),
     "ir-bist": judge_ir,
     "power-sources": judge_power_sources,
+    "views": judge_views,
     "antenna": judge_antenna,
     "tm2": judge_tm2,
     "layout-checks-detector": judge_layout_checks,
