@@ -375,3 +375,4 @@ include tools/equiv.mk
 include checks/ci.mk
 include checks/signoff.mk
 include flow/views.mk
+include checks/index.mk

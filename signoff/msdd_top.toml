@@ -16,12 +16,13 @@ gds = "build/msdd_top/final.gds"
 
 # Modes
 
-# Checkers bound inside the design: the SRAM enable guard on all 20 macros and the dispatch order probe
+# Checkers bound inside the design: the SRAM enable guard on all 20 macros, the dispatch order probe and
+# the array index bounds of every engine and result unit, in every run of the main bench
 [[extra_bench]]
 top = "msdd_tb"
-files = ["tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_tb.sv"]
+files = ["tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_index_checker.sv", "tb/msdd_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=workload +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
+plusargs = ["+test=workload +inside", "+test=uncontended +inside", "+test=doppler +inside", "+test=config +inside", "+test=framing +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=bist_grant +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+11", "+test=resets_commit +inside +verilator+rand+reset+2 +verilator+seed+23", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
 
 [[mode]]
 name = "func"

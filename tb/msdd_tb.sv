@@ -997,6 +997,10 @@ module msdd_tb;
         fail($sformatf("%0d engine clock gates probed, expected %0d", gate_count, DETECTORS * ENGINES));
       else
         check_engine_clocks();
+`ifdef MSDD_INDEX_CHECKER
+      if (msdd_index_pkg::index_report() > 0)
+        fail("the array index checkers did not cover every engine and result unit");
+`endif
     end
     if (guard_errors + probe_errors > 0)
       fail($sformatf("%0d macro guard and %0d probe errors", guard_errors, probe_errors));
