@@ -250,11 +250,19 @@ module msdd_tb;
   longint      worst_latency = 0;
   longint      worst_uncontended = 0;
   longint      previous_last_in = -1000000;
-  logic [15:0] next_desc = 16'h1000;
+  int          desc_count = 0;
 
+  // Give burst n + 4 the complement of burst n's descriptor, so that the two bursts that an instance
+  // takes in turn drive every bit of the header's descriptor field both ways
   function automatic logic [15:0] new_desc();
-    do next_desc++; while (pending.exists(next_desc));
-    return next_desc;
+    logic [15:0] desc;
+    do begin
+      desc = 16'h1000 + 16'(desc_count / 8 * 4 + desc_count % 4);
+      if (desc_count % 8 >= 4)
+        desc = ~desc;
+      desc_count++;
+    end while (pending.exists(desc));
+    return desc;
   endfunction
 
   function automatic bit result_matches(ref logic [31:0] expected [MAX_CASES * 9], input int case_index,
