@@ -3,7 +3,7 @@
 SIGNOFF := signoff
 CI_DIR := build/ci
 CI_STEPS := ci-model ci-unit ci-early ci-equiv check-netlists check-power-sources check-power-sources-selftest \
-  check-tm2-spacing check-tm2-spacing-selftest check-antenna-strict-selftest check-ir-bist \
+  check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest check-antenna-strict-selftest check-ir-bist \
   check-ir-bist-selftest check-index-selftest check-index-proof check-index-proof-selftest ci-function
 
 .PHONY: ci-checks ci-model ci-unit ci-function early ci-early ci-equiv

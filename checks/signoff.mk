@@ -8,7 +8,7 @@ SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 TM2_WORK := build/tm2_work
 
-.PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest
+.PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest
 
 signoff-help:
 	@echo "Sign-off targets:"
@@ -18,6 +18,7 @@ signoff-help:
 	@echo "             and SIGNOFF_ARGS is added to both sign-off runs (for example --record)"
 	@echo "  check-tm2-spacing  TopMetal2 wide-line spacing on the GDS of both levels"
 	@echo "  check-tm2-spacing-selftest  the TopMetal2 check on a planted pair, which must fail"
+	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on one true pass and five bad logs"
 	@echo "Runs use THREADS=$(THREADS) threads."
 
 # TopMetal2 wide-line spacing
@@ -45,6 +46,11 @@ check-tm2-spacing-selftest:
 	  grep "^tm2: " $$log.$$2 | tail -n 1; \
 	done; \
 	echo "tm2 self-test: failed on exactly the planted pair, a missing GDS and an empty layer, as it must"
+
+# The summary must pass a true sign-off pass alone, and fail a FAIL verdict, a PASS line over a failed report,
+# another level's verdict, a log cut off before its verdict and a missing report.
+check-signoff-summary-selftest:
+	@checks/signoff_summary_selftest.sh
 
 # Steps of the sign-off, in order
 SIGNOFF_STEP_LIST := flow-detector flow-top signoff-detector signoff-top scan-shift xprop bist-netlist flat flat-kit \

@@ -73,20 +73,23 @@ def judge_signoff(level):
     def judge(log, start, code):
         lines = [line.strip() for line in log.splitlines() if line.strip()]
         last = lines[-1] if lines else ""
-        if not re.fullmatch(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)", last):
-            raise Unparsed(f"last line is not a verdict: '{last[:60]}'")
+        # The verdict line is 'SIGNOFF VERDICT NAME...', with the checks that failed or did not apply after it
+        match = re.match(r"SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR) " + re.escape(level) + r"\b", last)
+        if not match:
+            raise Unparsed(f"last line is not the verdict of {level}: '{last[:60]}'")
+        verdict = match.group(1)
         path = f"build/signoff/{level}/report.json"
         try:
             report = json.loads(fresh(path, start))
             figures = report["figures"]
             setup, hold = float(figures["setup_slack_ns"]), float(figures["hold_slack_ns"])
         except (TypeError, ValueError, KeyError) as error:
-            raise Unparsed(f"{last}, no slack figures in {path} ({error!r})")
+            raise Unparsed(f"SIGNOFF {verdict}, no slack figures in {path} ({error!r})")
         failed = [name for name, check in report.get("checks", {}).items() if check.get("status") == "fail"]
-        figure = f"{last}, setup {slack(setup)}, hold {slack(hold)}"
+        figure = f"SIGNOFF {verdict}, setup {slack(setup)}, hold {slack(hold)}"
         if failed:
             figure += f", failed: {' '.join(failed)}"
-        return last == "SIGNOFF PASS" and report.get("verdict") == "PASS", figure
+        return verdict == "PASS" and report.get("verdict") == "PASS" and not failed, figure
     return judge
 
 
