@@ -86,7 +86,7 @@ export BLOCK_CLOCK_REPORT := build/msdd_detector/reports/clock_final.rpt
 
 export NETLIST := $(BUILD)/synth/$(LEVEL).v
 
-.PHONY: help all ci synth floorplan scan pdn stitch place cts groute route eco final gds abstract image check check-selftest route-check route-check-selftest tool-versions clean-level FORCE
+.PHONY: help all ci synth floorplan scan pdn stitch place cts groute route eco final gds abstract image doc-image check check-selftest route-check route-check-selftest tool-versions clean-level FORCE
 
 help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top:"
@@ -104,6 +104,7 @@ help:
 	@echo "  gds        final.gds, with the detector's GDS merged at the top"
 	@echo "  abstract   detector LEF and timing models at the slow, typical and fast corners"
 	@echo "  image      pictures of the placed and routed level in build/LEVEL/images"
+	@echo "  doc-image  the routed picture in doc/images, at the documents' scale, from the built layout"
 	@echo "  check      floorplan and scan rules on the placed level"
 	@echo "  check-selftest  the check on a spoiled copy, which must fail"
 	@echo "  route-check     constraints, macros, supplies, wiring, router and antenna rules, slack"
@@ -312,6 +313,15 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
 image: $(BUILD)/images/place.png $(BUILD)/images/route.png
+
+# The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
+DOC_IMAGE_RESOLUTION.msdd_top := 3.7
+DOC_IMAGE_RESOLUTION.msdd_detector := 1.8
+doc-image:
+	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
+	@mkdir -p $(LOGS)
+	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION.$(LEVEL)) \
+	  $(VIEWER_RUN) -log $(LOGS)/doc_image.log $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check
 check: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
