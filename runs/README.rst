@@ -6,7 +6,7 @@ corners, in ns; hold is at the fast corner. A dash marks a figure that the run
 did not produce. The records beside this file give the cause and fix.
 
 ``signoff.csv`` is generated: the sign-off command writes it when run with
-``--record`` (last at ``515509f`` for the detector and ``39b350e`` for the top), and later whole runs compare their
+``--record`` (last in the release run at ``1da6201``, both levels), and later whole runs compare their
 figures against it.
 
 .. list-table::
@@ -181,6 +181,42 @@ figures against it.
      - +0.244
      - 0
      - +0.078
+     - 0
+     - 0
+     - 0.950 and 5.906 die
+   * - Liberty 0.1.3 in every step; flat top on 0.1.4 (``liberty_revision``)
+     - both
+     - flat timing
+     - +0.219
+     - 0
+     - +0.074
+     - -
+     - -
+     - -
+   * - Stripe-end supply feed, ``func`` and BIST (``ir_feed``)
+     - top
+     - IR drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.648% and 0.326%
+   * - Own bench alone at the release count (``mutants_release``)
+     - both
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 and 25 of 30
+   * - Release 1.0 at ``1da6201``, ``make signoff`` and ``--release`` (``release_1_0``)
+     - both
+     - sign-off
+     - +0.470
+     - 0
+     - +0.119
      - 0
      - 0
      - 0.950 and 5.906 die

@@ -1,6 +1,102 @@
 Flat timing of both levels
 ==========================
 
+Release run
+-----------
+
+``make check-flat-timing`` and ``make check-flat-timing-kit`` as steps of
+``make signoff`` in the release run at commit ``1da6201``
+(``release_1_0``), on the outputs of that run's whole sign-off of both
+levels, one corner a session. Every mode meets setup and hold at both corners
+with both Liberty revisions. The blocks below are the head of each check's own
+``summary.rpt``.
+
+Revision 0.1.3, the one that sign-off reads::
+
+   Flat timing of msdd_top with four msdd_detector instances
+   Source: routed layouts and per-corner extraction from the sign-off outputs in build/signoff
+   Clocks: propagated
+   Standard cells: /opt/orfs/flow/platforms/ihp-sg13g2/lib, Liberty revision 0.1.3
+
+   mode   corner     setup  setup tns      hold   hold tns
+   func   slow      0.470      0.000     0.368      0.000
+   func   fast      2.313      0.000     0.100      0.000
+   bist   slow      0.470      0.000     0.368      0.000
+   bist   fast      2.313      0.000     0.100      0.000
+   shift  slow      1.163      0.000     0.368      0.000
+   shift  fast      2.826      0.000     0.100      0.000
+
+Revision 0.1.4, the kit's copy::
+
+   Flat timing of msdd_top with four msdd_detector instances
+   Source: routed layouts and per-corner extraction from the sign-off outputs in build/signoff
+   Clocks: propagated
+   Standard cells: /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib, Liberty revision 0.1.4
+
+   mode   corner     setup  setup tns      hold   hold tns
+   func   slow      0.219      0.000     0.350      0.000
+   func   fast      2.241      0.000     0.074      0.000
+   bist   slow      0.219      0.000     0.350      0.000
+   bist   fast      2.241      0.000     0.074      0.000
+   shift  slow      1.137      0.000     0.350      0.000
+   shift  fast      2.813      0.000     0.074      0.000
+
+Worst slack through the port groups of the four detector instances, 0.1.3,
+in ns ("none": no path of that kind). ``doc/integration.rst`` holds these
+against the detector's budgets::
+
+   Worst slack through each port group of the four detector instances (none: no path)
+   func slow, port group smp_*   208 pins  setup    2.706  hold    0.617
+   func slow, port group res_*   144 pins  setup    2.177  hold    0.724
+   func slow, port group cfg_*   288 pins  setup    0.908  hold    0.860
+   func slow, port group bist_*   20 pins  setup    0.788  hold    1.403
+   func slow, port group scan_*  100 pins  setup     none  hold    0.518
+   func slow, port group test_*    4 pins  setup     none  hold     none
+   func slow, port group rst_n     4 pins  setup    0.687  hold     none
+   func fast, port group smp_*   208 pins  setup    5.042  hold    0.100
+   func fast, port group res_*   144 pins  setup    4.819  hold    0.285
+   func fast, port group cfg_*   288 pins  setup    4.563  hold    0.271
+   func fast, port group bist_*   20 pins  setup    4.141  hold    0.514
+   func fast, port group scan_*  100 pins  setup     none  hold    0.134
+   func fast, port group test_*    4 pins  setup     none  hold     none
+   func fast, port group rst_n     4 pins  setup    4.018  hold     none
+   bist slow, port group smp_*   208 pins  setup    2.706  hold    0.617
+   bist slow, port group res_*   144 pins  setup    2.177  hold    0.724
+   bist slow, port group cfg_*   288 pins  setup    0.908  hold    0.860
+   bist slow, port group bist_*   20 pins  setup    0.788  hold    1.403
+   bist slow, port group scan_*  100 pins  setup     none  hold    0.518
+   bist slow, port group test_*    4 pins  setup     none  hold     none
+   bist slow, port group rst_n     4 pins  setup    0.687  hold     none
+   bist fast, port group smp_*   208 pins  setup    5.042  hold    0.100
+   bist fast, port group res_*   144 pins  setup    4.819  hold    0.285
+   bist fast, port group cfg_*   288 pins  setup    4.563  hold    0.271
+   bist fast, port group bist_*   20 pins  setup    4.141  hold    0.514
+   bist fast, port group scan_*  100 pins  setup     none  hold    0.134
+   bist fast, port group test_*    4 pins  setup     none  hold     none
+   bist fast, port group rst_n     4 pins  setup    4.018  hold     none
+   shift slow, port group smp_*   208 pins  setup   36.196  hold    0.617
+   shift slow, port group res_*   144 pins  setup   35.667  hold    0.724
+   shift slow, port group cfg_*   288 pins  setup   34.398  hold    0.860
+   shift slow, port group bist_*   20 pins  setup   34.278  hold    1.403
+   shift slow, port group scan_*  100 pins  setup   21.892  hold    0.518
+   shift slow, port group test_*    4 pins  setup     none  hold     none
+   shift slow, port group rst_n     4 pins  setup    7.287  hold     none
+   shift fast, port group smp_*   208 pins  setup   38.532  hold    0.100
+   shift fast, port group res_*   144 pins  setup   38.309  hold    0.285
+   shift fast, port group cfg_*   288 pins  setup   38.053  hold    0.271
+   shift fast, port group bist_*   20 pins  setup   37.631  hold    0.514
+   shift fast, port group scan_*  100 pins  setup   22.925  hold    0.134
+   shift fast, port group test_*    4 pins  setup     none  hold     none
+   shift fast, port group rst_n     4 pins  setup   12.723  hold     none
+
+On 0.1.3 the worst setup path, +0.470 ns, is inside ``u_det1`` (a derotator
+path, as in the detector's own sign-off) and equals the reset input of
+``u_det3``; the worst hold, +0.100 ns, is at the fast corner on the sample
+bus into an instance. The earlier runs below are kept as they were recorded.
+
+Earlier run at ``39b350e``
+--------------------------
+
 ``make check-flat-timing`` at commit ``39b350e``, on the sign-off outputs of the
 detector's whole run at ``515509f`` and the top's at ``39b350e``, one corner
 a session, with the sign-off command's standard-cell Liberty. Every mode

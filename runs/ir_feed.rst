@@ -34,7 +34,10 @@ Results
 Static drop at the typical corner, worst point of each net read from
 ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. The functional figures come
 from the whole sign-off runs, the BIST figures from ``make check-ir-bist``
-(every instance at its own BIST-mode power, 21.9 mW).
+(every instance at its own BIST-mode power, 21.9 mW). The release run's
+layout is the same as that of ``f407f4f``; its functional power is 0.3 mW
+lower because the bench's descriptor sequence changed the workload's
+activity (``release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +64,16 @@ from the whole sign-off runs, the BIST figures from ``make check-ir-bist``
      - 0.648% (7.77 mV)
      - ``u_det1/VSS``, x 1631.8, y 835.5 um
    * - BIST, layout of ``f407f4f``
+     - stripe ends
+     - 144.0
+     - 0.326% (3.91 mV)
+     - ``u_det1/VSS``, x 1631.8, y 835.5 um
+   * - ``func``, release run at ``1da6201``
+     - stripe ends
+     - 206.8
+     - 0.647% (7.76 mV)
+     - ``u_det1/VSS``, x 1631.8, y 835.5 um
+   * - BIST, release run at ``1da6201``
      - stripe ends
      - 144.0
      - 0.326% (3.91 mV)

@@ -7,19 +7,19 @@ msdd_detector,bench_engines,1
 msdd_detector,bench_latency_cycles,10819
 msdd_detector,bench_traffic_from_ns,407
 msdd_detector,bench_traffic_to_ns,488870
-msdd_detector,cell_area_um2,466118
+msdd_detector,cell_area_um2,470889
 msdd_detector,core_area_um2,931698
 msdd_detector,die_area_um2,950325
 msdd_detector,excepted_endpoints,576
 msdd_detector,exceptions,9
-msdd_detector,hold_slack_ns,0.077948
+msdd_detector,hold_slack_ns,0.12969
 msdd_detector,max_delays_ns,15
 msdd_detector,period_ns,6.51
-msdd_detector,power_mw,45.6561
-msdd_detector,setup_slack_ns,0.308626
-msdd_detector,synth_cells,25390
+msdd_detector,power_mw,46.7892
+msdd_detector,setup_slack_ns,0.470378
+msdd_detector,synth_cells,24705
 msdd_detector,timed_endpoints,23259
-msdd_detector,wire_length_um,1.18407e+06
+msdd_detector,wire_length_um,1.17936e+06
 msdd_top,bench_bist_from_ns,512
 msdd_top,bench_bist_to_ns,33813
 msdd_top,bench_bursts_per_s,58336
@@ -28,17 +28,18 @@ msdd_top,bench_engines,1
 msdd_top,bench_latency_cycles,10819
 msdd_top,bench_traffic_from_ns,407
 msdd_top,bench_traffic_to_ns,488870
-msdd_top,cell_area_um2,231530
+msdd_top,cell_area_um2,238900
 msdd_top,core_area_um2,5.86391e+06
 msdd_top,die_area_um2,5.90642e+06
+msdd_top,die_aspect_ratio,2.04134
 msdd_top,excepted_endpoints,3256
 msdd_top,exceptions,17
-msdd_top,hold_slack_ns,0.078301
+msdd_top,hold_slack_ns,0.119263
 msdd_top,latency_margin_cycles,173
 msdd_top,max_delays_ns,42
 msdd_top,period_ns,6.51
-msdd_top,power_mw,202.357
-msdd_top,setup_slack_ns,0.244394
-msdd_top,synth_cells,5430
+msdd_top,power_mw,206.783
+msdd_top,setup_slack_ns,0.759311
+msdd_top,synth_cells,5403
 msdd_top,timed_endpoints,20140
-msdd_top,wire_length_um,1.36736e+06
+msdd_top,wire_length_um,1.34682e+06
