@@ -3,7 +3,7 @@ Interfaces and registers
 
 This chapter gives what you see at the ports and registers of ``msdd_top`` and
 ``msdd_detector``. It is written so that a testbench can check the block from it
-alone. Timing budgets are in the constraints chapter of the specification.
+alone. Timing budgets are in the chapter :doc:`constraints`.
 
 Top ports
 ---------

@@ -1,0 +1,751 @@
+Chip integration
+================
+
+Drafthorse-MSDD is the multiple-symbol differential GMSK detector of a
+satellite AIS receiver, delivered as one hard macro, ``msdd_top``, in IHP
+SG13G2. Candidate bursts of 256 complex samples enter at the west edge on a
+valid/ready stream, wait in a queue of eight SRAMs and are sent in turn to
+four placed instances of the hardened detector, ``msdd_detector``. Each
+instance searches 32 Doppler hypotheses, decides the 256 bits of the best one
+and returns a nine-word result, which leaves at the east edge. An APB3 slave
+on the north edge holds the configuration, status and counters, and the test
+pins beside it give full scan and a memory BIST over all 20 SRAMs. The core
+runs at 153.6 MHz. You integrate the top as a block with its own supply
+grid. The detector is already placed inside it and needs nothing from you.
+
+The ports, streams, registers and BIST handshake are specified in
+:doc:`interface`, and the timing constraints in :doc:`constraints`. The test
+controller's side of the test pins is in :doc:`test`. Every figure below
+names the run that produced it. Unless a figure names another run, it comes
+from the release run at commit ``1da6201``, which rebuilt both levels from a
+clean checkout with ``make signoff`` and ran the whole sign-off of each and
+every project check on them. The flow's stages and settings are those of
+commit ``f407f4f``; no later commit changes a stage of the flow.
+
+Outline and placement in the SoC
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 14 20
+
+   * - Level
+     - Die, width x height (um)
+     - Core, width x height (um)
+     - Ratio
+     - Placed in
+   * - ``msdd_top``
+     - 3472.32 x 1701.00
+     - 3462.72 x 1693.44
+     - 2.04 : 1
+     - your SoC floorplan, R0
+   * - ``msdd_detector``
+     - 668.64 x 1421.28
+     - 659.04 x 1413.72
+     - 1 : 2.13
+     - the top, as ``u_det0`` to ``u_det3``
+
+Both outlines were fixed at RTL freeze (see RTL freeze in
+:doc:`specification`). The die area is 5.906 mm2 for the top, and the core
+sits 4.80 um inside the die at the west and east and 3.78 um at the south and
+north. In the release run the sign-off reports count 12,111 placed
+cells in the top and 29,135 in the detector, at a utilization of 75.7% of the
+top's core and 64.2% of the detector's, macros included.
+
+Place the top with its west edge toward the burst search that sends the
+samples, its east edge toward the consumer of the decisions, and its north
+edge toward the APB interconnect and the test controller. The south edge
+carries no pins. The sample bus and the result bus run along the south strip
+inside the block, so the west and east pins sit near the south corners. On the
+released layout the ``clk`` pin is centred at y = 33.18 um on the west
+edge, and the centres of the east pins lie between y = 84.84 and 146.58 um.
+
+Pins
+----
+
+Signal pins are placed on the die edge as 0.20 x 0.72 um shapes, at least
+0.96 um apart and at least 20 um from a corner. Pins on the west and east
+edges are on Metal3, and pins on the north edge are on Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 12 38 12
+
+   * - Edge
+     - Span (um from the west or south corner)
+     - Layer
+     - Ports
+     - Pins
+   * - west
+     - 15 to 100
+     - Metal3
+     - ``clk``, ``rst_n``, ``in_*``
+     - 54
+   * - east
+     - whole edge allowed
+     - Metal3
+     - ``out_*``
+     - 34
+   * - north
+     - 20 to 570
+     - Metal4
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+   * - north
+     - 610 to 3450
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_*``
+     - 117
+
+Layers
+------
+
+The top routes its signals on Metal2 to TopMetal1, over its whole outline
+outside the instances. Its grid uses Metal1 rails, Metal5 over the SRAMs,
+vertical TopMetal1 straps and horizontal TopMetal2 straps, and TopMetal2
+carries nothing else. The detector routes on Metal2 to Metal5, and its
+abstract closes Metal1 to TopMetal1 over its whole outline, so the top can
+cross an instance only on TopMetal2. The top's abstract in the hand-off views
+of the release run obstructs every layer from Metal1 to TopMetal2
+over the whole die (3472.32 x 1701.00 um), and its only shapes on TopMetal2
+are its supply pins, the straps described below. Plan no chip wiring over the
+top, and reach the block only at its edge pins and at the ends of its
+TopMetal2 straps.
+
+Supply
+------
+
+The top has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply pins
+are its TopMetal2 straps, which run west to east across the core from
+x = 4.80 um to 3467.52 um for ``VDD`` and to 3468.92 um for ``VSS``. Each
+strap is 5 um wide, so the wide-line spacing rule never applies between them,
+and each net repeats at a pitch of 40 um, with ``VSS`` at y = 13.78 um plus
+multiples of 40 um and ``VDD`` 20 um above each. That gives 42 ``VDD`` and
+43 ``VSS`` straps in the top's abstract. The straps drop onto the instances'
+TopMetal1 supply pins and onto the top's own TopMetal1 straps.
+
+You must feed the block from the SoC's core ring on TopMetal1 at both ends of
+every strap. On the west side and on the east side, a ring segment of each net
+must join the end of every strap of that net. The feed must carry the top's
+whole supply current, four instances included, which enters through the two
+sides together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Workload
+     - Power
+     - Current at 1.2 V
+     - Source
+   * - Functional, sustained traffic at 58,336 bursts/s
+     - 206.8 mW
+     - 172.3 mA
+     - top's whole sign-off in the release run
+   * - BIST, the March on all 20 macros
+     - 144.0 mW
+     - 120.0 mA
+     - ``make check-ir-bist`` in the release run
+
+Both figures are at the typical corner (1.20 V, 25 C), with activity from a
+simulation without cell delays, so glitch power is left out. The functional
+activity is counted over the testbench's ``workload`` run from 407 to
+488,870 ns, and the BIST activity over the March of its ``bist`` run, from
+512 to 33,813 ns. The top's figures take each instance at the power of the
+detector's own runs, 46.85 mW in functional use and 21.9 mW in BIST mode.
+Size the ring with your own margin for the fast corner at 1.32 V.
+
+The top's sign-off feeds its IR analysis at the ends of the straps, at 84
+points on ``VDD`` and 86 on ``VSS``, each half a strap width inside the end of
+its strap. ``make power-sources`` writes these points from the routed top into
+``signoff/msdd_top.sources.toml``, which the top's sign-off configuration
+includes, and ``make check-power-sources`` fails when the file no longer
+matches the routed top.
+
+On that feed, the top's whole sign-off in the release run gives a static drop
+of 0.647% in functional use, and ``make check-ir-bist`` in the same run gives
+0.326% in BIST mode. The top is allowed 1.5%, which is half
+of the 3% per rail that the top and an instance share. In both modes the
+worst point is on the ``VSS`` pins of ``u_det1`` at x = 1,632 um,
+y = 836 um, near the middle of the die and as far from both ring segments as
+a point can be. The drop inside an instance comes on top of the top's, at
+0.070% in functional use and 0.081% in BIST mode in the detector's own runs,
+so the drop at a cell is at most 0.72% in all. The drop in your ring and
+package is not included, and current density in the straps was not judged.
+The run record *IR drop on the chip's supply feed* compares this feed with
+the earlier one over the whole length of every strap.
+
+What is left to the chip
+------------------------
+
+The block is delivered without the following, and your chip flow must supply
+or check each of them:
+
+- Metal fill and the density rules. The layouts carry no fill, and the
+  density checks were not run at either level.
+- Pads and their ESD protection. The block has no pad cells, and its ports
+  were timed with the drivers and loads of the port budgets below.
+- The seal ring.
+- The core supply ring and the feed described above.
+- Decoupling. The block contains no decoupling cells, because the kit's
+  decap cells break a Metal1 rule, so the rows are filled with plain fill
+  cells. All decoupling must come from the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 14 14 14
+
+   * - Clock
+     - Pin
+     - Domain
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``clk``
+     - west
+     - core, both levels
+     - 6.51 ns (153.6 MHz)
+     - 6.51 ns
+     - 40 ns
+   * - ``pclk``
+     - north
+     - APB slave and registers
+     - 20 ns (50 MHz)
+     - 20 ns
+     - 40 ns
+
+The core clock should come from your PLL, and ``pclk`` from the APB
+interconnect's clock. ``clk`` and ``pclk`` are asynchronous in every mode,
+and the block assumes no phase or frequency relation between them. Every
+crossing is synchronized inside the block through two-flop synchronizers,
+with held data behind a four-phase request and acknowledge. The block was
+timed with ``pclk`` at 20 ns, and the testbench ran it at that period only, so
+do not run ``pclk`` faster than 50 MHz.
+
+The block was closed with 0.2 ns of setup uncertainty and 0.05 ns of hold
+uncertainty on both clocks, in every mode. The jitter of your clock sources
+must fit within these margins. Every clock pin is assumed to be driven by
+sg13g2_buf_4, so drive ``clk`` and ``pclk`` with at least that strength.
+
+Inside the top, ``clk`` runs east along the south strip with a tap at each
+instance, and up the queue column to the north strip. The mean arrival at the
+top's registers after the ``clk`` and ``pclk`` pins, measured in the top's
+whole sign-off in the release run, is given below. The port budgets count from
+this arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean register arrival (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.111
+     - 1.334
+     - 0.896
+   * - ``pclk``
+     - 0.575
+     - 0.359
+     - 0.238
+
+In ``func`` and ``bist`` the registers at the ports lie within 0.086 ns of
+that mean for ``clk`` and 0.012 ns for ``pclk`` at the slow corner, where
+sign-off allows 0.5 ns and 0.6 ns. In ``shift`` the spread for ``clk`` is
+0.120 ns, against 1.2 ns allowed.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain, so their release needs no timing relation
+to either clock. Each detector instance synchronizes ``rst_n`` itself. Keep
+the domain's clock running for the minimum length, because the length is
+counted in its cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Effect when applied alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - The core returns to reset and every burst and result in it is lost
+       without counting. ``in_ready`` stays 0 until the APB domain has sent
+       the committed configuration again and the core has applied it. The APB
+       registers keep their values.
+   * - ``presetn``
+     - 2 ``pclk`` cycles
+     - The APB registers and the committed configuration return to their
+       reset values. The core runs on with its current configuration until
+       the reset-value set arrives, and a BIST session runs to its end.
+
+Apply both resets together at power-up. The testbench's ``resets`` run
+applies each reset alone and both together at these minimum lengths, in
+traffic, and passed in the whole sign-off runs of the release run. The access
+rules during each reset are in Resets of :doc:`interface`. The spread of the
+assertion inside the top is bounded to 6 ns in ``func`` and ``bist`` and to
+16 ns in ``shift``.
+
+Top port budgets
+----------------
+
+A budget is the delay outside the block, counted from the mean clock arrival
+at the top's registers in the table above. What is left of the period after
+the setup uncertainty belongs to the inside. The budgets are the same in the
+``func``, ``bist`` and ``shift`` modes, and sign-off judges them as given in
+``constraints/msdd_top/ports.sdc`` and the ``[[timing.port]]`` entries of
+``signoff/msdd_top.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 8 9 9 9 9 14
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input max (ns)
+     - Input min (ns)
+     - Output max (ns)
+     - Output min (ns)
+     - Driver or load
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_data``, ``in_desc``
+     - west
+     - ``clk``
+     - 2.9
+     - 0.0
+     -
+     -
+     - sg13g2_buf_4
+   * - ``in_ready``
+     - west
+     - ``clk``
+     -
+     -
+     - 2.9
+     - 0.0
+     - 10 fF
+   * - ``out_valid``, ``out_first``, ``out_data``
+     - east
+     - ``clk``
+     -
+     -
+     - 2.6
+     - 0.0
+     - 10 fF
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - north
+     - ``pclk``
+     - 8.0
+     - 0.0
+     -
+     -
+     - sg13g2_buf_4
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - north
+     - ``pclk``
+     -
+     -
+     - 8.0
+     - 0.0
+     - 10 fF
+   * - ``test_mode``, ``scan_en``, ``bist_start``, ``scan_in[54:0]``
+     - north
+     - ``clk``
+     - 16.0
+     - 0.0
+     -
+     -
+     - sg13g2_buf_4
+   * - ``scan_in[55]``
+     - north
+     - ``pclk``
+     - 16.0
+     - 0.0
+     -
+     -
+     - sg13g2_buf_4
+   * - ``scan_out[54:0]``, ``bist_done``, ``bist_fail``
+     - north
+     - ``clk``
+     -
+     -
+     - 16.0
+     - 0.0
+     - 10 fF
+   * - ``scan_out[55]``
+     - north
+     - ``pclk``
+     -
+     -
+     - 16.0
+     - 0.0
+     - 10 fF
+   * - ``clk``, ``rst_n``
+     - west
+     -
+     -
+     -
+     -
+     -
+     - sg13g2_buf_4
+   * - ``pclk``, ``presetn``
+     - north
+     -
+     -
+     -
+     -
+     -
+     - sg13g2_buf_4
+
+A minimum of 0.0 ns means that your side must hold an input until the
+reference edge, and that an output keeps its old value until that edge. The
+clocks and resets have no budget, and the test pins are described from the
+test controller's side in :doc:`test`.
+
+The outputs hold longer than that. The flow repairs hold at every output port
+against a budget 0.15 ns tighter than the table's, because its reference
+register can share part of the clock tree with the output registers, which a
+chip's capture register never does, and because the kit's newer Liberty reads
+these paths faster. Sign-off judges the 0 ns budget. In the top's whole
+sign-off in the release run the least output hold is +0.274 ns, on
+``apb_prdata[0]`` at the fast corner. Time your side against the 0 ns budget
+all the same, since only the budget is part of the hand-off.
+
+Chip timing must use the same reference. When you time the interface with
+the top's Liberty models, the arrival is inside their arcs. When you balance
+the chip's clock tree, give the top's ``clk`` and ``pclk`` pins the insertion
+delays of the table above, so that the neighbouring registers are clocked at
+the top's mean arrival and not at its pins.
+
+Detector instance budgets
+-------------------------
+
+You do not time the instances yourself, but their budgets bound what the top
+can do around them, and the flat timing of the top shows that the top meets
+them. Each instance is timed against these budgets in its own sign-off
+(``signoff/msdd_detector.toml``, ``[[timing.port]]``), counted from the mean
+clock arrival at the instance's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 9 9 9 9 24
+
+   * - Ports
+     - Dir
+     - ``func`` max (ns)
+     - ``bist`` max (ns)
+     - ``shift`` max (ns)
+     - Min (ns)
+     - Driver or load
+   * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_data``,
+       ``smp_desc``, ``res_grant``
+     - in
+     - 2.0
+     - 2.0
+     - 2.0
+     - 0.0
+     - sg13g2_buf_4
+   * - ``smp_free``, ``res_req``, ``res_valid``, ``res_first``, ``res_data``
+     - out
+     - 2.0
+     - 2.0
+     - 2.0
+     - 0.0
+     - 10 fF
+   * - ``cfg_doppler_base``, ``cfg_doppler_delta``, ``cfg_forget``,
+       ``bist_start``
+     - in
+     - 3.5
+     - 3.5
+     - 3.5
+     - 0.0
+     - sg13g2_buf_4
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 3.5
+     - 3.5
+     - 3.5
+     - 0.0
+     - 10 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 20.0
+     - 20.0
+     - 20.0
+     - 0.0
+     - sg13g2_buf_4
+   * - ``scan_out``
+     - out
+     - 20.0
+     - 20.0
+     - 20.0
+     - 0.0
+     - 10 fF
+
+In ``func`` and ``bist``, setup is not checked from ``scan_in`` or to
+``scan_out``, because ``scan_en`` is held at 0. The raw ``rst_n`` is bounded
+to 3.0 ns inside the instance in ``func`` and ``bist`` and to 12.0 ns in
+``shift``. The timing views that the top reads leave the input drivers out,
+because a timing model would otherwise count the clock port's driver into
+every arc.
+
+The budgets come from the top's floorplan, with 0.3 ns clock to output,
+0.35 ns setup, 0.5 ns/mm of buffered route and 0.3 ns of skew between the two
+levels at the slow corner. The bus stage flops sit in the south strip within
+about 0.4 mm of each instance's data pins, so the top needs 0.8 ns for an
+input and 0.85 ns for an output, and a 2.0 ns budget leaves the instance
+4.31 ns. The configuration register and the BIST control sit in the
+north-west corner, about 3.1 mm along the north strip from the farthest
+instance pin on ``u_det3``, so the top needs 2.15 ns and 2.2 ns, and a 3.5 ns
+budget leaves 2.81 ns. The test pins have the top's own 16 ns budget outside
+and then up to 2.8 mm to the instance pin, which makes 17.7 ns for an input
+and 18.05 ns for an output against 20.0 ns. The full derivation is in Detector
+port budgets of :doc:`constraints`.
+
+Flat timing of the top, with the detector's routed netlist and sign-off
+extraction in all four instances, shows what is left of these budgets. The
+table gives the worst slack through each port group of the four instances,
+setup at the slow corner and hold at the fast corner, where each is worst
+(``make check-flat-timing`` on the sign-off outputs of the release run,
+Liberty revision 0.1.3). The ``func`` and ``bist`` modes give
+the same slack in every group, and hold is the same in all three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 20 22
+
+   * - Port group
+     - Pins
+     - Setup, ``func`` and ``bist`` (ns)
+     - Setup, ``shift`` (ns)
+     - Hold, every mode (ns)
+   * - ``smp_*``
+     - 208
+     - +2.706
+     - +36.196
+     - +0.100
+   * - ``res_*``
+     - 144
+     - +2.177
+     - +35.667
+     - +0.285
+   * - ``cfg_*``
+     - 288
+     - +0.908
+     - +34.398
+     - +0.271
+   * - ``bist_*``
+     - 20
+     - +0.788
+     - +34.278
+     - +0.514
+   * - ``scan_*``
+     - 100
+     - no path
+     - +21.892
+     - +0.134
+   * - ``test_*``
+     - 4
+     - no path
+     - no path
+     - no path
+   * - ``rst_n``
+     - 4
+     - +0.687
+     - +7.287
+     - no path
+
+The hold through ``smp_*``, on the sample bus into ``u_det3``, is also the
+worst hold of the whole flat top. The ``rst_n`` line leaves out the path of
+the raw ``rst_n`` to the reset synchronizer of ``u_det3`` in ``func`` and
+``bist``, which flat timing lists on its own. It arrives 5.31 ns after the
+top's pin and meets the 6 ns bound on the assertion by +0.470 ns at the slow
+corner. On the kit's Liberty revision 0.1.4 (``make check-flat-timing-kit``
+on the same layouts) every group keeps positive slack, 0.02 to 0.07 ns less
+than in the table, with the least setup at +0.646 ns on ``rst_n`` and the
+least hold at +0.074 ns on ``smp_*``.
+
+Corners, derates and uncertainty
+--------------------------------
+
+Both levels were closed with the same set, in each of the ``func``, ``bist``
+and ``shift`` modes, on parasitics extracted from the layout. The kit's
+extraction rules are nominal only, so the slow and fast corners take the
+nominal capacitance times 1.12 and 0.88.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 18 34
+
+   * - Corner
+     - Supply, temperature
+     - Wires
+     - Checks
+     - Note
+   * - slow
+     - 1.08 V, 125 C
+     - max RC
+     - setup, hold
+     - binds setup
+   * - typical
+     - 1.20 V, 25 C
+     - nominal
+     - setup, hold, power, IR, clock slew
+     - clock pins at most 150 ps
+   * - fast
+     - 1.32 V, -40 C
+     - min RC
+     - setup, hold
+     - binds hold. The SRAM models are the kit's fast models at -55 C.
+
+Cell and net delays are derated by 5% early and 5% late for on-chip
+variation, and every clock carries the uncertainty given in Clocks above.
+
+.. list-table:: Worst slack over the three modes, whole sign-off runs of the release run
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - detector setup
+     - detector hold
+     - top setup
+     - top hold
+   * - slow
+     - +0.470 ns
+     - +0.368 ns
+     - +0.759 ns
+     - +0.372 ns
+   * - typical
+     - +1.984 ns
+     - +0.230 ns
+     - +1.752 ns
+     - +0.215 ns
+   * - fast
+     - +2.297 ns
+     - +0.130 ns
+     - +2.313 ns
+     - +0.119 ns
+
+The flow repairs hold in its ECO stage to a margin of 0.1 ns on the extracted
+wires, so the hold of both levels at the fast corner sits just above that
+margin. The top's worst hold is into the BIST data pin of a queue SRAM, and
+the detector's into a scan data pin of its traceback.
+
+Every step of both levels reads the standard cells as Liberty revision 0.1.3,
+the copy that sign-off reads, so the hand-off timing models describe the cells
+that were signed off. The kit's newer revision 0.1.4 reads the detector's
+derotator paths up to 0.28 ns slower, so the detector's setup is repaired with
+a margin of 0.4 ns. On 0.1.4 the flat top keeps +0.219 ns of setup at the slow
+corner (``make check-flat-timing-kit`` in the release run), and its
+worst hold is the one through ``smp_*`` given in Detector instance budgets.
+See Standard-cell Liberty in :doc:`constraints` if your chip flow reads 0.1.4.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of both levels into
+``build/views/LEVEL/`` and lists them in ``build/views/manifest.txt``. It then
+reads them back, and fails unless the LEF, the three Liberty models and both
+netlists agree on every signal and supply pin and each SDC file stands alone.
+``make signoff`` rebuilds both levels from a clean checkout, from RTL to GDS,
+and runs every sign-off step on them, which is the sign-off command on each
+level followed by the project's own checks. It writes the views last, from
+the extraction of its own sign-off runs, and ends with a summary of every
+step and MAKE SIGNOFF PASS or FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - View
+     - Contents
+     - Target
+   * - GDS
+     - The level's layout. The top's has the four instances and all 20
+       macros merged into it.
+     - ``make views``
+   * - LEF abstract
+     - Outline, pins and obstructions
+     - ``make views``
+   * - Liberty
+     - Timing models at the slow, typical and fast corners, without input
+       drivers
+     - ``make views``
+   * - Verilog
+     - The routed netlist, with and without supply pins
+     - ``make views``
+   * - SPEF
+     - Sign-off's extraction at each extraction corner (max RC, nominal and
+       min RC)
+     - ``make views``
+   * - SDC
+     - One file for each mode (``func``, ``bist``, ``shift``), written out by
+       the timer with every value spelled out
+     - ``make views``
+   * - Manifest
+     - Size, SHA-256 and commit of every view, and the verdict of the
+       sign-off runs that the SPEF files come from
+     - ``make views``
+   * - Sign-off reports
+     - Every sign-off step of both levels, rebuilt from a clean checkout
+     - ``make signoff``
+
+Check the files you receive against the manifest, and take the views and
+the sign-off reports of one commit.
+
+Note these limits of the views:
+
+- The timing models leave out every path exception given with ``-through``
+  or ``-to``, so a model can be tighter than the block on those paths.
+- The SDC files name the driving cell with
+  ``set_driving_cell -library sg13g2_stdcell_slow_1p08V_125C``. A tool that
+  loads only the fast or typical standard-cell library will not resolve that
+  library, so load the slow library as well or change the name to the
+  library of your corner.
+
+What was signed off
+-------------------
+
+The sign-off command's whole runs of the detector and of the top in the
+release run at ``1da6201`` end in SIGNOFF PASS, in the ``func``, ``bist`` and ``shift`` modes at the three
+corners. They cover timing, DRC and LVS with the instance GDS merged into the
+top, antennas, the supply grid, functional IR drop on the stripe-end feed, the
+testbench on the RTL and on both netlists with coverage and mutants, and the
+equivalence of the routed netlist with synthesis. The project's own checks
+add flat timing across both levels on both Liberty revisions, BIST-mode IR
+drop, the feed points against the routed top, an antenna check that counts a
+diode per layer on the merged GDS, TopMetal2 wide-line spacing, scan shift
+through every chain, known control outputs after reset on the flat netlist, a
+BIST session on the flat netlist, the read-back of the hand-off views and the
+equivalence of the RTL with the routed netlist (``make equiv``).
+
+Open points and weaknesses; the first is a miss at the release bars:
+
+- The release is not signed off at the top. Its release run fails on one
+  check: by the design's own bench alone the top catches 25 of its 30 drawn
+  mutants (83.3%) against a bar of 85% at a release. The detector catches 26
+  (86.7%) and passes its release run. The top's five survivors change no
+  port (``runs/mutants_release.rst``), so this is a limit of the tests, not
+  a known fault of the block.
+- Density rules were not run, and there is no metal fill (see above).
+- Hold at the fast corner is close to the flow's repair margin at both
+  levels (see Corners, derates and uncertainty). On the kit's Liberty
+  revision 0.1.4, flat timing reads the sample bus into ``u_det3`` below that
+  margin, though still positive.
+- The IR figures assume an ideal ring at the ends of the straps. Your ring
+  and package add to the drop.
+- ``make equiv`` does not check glitches on clocks and resets. For the
+  detector it treats an x in the RTL as don't care, because the RTL reads past
+  the end of the rotation multiples and of the decided bits. The extra bench
+  asserts that no used read passes an end.
+- Nothing at chip level was checked here: pads, the package, the chip's
+  clock tree, chip timing across the block's edge and chip-level IR drop.
