@@ -152,7 +152,7 @@ simulation without cell delays, so glitch power is left out. The functional
 activity is counted over the testbench's ``workload`` run from 407 to
 488,870 ns, and the BIST activity over the March of its ``bist`` run, from
 512 to 33,813 ns. The top's figures take each instance at the power of the
-detector's own runs, 46.85 mW in functional use and 21.9 mW in BIST mode.
+detector's own runs, 46.8 mW in functional use and 21.9 mW in BIST mode.
 Size the ring with your own margin for the fast corner at 1.32 V.
 
 The top's sign-off feeds its IR analysis at the ends of the straps, at 84
