@@ -281,11 +281,7 @@ except Unreadable as error:
     sys.exit(1)
 bus_bits = sum(1 for name in ports if "[" in name)
 print(f"views check: {level} netlist has {len(ports)} signal pins ({bus_bits} bus bits)")
-for name in sorted(set(ports) - set(supply_ports)):
-    fail(f"{name} is in {args.netlist} but not in {args.supply_netlist}")
-for name in sorted(set(ports) & set(supply_ports)):
-    if ports[name] != supply_ports[name]:
-        fail(f"{name} is {ports[name]} in {args.netlist} and {supply_ports[name]} in {args.supply_netlist}")
+compare(os.path.basename(args.supply_netlist), {name: direction for name, direction in supply_ports.items() if name in ports}, ports)
 extra = {name: direction for name, direction in supply_ports.items() if name not in ports}
 for name in sorted(set(extra) - set(supplies)):
     fail(f"{name} is a port of {args.supply_netlist} alone but no supply of the level")
