@@ -211,6 +211,15 @@ figures against it.
      - -
      - -
      - 26 and 25 of 30
+   * - Rehearsal of make signoff at ``d7d63f3``, summary FAIL (``release_1_0``)
+     - both
+     - sign-off
+     - +0.470
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die
    * - Release 1.0 at ``1da6201``, ``make signoff`` and ``--release`` (``release_1_0``)
      - both
      - sign-off

@@ -141,6 +141,25 @@ synthesized ones. Power and IR moved slightly from the figures of
 ``f407f4f`` (207.1 mW and 0.648% at the top) because the bench's descriptor
 sequence changed, which changes the workload's activity; the layouts did not.
 
+Earlier attempts
+----------------
+
+Two runs before this one failed and decided the last fix before the release:
+
+- A rehearsal of ``make signoff THREADS=4 SIGNOFF_JOBS=6`` on ``d7d63f3``'s
+  sources (working tree, started 23:51) built both levels and ran every step.
+  It ended MAKE SIGNOFF FAIL: both whole runs failed only on ``record`` (the
+  recorded figures were older) and the top also on ``levels`` (it follows the
+  detector's verdict), as expected without ``--record``; every project check
+  passed; ``views`` did not run. Its summary also showed that the summary
+  read each sign-off verdict line as "last line is not a verdict", so it
+  would have failed a true pass as well. The fix and the summary's self-test
+  are in ``1a14733``.
+- A first release run from a clean clone of ``d7d63f3`` passed both flows and
+  the detector's whole run (SIGNOFF PASS), and was stopped during the top's
+  whole run once that summary fault was found, since its summary would have
+  failed. Its results were not used.
+
 What failed or went unchecked
 -----------------------------
 

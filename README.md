@@ -86,26 +86,26 @@ Open, and weaknesses found by the runs:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.470 ns detector, +0.759 ns top | sign-off |
-| Hold, every corner | no violation | +0.130 ns detector, +0.119 ns top | sign-off |
-| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off |
-| Flat timing, Liberty 0.1.3 | no violation | setup +0.470 ns, hold +0.100 ns, every mode | `make check-flat-timing` |
-| Flat timing, Liberty 0.1.4 | no violation | setup +0.219 ns, hold +0.074 ns, every mode | `make check-flat-timing-kit` |
-| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off |
-| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off |
-| Cells, whole design | about 138,000 (placed) | 128,651 placed (4 x 29,135 + 12,111); 104,223 synthesized (4 x 24,705 + 5,403) | sign-off `placed_cells` and `synth_cells` |
-| Instance utilization | 62% | 64.2% placed | sign-off |
-| Outline | about 2:1 | 3,472.32 x 1,701.00 um, 2.04:1 | sign-off goals |
-| Channels between instances | at most 40 um | 36 um | floorplan check |
-| Static IR drop, functional | 1.5% per level | detector 0.070%, top 0.647% on the stripe-end feed | sign-off |
-| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.081%, top 0.326% on the stripe-end feed | `make check-ir-bist` |
-| TopMetal2 wide-line spacing | 5 um beside a line over 5 um wide, runs over 50 um | no line over 5 um wide, closest long run 15 um | `make check-tm2-spacing` |
-| Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift` |
-| BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist` |
-| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off |
-| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict` |
-| Coverage | 90% lines and branches | lines 100% at both levels; branches 99.8% (498 of 499) detector, 99.8% (655 of 656) top; by the own bench alone 99.6% and 99.7% | sign-off |
-| Mutants, design's own bench | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20; top 25 of 30 (open, one short) and 18 of 20 | `signoff run --release` |
+| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.470 ns detector, +0.759 ns top | sign-off, release run at `1da6201` |
+| Hold, every corner | no violation | +0.130 ns detector, +0.119 ns top | sign-off, release run at `1da6201` |
+| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off, release run at `1da6201` |
+| Flat timing, Liberty 0.1.3 | no violation | setup +0.470 ns, hold +0.100 ns, every mode | `make check-flat-timing`, release run at `1da6201` |
+| Flat timing, Liberty 0.1.4 | no violation | setup +0.219 ns, hold +0.074 ns, every mode | `make check-flat-timing-kit`, release run at `1da6201` |
+| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off, release run at `1da6201` |
+| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off, release run at `1da6201` |
+| Cells, whole design | about 138,000 (placed) | 128,651 placed (4 x 29,135 + 12,111); 104,223 synthesized (4 x 24,705 + 5,403) | sign-off `placed_cells` and `synth_cells`, release run at `1da6201` |
+| Instance utilization | 62% | 64.2% placed | sign-off, release run at `1da6201` |
+| Outline | about 2:1 | 3,472.32 x 1,701.00 um, 2.04:1 | sign-off goals, release run at `1da6201` |
+| Channels between instances | at most 40 um | 36 um | floorplan check, release run at `1da6201` |
+| Static IR drop, functional | 1.5% per level | detector 0.070%, top 0.647% on the stripe-end feed | sign-off, release run at `1da6201` |
+| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.081%, top 0.326% on the stripe-end feed | `make check-ir-bist`, release run at `1da6201` |
+| TopMetal2 wide-line spacing | 5 um beside a line over 5 um wide, runs over 50 um | no line over 5 um wide, closest long run 15 um | `make check-tm2-spacing`, release run at `1da6201` |
+| Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 280 to 290 | `make check-scan-shift`, release run at `1da6201` |
+| BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist`, release run at `1da6201` |
+| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, release run at `1da6201` |
+| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict`, release run at `1da6201` |
+| Coverage | 90% lines and branches | lines 100% at both levels; branches 99.8% (498 of 499) detector, 99.8% (655 of 656) top; by the own bench alone 99.6% and 99.7% | sign-off, release run at `1da6201` |
+| Mutants, design's own bench | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20; top 25 of 30 (open, one short) and 18 of 20 | `signoff run --release`, release run at `1da6201` |
 
 ## Using the repository
 
