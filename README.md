@@ -31,7 +31,8 @@ The release run rebuilt both levels from a fresh clone with an empty `build/`
 by `make signoff` (MAKE SIGNOFF PASS, all 16 steps, 3,014 s at 4 threads for
 the flows and 8 cores for sign-off), then ran `signoff run --release` at both
 levels (`runs/release_1_0.rst`). CI (`.ci/run`) passed in another fresh clone
-of the same commit with an empty `HOME`. Every figure below comes from the
+of the same commit with an empty `HOME`, and again at `17c0a98`, alone at 8
+threads, in 1,710 s (`checks/ci.rst`). Every figure below comes from the
 release run unless its row names another source. The hand-off views are
 written by `make views` (listed in `doc/integration.rst`, not committed). The flow's stages, settings, constraints and RTL
 are those of `f407f4f`; later commits add the hand-off views, the documents'
