@@ -58,7 +58,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # Sources
 RTL_FILES ?= rtl/msdd_pkg.sv $(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Set here, not taken from the environment, so a call for the other level never inherits this level's constraints.
-SDC_FILE := constraints/$(LEVEL)/func.sdc
+SDC_FILE := constraints/$(or $(CONSTRAINTS_LEVEL),$(LEVEL))/func.sdc
 export SDC_FILE
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 
@@ -73,7 +73,7 @@ export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
-ifeq ($(LEVEL),msdd_top)
+ifneq ($(filter msdd_top msdd_top_eco,$(LEVEL)),)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
 export BLOCK_GDS := build/msdd_detector/final.gds
 LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
@@ -84,12 +84,13 @@ endif
 TREE_CORNERS := slow fast
 export BLOCK_CLOCK_REPORT := build/msdd_detector/reports/clock_final.rpt
 
-export NETLIST := $(BUILD)/synth/$(LEVEL).v
+export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 
 .PHONY: help all ci synth floorplan scan pdn stitch place cts groute route eco final gds abstract image doc-image check check-selftest route-check route-check-selftest tool-versions clean-level FORCE
 
 help:
-	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top:"
+	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top, and for LEVEL=msdd_top_eco, the functional"
+	@echo "ECO of the released top (patched sources, synthesis, eco on build/msdd_top/final.odb, then final onwards):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -163,14 +164,14 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@echo "== $(LEVEL) synth"
 	@start=$$(date +%s); \
-	DESIGN=$(LEVEL) SYNTH_DIR=$(@D) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	DESIGN=$(DESIGN_NAME) SYNTH_DIR=$(@D) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	  RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" \
 	  SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1; \
 	status=$$?; \
 	echo "synth $$(( $$(date +%s) - start )) s, $(THREADS) threads, exit $$status" | tee -a $(REPORTS)/stage_times.txt; \
 	grep -iE "^(error|warning)" $(LOGS)/synth.log | head -20; \
 	exit $$status
-	python3 flow/cell_counts.py $@ $(LEVEL) $(@D)/counts.rpt $(SYNTH_LIBS)
+	python3 flow/cell_counts.py $@ $(DESIGN_NAME) $(@D)/counts.rpt $(SYNTH_LIBS)
 
 synth: $(NETLIST)
 
@@ -251,11 +252,16 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 route: $(BUILD)/8_route.odb
 
 # Incremental repair of the routed layout on extracted wires
+# The top's functional ECO starts from the released top's routed layout instead.
+ifeq ($(LEVEL),msdd_top_eco)
+include flow/functional_eco.mk
+else
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,$(call TREE_STAGE,1),$(BUILD)/8_route.odb)
+endif
 
 eco: $(BUILD)/9_eco.odb
 
@@ -282,7 +288,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 gds: $(BUILD)/final.gds
 
 # Detector views for the top
-ifeq ($(LEVEL),msdd_top)
+ifneq ($(filter msdd_top msdd_top_eco,$(LEVEL)),)
 # One call builds the views and the GDS, so the top never meets a detector newer than its own layout.
 $(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
 	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract gds
@@ -312,7 +318,7 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(BUILD)/images/place.png $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
@@ -324,14 +330,15 @@ doc-image:
 	  $(VIEWER_RUN) -log $(LOGS)/doc_image.log $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check
-check: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
+CHECK_DB ?= $(BUILD)/5_place.odb
+check: $(CHECK_DB) checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 	@mkdir -p $(REPORTS)
 	@INPUT_DB=$< $(PNR_RUN) -log $(LOGS)/check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; tail -n 40 $(LOGS)/check.log; exit $$status
 
 # Check self-test
 # The check must fail on a spoiled copy: a turned SRAM, a cell in a halo and a broken chain.
-check-selftest: $(BUILD)/5_place.odb checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
+check-selftest: $(CHECK_DB) checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 	@mkdir -p $(LOGS)
 	@INPUT_DB=$< CHECK_SPOIL=1 $(PNR_RUN) -log $(LOGS)/check_selftest.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E "^(FAIL|check: spoiled)" $(LOGS)/check_selftest.log | head -20; \

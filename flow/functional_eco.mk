@@ -1,0 +1,55 @@
+# Functional ECO of the routed top
+
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE := rtl tb model doc tests design.json
+ECO_TREE_FILES := $(shell find $(ECO_TREE) -type f | sort)
+
+.PHONY: eco-source eco-cone
+
+# Patched copy of the sources
+$(STAMPS)/eco_source.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_TREE_FILES) flow/eco_design.py,$(ECO_PATCHES))
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
+	@echo "== $(LEVEL) eco source"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_TREE) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) build/eco/design.json
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(STAMPS)/synth.sha: $(ECO_SOURCE)/design.json
+
+# Released top
+# One call rebuilds the released top, so the ECO always starts from the layout that its sources give.
+$(RELEASED_DB) $(RELEASED_NETLIST) &: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(RELEASED_LEVEL) final
+
+# Cones of the changed registers
+ECO_CONE := $(BUILD)/eco_cone.tcl
+ECO_BOUNDARIES := $(BLOCK_MASTER) $(SRAMS)
+
+$(STAMPS)/eco_cone.sha: $(NETLIST) $(RELEASED_NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RELEASED_NETLIST) flow/eco_cone.py $(SYNTH_LIBS) $(DETECTOR_VIEWS)/msdd_detector_slow.lib,$(ECO_BOUNDARIES))
+
+$(ECO_CONE): $(STAMPS)/eco_cone.sha
+	@mkdir -p $(REPORTS)
+	@echo "== $(LEVEL) eco cone"
+	python3 flow/eco_cone.py --old $(RELEASED_NETLIST) --new $(NETLIST) \
+	  --lib $(SYNTH_LIBS) $(DETECTOR_VIEWS)/msdd_detector_slow.lib --macro $(ECO_BOUNDARIES) \
+	  --tcl $@ --report $(REPORTS)/eco_cone.rpt
+
+eco-cone: $(ECO_CONE)
+
+# Edit of the routed layout
+$(STAMPS)/eco_functional.sha: $(RELEASED_DB) $(ECO_CONE) FORCE
+	$(call stamp,$(RELEASED_DB) $(ECO_CONE) $(FLOW_COMMON) $(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco_functional.sha
+	@mkdir -p $(REPORTS)
+	@cp build/$(RELEASED_LEVEL)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
+	$(call run_stage,eco_functional,$(call TREE_STAGE,1) ECO_CONE=$(ECO_CONE),$(RELEASED_DB))
