@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 work=${ANTENNA_DIR:-build/checks/antenna_strict}
 limit=${CHECK_TIMEOUT:-5400}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-gds=${1:-build/msdd_top/final.gds}
+gds=${1:-build/${TOP_LEVEL:?give a GDS or set TOP_LEVEL}/final.gds}
 top=${2:-msdd_top}
 mkdir -p "$work"
 rm -f "$work"/*.lyrdb "$work"/*.log "$work"/*.drc

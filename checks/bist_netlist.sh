@@ -30,6 +30,9 @@ if [ "$(grep -c '^ RM_IHPSG13_1P_256x16_c2_bm_bist_stuck ' "$netlist/msdd_detect
 fi
 
 # List the good and the stuck design
+rtl=${TOP_RTL_DIR:?set TOP_RTL_DIR to the RTL of the checked top, as make does}
+[ -f "$rtl/msdd_pkg.sv" ] || { echo "bist: no package in $rtl"; verdict FAIL; }
+echo "bist: netlist from $(cat "$netlist/msdd_top.source") and $(cat "$netlist/msdd_detector.source"), package from $rtl"
 for run in good stuck; do
   suffix=${run/good/}
   suffix=${suffix:+_$suffix}
@@ -41,7 +44,7 @@ for run in good stuck; do
       echo "$netlist/msdd_detector_stuck.v"
       echo "tests/netlist/sram_stuck.sv"
     fi
-    echo "rtl/msdd_pkg.sv"
+    echo "$rtl/msdd_pkg.sv"
     echo "tests/netlist/top_check_tb.sv"
   } > "$work/$run.f"
 done

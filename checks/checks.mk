@@ -1,5 +1,15 @@
 # Netlist checks
 
+# Top that is signed off and checked
+# Both tops keep the module name msdd_top, so only their folders differ.
+TOP_LEVEL ?= msdd_top_eco
+ifeq ($(filter msdd_top msdd_top_eco,$(TOP_LEVEL)),)
+$(error TOP_LEVEL is $(TOP_LEVEL), and must be msdd_top or msdd_top_eco)
+endif
+export TOP_LEVEL
+# The ECO's checks read its patched copy of the RTL.
+export TOP_RTL_DIR := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),build/eco/src/rtl,rtl)
+
 # Flat timing reads the standard cells that sign-off and the flow read, the stock flow's platform copy (Liberty
 # revision 0.1.3). check-flat-timing-kit repeats it on the kit's own copy (revision 0.1.4), whose wider pin
 # capacitance ranges move the top's port paths by up to 0.07 ns: doc/constraints.rst gives both results.
@@ -44,9 +54,9 @@ check-ir-bist-selftest:
 	  cat build/checks/ir_bist_selftest.log; echo "ir_bist self-test: failed, but not on the window"; exit 1; \
 	else echo "ir_bist self-test: failed on the window, as it must"; fi
 
-# Antenna rules on the top's merged GDS, with a diode counted only from the layer that joins it (540 s on the routed top)
+# Antenna rules on the merged GDS of TOP_LEVEL, with a diode counted only from the layer that joins it (540 s on the routed top)
 check-antenna-strict:
-	@checks/antenna_strict.sh build/msdd_top/final.gds msdd_top
+	@checks/antenna_strict.sh build/$(TOP_LEVEL)/final.gds msdd_top
 
 # It must fail on one gate under a large Metal1 plate with no diffusion on its net.
 # Every layer from Metal1 to TopMetal2 must carry the marker.
@@ -67,28 +77,31 @@ check-netlists:
 	exit $$status
 
 # Supply feed points of the top, for the sign-off command's IR check
-# The committed file must match the routed top's TopMetal2 stripes.
+# The committed file must match the routed top's TopMetal2 stripes. The ECO keeps the released grid, so both tops
+# share the one committed file.
 .PHONY: power-sources check-power-sources check-power-sources-selftest
-POWER_DEF ?= build/msdd_top/final.def
+POWER_DEF ?= build/$(TOP_LEVEL)/final.def
 
 power-sources:
-	python3 flow/power_sources.py build/msdd_top/final.def signoff/msdd_top.sources.toml
+	python3 flow/power_sources.py build/$(TOP_LEVEL)/final.def signoff/msdd_top.sources.toml
 
 check-power-sources:
 	@mkdir -p build/checks
+	@echo "power sources: $(POWER_DEF) against signoff/msdd_top.sources.toml"
 	@python3 flow/power_sources.py $(POWER_DEF) build/checks/msdd_top.sources.toml && \
 	if cmp -s build/checks/msdd_top.sources.toml signoff/msdd_top.sources.toml; then \
 	  echo "POWER SOURCES PASS"; \
 	else \
 	  diff signoff/msdd_top.sources.toml build/checks/msdd_top.sources.toml | head -10; \
-	  echo "POWER SOURCES FAIL: signoff/msdd_top.sources.toml differs from the routed top, run make power-sources"; exit 1; \
+	  echo "POWER SOURCES FAIL: signoff/msdd_top.sources.toml differs from $(POWER_DEF), run make power-sources"; exit 1; \
 	fi
 
 # It must fail on a routed top that has lost one VDD stripe.
 check-power-sources-selftest:
 	@mkdir -p build/checks
+	@test -f build/$(TOP_LEVEL)/final.def || { echo "power sources self-test: no build/$(TOP_LEVEL)/final.def"; exit 1; }
 	@awk '/TopMetal2 5000 \+ SHAPE STRIPE/ && !done && net == "VDD" { done = 1; next } /^ *- VDD/ { net = "VDD" } { print }' \
-	  build/msdd_top/final.def > build/checks/power_sources_bad.def
+	  build/$(TOP_LEVEL)/final.def > build/checks/power_sources_bad.def
 	@if $(MAKE) --no-print-directory check-power-sources POWER_DEF=build/checks/power_sources_bad.def \
 	  > build/checks/power_sources_selftest.log 2>&1; then \
 	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: passed on a missing stripe"; exit 1; \

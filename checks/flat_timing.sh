@@ -14,7 +14,9 @@ source checks/verdict.sh
 
 # Take the sign-off outputs of both levels where they exist
 # The command names each extraction after its corner's library, as slow_1p08V_125C.spef and fast_1p32V_m40C.spef.
-top_out=${SIGNOFF_OUT:-build/signoff}/msdd_top
+top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
+top_build=build/$top_level
+top_out=${SIGNOFF_OUT:-build/signoff}/$top_level
 detector_out=${SIGNOFF_OUT:-build/signoff}/msdd_detector
 spef() {
   ls "$1"/parasitics/"$2"_*.spef 2>/dev/null | head -n 1
@@ -29,19 +31,20 @@ for file in "${signoff_files[@]}"; do
 done
 
 if [ $found -eq ${#signoff_files[@]} ]; then
-  source="routed layouts and per-corner extraction from the sign-off outputs in ${SIGNOFF_OUT:-build/signoff}"
+  source="routed layouts and per-corner extraction from the sign-off outputs in $top_out and $detector_out"
   export TOP_NETLIST=$top_out/layout/final.v DETECTOR_NETLIST=$detector_out/layout/final.v
   export TOP_SPEF_SLOW=$(spef "$top_out" slow) TOP_SPEF_FAST=$(spef "$top_out" fast)
   export DETECTOR_SPEF_SLOW=$(spef "$detector_out" slow) DETECTOR_SPEF_FAST=$(spef "$detector_out" fast)
   export CLOCK_TREE_BUILT=1
-elif [ -f build/msdd_top/final.v ] && [ -f build/msdd_top/final.spef ] && \
+elif [ -f $top_build/final.v ] && [ -f $top_build/final.spef ] && \
      [ -f build/msdd_detector/final.v ] && [ -f build/msdd_detector/final.spef ]; then
   # Use the flow's routed netlists and extracted wires
   # The flow extracts once, with the nominal rules, so both corners read the same wires.
-  echo "flat: no sign-off outputs, using the flow's routed netlists and extracted wires"
-  source="routed layouts from the flow with its extracted wires"
-  export TOP_NETLIST=build/msdd_top/final.v DETECTOR_NETLIST=build/msdd_detector/final.v
-  export TOP_SPEF_SLOW=build/msdd_top/final.spef TOP_SPEF_FAST=build/msdd_top/final.spef
+  echo "flat: $found of ${#signoff_files[@]} sign-off outputs in $top_out and $detector_out," \
+    "using the flow's routed netlists and extracted wires"
+  source="routed layouts from the flow in $top_build and build/msdd_detector with their extracted wires"
+  export TOP_NETLIST=$top_build/final.v DETECTOR_NETLIST=build/msdd_detector/final.v
+  export TOP_SPEF_SLOW=$top_build/final.spef TOP_SPEF_FAST=$top_build/final.spef
   export DETECTOR_SPEF_SLOW=build/msdd_detector/final.spef DETECTOR_SPEF_FAST=build/msdd_detector/final.spef
   export CLOCK_TREE_BUILT=1
 else
@@ -101,7 +104,7 @@ done
 slacks=$(cat "$work"/{func,bist,shift}.{slow,fast}.log 2>/dev/null | grep "^flat: [a-z]* *[a-z]* *setup")
 summary=$work/summary.rpt
 {
-  echo "Flat timing of msdd_top with four msdd_detector instances"
+  echo "Flat timing of msdd_top ($top_level) with four msdd_detector instances"
   echo "Source: $source"
   echo "Clocks: $([ "$CLOCK_TREE_BUILT" = 1 ] && echo propagated || echo ideal)"
   echo "Standard cells: $(dirname "${CHECK_SLOW_LIBS%% *}"), Liberty revision $revision"

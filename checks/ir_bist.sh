@@ -8,6 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 work=${IR_BIST_DIR:-build/checks/ir_bist}
+top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
 threads=${THREADS:-4}
 signoff_cmd=${SIGNOFF:-signoff}
 from=${BIST_FROM:-bist_from_ns}
@@ -44,7 +45,7 @@ EOF
 }
 
 # The detector on the bist run
-echo "ir_bist: msdd_detector, log in $work/msdd_detector.log"
+echo "ir_bist: msdd_detector from signoff/msdd_detector.toml, log in $work/msdd_detector.log"
 "$signoff_cmd" run signoff/msdd_detector.toml --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
   > "$work/msdd_detector.log" 2>&1
 judge msdd_detector "$work/msdd_detector/report.json" || verdict FAIL
@@ -53,17 +54,19 @@ detector_mw=$(python3 -c "import json; print(json.load(open('$work/msdd_detector
   || verdict FAIL
 
 # The top, with each instance at the detector's BIST power
-config=$work/msdd_top_bist.toml
+top_config=signoff/$top_level.toml
+[ -f "$top_config" ] || { echo "ir_bist: no configuration $top_config"; verdict FAIL; }
+config=$work/${top_level}_bist.toml
 cat > "$config" <<EOF
-# Written by checks/ir_bist.sh: the top's BIST-mode power and IR, each instance at its own BIST-mode power
-include = "signoff/msdd_top.toml"
-name = "msdd_top_bist"
+# Written by checks/ir_bist.sh: the BIST-mode power and IR of $top_config, each instance at its own BIST-mode power
+include = "$top_config"
+name = "${top_level}_bist"
 
 [power]
 macro_mw.msdd_detector = $detector_mw
 EOF
-echo "ir_bist: msdd_top with msdd_detector at $detector_mw mW, log in $work/msdd_top.log"
-"$signoff_cmd" run "$config" --only power,ir -j "$threads" --out "$work/msdd_top" "${bist[@]}" > "$work/msdd_top.log" 2>&1
-judge msdd_top "$work/msdd_top/report.json" || verdict FAIL
-python3 checks/ir_worst.py "$work/msdd_top/ir" msdd_top 1.2 || verdict FAIL
+echo "ir_bist: $top_level from $top_config with msdd_detector at $detector_mw mW, log in $work/$top_level.log"
+"$signoff_cmd" run "$config" --only power,ir -j "$threads" --out "$work/$top_level" "${bist[@]}" > "$work/$top_level.log" 2>&1
+judge "$top_level" "$work/$top_level/report.json" || verdict FAIL
+python3 checks/ir_worst.py "$work/$top_level/ir" "$top_level" 1.2 || verdict FAIL
 verdict PASS

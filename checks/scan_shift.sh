@@ -47,11 +47,22 @@ for level in msdd_detector msdd_top; do
 done
 
 # Compare the measured lengths with the scan flops of each level and the flow's report
+# A missing report would leave nothing to compare with, so it fails the check.
 report=$work/chains.rpt
+detector_report=build/msdd_detector/reports/scan_chains.rpt
+top_report=build/$TOP_LEVEL/reports/scan_chains.rpt
+for file in "$detector_report" "$top_report"; do
+  if [ -s "$file" ]; then
+    echo "scan: flow report $file"
+  else
+    echo "scan: no flow report $file"
+    status=1
+  fi
+done
 awk -v detector_flops="$(grep -c '^ sg13g2_sdf' "$netlist/msdd_detector.v")" \
     -v top_flops="$(grep -c '^ sg13g2_sdf' "$netlist/msdd_top.v")" \
-    -v detector_report=build/msdd_detector/reports/scan_chains.rpt \
-    -v top_report=build/msdd_top/reports/scan_chains.rpt '
+    -v detector_report="$detector_report" \
+    -v top_report="$top_report" '
   function read_report(file, lengths,    line, fields) {
     while ((getline line < file) > 0) {
       split(line, fields, " ")

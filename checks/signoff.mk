@@ -1,4 +1,4 @@
-# Sign-off of both levels
+# Sign-off of the detector and the top
 
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
@@ -12,13 +12,15 @@ TM2_WORK := build/tm2_work
 
 signoff-help:
 	@echo "Sign-off targets:"
-	@echo "  signoff    both levels from RTL to GDS, the sign-off run of each, then every project check,"
+	@echo "  signoff    the detector and the top from RTL to GDS, the sign-off run of each, then every project check,"
 	@echo "             with a summary in $(SIGNOFF_SUMMARY); SIGNOFF_STEPS picks a subset of:"
 	@echo "             $(SIGNOFF_STEP_LIST)"
 	@echo "             and SIGNOFF_ARGS is added to both sign-off runs (for example --record)"
+	@echo "  TOP_LEVEL  the top that is signed off and checked, now $(TOP_LEVEL): msdd_top_eco (default), the ECO"
+	@echo "             of release 1.1 on release 1.0's routed top, or msdd_top, release 1.0's top"
 	@echo "  check-tm2-spacing  TopMetal2 wide-line spacing on the GDS of both levels"
 	@echo "  check-tm2-spacing-selftest  the TopMetal2 check on a planted pair, which must fail"
-	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on one true pass and five bad logs"
+	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on three true passes and nine bad inputs"
 	@echo "Runs use THREADS=$(THREADS) threads."
 
 # TopMetal2 wide-line spacing
@@ -47,21 +49,24 @@ check-tm2-spacing-selftest:
 	done; \
 	echo "tm2 self-test: failed on exactly the planted pair, a missing GDS and an empty layer, as it must"
 
-# The summary must pass a true sign-off pass alone, and fail a FAIL verdict, a PASS line over a failed report,
-# another level's verdict, a log cut off before its verdict and a missing report.
+# The summary must pass the true sign-off passes alone, and fail a FAIL verdict, a PASS line over a failed report,
+# another level's verdict, a log cut off before its verdict, a missing report and settings that name no top.
 check-signoff-summary-selftest:
 	@checks/signoff_summary_selftest.sh
 
 # Steps of the sign-off, in order
-SIGNOFF_STEP_LIST := flow-detector flow-top signoff-detector signoff-top scan-shift xprop bist-netlist flat flat-kit \
-  ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views
+# The ECO is built on release 1.0's routed top, so flow-top runs for either top.
+TOP_FLOW := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),flow-eco,flow-top)
+SIGNOFF_STEP_LIST := $(strip flow-detector flow-top $(filter flow-eco,$(TOP_FLOW)) signoff-detector signoff-top scan-shift \
+  xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views)
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
-SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) TOP_LEVEL=$(TOP_LEVEL)
 
 step.flow-detector = $(SIGNOFF_MAKE) LEVEL=msdd_detector all
 step.flow-top = $(SIGNOFF_MAKE) LEVEL=msdd_top all
+step.flow-eco = $(if $(filter flow-eco,$(TOP_FLOW)),$(SIGNOFF_MAKE) LEVEL=msdd_top_eco all)
 step.signoff-detector = $(SIGNOFF) run signoff/msdd_detector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-step.signoff-top = $(SIGNOFF) run signoff/msdd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.signoff-top = $(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift
 step.xprop = $(SIGNOFF_MAKE) check-xprop
 step.bist-netlist = $(SIGNOFF_MAKE) check-bist-netlist
@@ -72,17 +77,19 @@ step.power-sources = $(SIGNOFF_MAKE) check-power-sources
 step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
 step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
 step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=msdd_detector check route-check
-step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=msdd_top check route-check
+step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=$(TOP_LEVEL) check route-check
 step.views = $(SIGNOFF_MAKE) views
 
 # Steps that must have passed first, when they ran
-# The top reads the detector's views and GDS, and the netlist and layout checks read both levels.
-BOTH_FLOWS := flow-detector flow-top
+# The top reads the detector's views and GDS, the ECO starts from release 1.0's top, and the netlist and layout
+# checks read the detector and the top that is checked.
+BOTH_FLOWS := flow-detector $(TOP_FLOW)
 needs.flow-top := flow-detector
+needs.flow-eco := flow-top
 needs.signoff-detector := flow-detector
-needs.signoff-top := flow-top
+needs.signoff-top := $(TOP_FLOW)
 needs.layout-checks-detector := flow-detector
-needs.layout-checks-top := flow-top
+needs.layout-checks-top := $(TOP_FLOW)
 needs.views := signoff-detector signoff-top
 $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
 
@@ -121,8 +128,8 @@ endef
 signoff:
 	@mkdir -p "$$(readlink -m build)"
 	@rm -rf $(SIGNOFF_STEP_DIR); mkdir -p $(SIGNOFF_STEP_DIR)
-	@printf '%s\n' "threads=$(THREADS)" "steps=$(strip $(SIGNOFF_STEPS))" "all_steps=$(SIGNOFF_STEP_LIST)" \
-	  "signoff_args=$(strip $(SIGNOFF_ARGS))" > $(SIGNOFF_STEP_DIR)/settings
-	@echo "== signoff: steps $(strip $(SIGNOFF_STEPS)), $(THREADS) threads"
+	@printf '%s\n' "threads=$(THREADS)" "top_level=$(TOP_LEVEL)" "steps=$(strip $(SIGNOFF_STEPS))" \
+	  "all_steps=$(SIGNOFF_STEP_LIST)" "signoff_args=$(strip $(SIGNOFF_ARGS))" > $(SIGNOFF_STEP_DIR)/settings
+	@echo "== signoff: $(TOP_LEVEL) and msdd_detector, steps $(strip $(SIGNOFF_STEPS)), $(THREADS) threads"
 	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
 	@python3 checks/signoff_summary.py $(SIGNOFF_STEP_DIR) $(SIGNOFF_SUMMARY)

@@ -9,6 +9,10 @@ import sys
 import time
 
 
+# Tops that a run may sign off: release 1.0's and the ECO built on it
+TOPS = ("msdd_top", "msdd_top_eco")
+
+
 class Unparsed(Exception):
     pass
 
@@ -144,14 +148,16 @@ def judge_flat(folder):
     return judge
 
 
-def judge_ir(log, start, code):
-    passed = verdict_line("IR BIST", log)
-    found = re.findall(r"^ir_bist: (msdd_detector|msdd_top) power [\d.]+ mW, macros [\d.]+ mW, "
-                       r"drop ([\d.]+ % \([\d.]+ mV\))", log, re.MULTILINE)
-    drops = dict(found)
-    if set(drops) != {"msdd_detector", "msdd_top"}:
-        raise Unparsed(f"drop of {' and '.join(sorted(drops)) or 'neither level'} only")
-    return passed, f"worst drop detector {drops['msdd_detector']}, top {drops['msdd_top']}"
+def judge_ir(top):
+    def judge(log, start, code):
+        passed = verdict_line("IR BIST", log)
+        found = re.findall(r"^ir_bist: (\w+) power [\d.]+ mW, macros [\d.]+ mW, "
+                           r"drop ([\d.]+ % \([\d.]+ mV\))", log, re.MULTILINE)
+        drops = dict(found)
+        if set(drops) != {"msdd_detector", top}:
+            raise Unparsed(f"drop of {' and '.join(sorted(drops)) or 'neither level'}, not of msdd_detector and {top}")
+        return passed, f"worst drop detector {drops['msdd_detector']}, top {drops[top]} ({top})"
+    return judge
 
 
 def judge_power_sources(log, start, code):
@@ -202,27 +208,33 @@ def judge_layout_checks(log, start, code):
     return True, "floorplan and scan check passed, route check passed in func, bist and shift mode"
 
 
-JUDGES = {
-    "flow-detector": judge_flow("msdd_detector"),
-    "flow-top": judge_flow("msdd_top"),
-    "signoff-detector": judge_signoff("msdd_detector"),
-    "signoff-top": judge_signoff("msdd_top"),
-    "scan-shift": judge_scan_shift,
-    "xprop": judge_xprop,
-    "bist-netlist": judge_bist,
-    "flat": judge_flat("build/checks/flat_timing"),
-    "flat-kit": judge_flat("build/checks/flat_timing_kit"),
-    "ir-bist": judge_ir,
-    "power-sources": judge_power_sources,
-    "views": judge_views,
-    "antenna": judge_antenna,
-    "tm2": judge_tm2,
-    "layout-checks-detector": judge_layout_checks,
-    "layout-checks-top": judge_layout_checks,
-}
+# Judges of the steps, for the top that the run signed off
+# The ECO's flow step exists only when the ECO is the top.
+def judges(top):
+    found = {
+        "flow-detector": judge_flow("msdd_detector"),
+        "flow-top": judge_flow("msdd_top"),
+        "signoff-detector": judge_signoff("msdd_detector"),
+        "signoff-top": judge_signoff(top),
+        "scan-shift": judge_scan_shift,
+        "xprop": judge_xprop,
+        "bist-netlist": judge_bist,
+        "flat": judge_flat("build/checks/flat_timing"),
+        "flat-kit": judge_flat("build/checks/flat_timing_kit"),
+        "ir-bist": judge_ir(top),
+        "power-sources": judge_power_sources,
+        "views": judge_views,
+        "antenna": judge_antenna,
+        "tm2": judge_tm2,
+        "layout-checks-detector": judge_layout_checks,
+        "layout-checks-top": judge_layout_checks,
+    }
+    if top != "msdd_top":
+        found["flow-eco"] = judge_flow(top)
+    return found
 
 
-def judge_step(folder, name):
+def judge_step(folder, name, top):
     """Verdict, figure and seconds of one step"""
     blocked = read(f"{folder}/not_run")
     if blocked is not None:
@@ -235,12 +247,15 @@ def judge_step(folder, name):
     missing = re.search(r"No rule to make target '([^']+)'\.\s+Stop\.", log)
     if missing:
         return "FAIL", f"could not run: no make target {missing.group(1)}", seconds
-    if name not in JUDGES:
+    if top not in TOPS:
+        return "FAIL", f"could not judge: the settings name no top, or another than {' or '.join(TOPS)}", seconds
+    found = judges(top)
+    if name not in found:
         return "FAIL", f"could not run: no step named {name}", seconds
     start_text = read(f"{folder}/start")
     start = float(start_text) if start_text and start_text.strip().isdigit() else None
     try:
-        passed, figure = JUDGES[name](log, start, code)
+        passed, figure = found[name](log, start, code)
     except Unparsed as error:
         return "FAIL", f"exit {code}, figure not found: {error}", seconds
     if code != "0":
@@ -267,7 +282,8 @@ def main():
     partial = sorted(set(every) - set(order), key=every.index) if every else []
 
     # Judge each step
-    rows = [(name, *judge_step(f"{folder}/{name}", name)) for name in order]
+    top = settings.get("top_level", "")
+    rows = [(name, *judge_step(f"{folder}/{name}", name, top)) for name in order]
     counts = {verdict: sum(1 for row in rows if row[1] == verdict) for verdict in ("PASS", "FAIL", "NOT RUN")}
     if not rows or counts["FAIL"] or counts["NOT RUN"]:
         overall = "FAIL"
@@ -277,8 +293,8 @@ def main():
     # Write the table
     width = max([len("step")] + [len(row[0]) for row in rows])
     threads = settings.get("threads", "an unknown number of")
-    lines = [f"Sign-off summary of {revision()}, {threads} thread{'' if threads == '1' else 's'}, "
-             f"{time.strftime('%Y-%m-%d %H:%M')}"]
+    lines = [f"Sign-off summary of {revision()}, top {top or 'not named'}, "
+             f"{threads} thread{'' if threads == '1' else 's'}, {time.strftime('%Y-%m-%d %H:%M')}"]
     if settings.get("signoff_args"):
         lines.append(f"Sign-off runs with {settings['signoff_args']}")
     if partial:

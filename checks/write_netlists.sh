@@ -5,13 +5,18 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${NETLIST_DIR:?}
+top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
 mkdir -p "$out"
 
+# The top's netlist keeps its module's name, whichever top it is written from.
 for level in msdd_detector msdd_top; do
+  folder=build/$level
+  [ $level = msdd_top ] && folder=build/$top_level
+
   # Take the latest placed or routed layout
-  database=$(ls build/$level/[5-9]_*.odb 2>/dev/null | sort | tail -n 1 || true)
+  database=$(ls $folder/[5-9]_*.odb 2>/dev/null | sort | tail -n 1 || true)
   if [ -z "$database" ]; then
-    echo "netlist: no placed layout of $level, run 'make all LEVEL=$level' first"
+    echo "netlist: no placed layout of $level in $folder, run 'make all LEVEL=$(basename $folder)' first"
     exit 1
   fi
 

@@ -23,17 +23,21 @@ if [ -n "${SPOIL:-}" ]; then
 fi
 
 # List the RTL and the flat netlist
+# The RTL is the one that the checked top was built from, the ECO's patched copy or the frozen sources.
+rtl=${TOP_RTL_DIR:?set TOP_RTL_DIR to the RTL of the checked top, as make does}
+[ -f "$rtl/msdd_top.sv" ] || { echo "xprop: no RTL of the top in $rtl"; verdict FAIL; }
+echo "xprop: RTL from $rtl, netlist from $(cat "$netlist/msdd_top.source") and $(cat "$netlist/msdd_detector.source")"
 {
   cat "$netlist/kit.f"
-  echo "rtl/msdd_pkg.sv"
-  ls rtl/*.sv | grep -v "rtl/msdd_pkg.sv"
+  echo "$rtl/msdd_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "/msdd_pkg.sv$"
   echo "tests/netlist/top_check_tb.sv"
 } > "$work/rtl.f"
 {
   cat "$netlist/kit.f"
   echo "$netlist/msdd_top.v"
   echo "$netlist/msdd_detector.v"
-  echo "rtl/msdd_pkg.sv"
+  echo "$rtl/msdd_pkg.sv"
   echo "tests/netlist/top_check_tb.sv"
 } > "$work/netlist.f"
 

@@ -2,7 +2,8 @@
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREE := rtl tb model doc tests design.json
-ECO_TREE_FILES := $(shell find $(ECO_TREE) -type f | sort)
+# The sources that git tracks, so that files written beside them (Python's caches) start no new copy
+ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TREE) -type f -not -path '*/__pycache__/*' | sort)
 
 .PHONY: eco-source eco-cone
 
@@ -13,7 +14,7 @@ $(STAMPS)/eco_source.sha: FORCE
 $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
 	@echo "== $(LEVEL) eco source"
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r $(ECO_TREE) $(ECO_SOURCE)/
+	@tar -cf - $(ECO_TREE_FILES) | tar -xf - -C $(ECO_SOURCE)
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \

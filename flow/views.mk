@@ -1,5 +1,8 @@
 # Hand-off views of both levels
 
+# The views keep the module names, and the top's come from the layout and sign-off run of TOP_LEVEL.
+VIEW_LEVELS := msdd_detector msdd_top
+view_source = $(if $(filter msdd_top,$(1)),$(TOP_LEVEL),$(1))
 VIEWS := build/views
 VIEWS_WORK := build/views_work
 # Sign-off's parasitics come from the last whole run of each level, which sign-off keeps here.
@@ -11,6 +14,8 @@ VIEW_SUPPLIES := VDD:POWER VSS:GROUND
 
 LEVEL_VIEWS := $(VIEWS)/$(LEVEL)
 LEVEL_WORK := $(VIEWS_WORK)/$(LEVEL)
+VIEW_BUILD := build/$(call view_source,$(LEVEL))
+VIEW_SIGNOFF := $(VIEWS_SIGNOFF)/$(call view_source,$(LEVEL))
 VIEW_INPUTS := $(LEVEL_WORK)/inputs
 VIEW_LOGS := $(LEVEL_WORK)/logs
 DETECTOR_HANDOFF := $(VIEWS)/msdd_detector
@@ -44,27 +49,30 @@ VIEW_GDS_CHECK = DESIGN_NAME=$(LEVEL) VIEW_NETLIST=$(VIEW_INPUTS)/final.v VIEW_M
 
 # The flow's outputs that the views are made of
 # The top is checked against the detector's views as this run took them, and the detector against its own abstract.
-VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(BUILD) --signoff $(VIEWS_SIGNOFF)/$(LEVEL) \
-  --corners "$(VIEW_RC_CORNERS)" --out $(VIEW_INPUTS) \
-  $(if $(filter msdd_top,$(LEVEL)),--block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract,--abstract $(BUILD)/abstract)
+# The ECO has no floorplan of its own, so the top is held to the floorplan stamp of release 1.0's top, which it
+# was built on.
+VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp build/msdd_top/stamps/floorplan.sha
+VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
+  --def $(VIEW_BUILD)/final.def --corners "$(VIEW_RC_CORNERS)" --out $(VIEW_INPUTS) \
+  $(if $(filter msdd_top,$(LEVEL)),$(VIEW_TOP_OPTIONS),--abstract $(BUILD)/abstract)
 
 .PHONY: views views-level views-gds-check views-check-selftest
 
 views:
 	@start=$$(date +%s); \
 	rm -rf $(VIEWS); \
-	for level in $(LEVELS); do \
+	for level in $(VIEW_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level views-level || exit 1; \
 	done; \
 	python3 flow/views/manifest.py --views $(VIEWS) --out $(VIEWS)/manifest.txt \
-	  $(foreach level,$(LEVELS),$(addprefix $(level)/,$(call view_names,$(level)))) \
-	  --reports $(foreach level,$(LEVELS),$(level)=$(VIEWS_WORK)/$(level)/inputs/signoff/report.json) || exit 1; \
-	echo "views: both levels in $$(( $$(date +%s) - start )) s, $(THREADS) threads"
+	  $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(call view_names,$(level)))) \
+	  --reports $(foreach level,$(VIEW_LEVELS),$(level)=$(VIEWS_WORK)/$(level)/inputs/signoff/report.json) || exit 1; \
+	echo "views: both levels in $$(( $$(date +%s) - start )) s, $(THREADS) threads, the top from $(TOP_LEVEL)"
 
 views-level:
 	@rm -rf $(LEVEL_VIEWS) $(LEVEL_WORK)
 	@mkdir -p $(LEVEL_VIEWS) $(VIEW_LOGS)
-	@echo "== views $(LEVEL)"
+	@echo "== views $(LEVEL) from $(VIEW_BUILD) and $(VIEW_SIGNOFF)"
 
 # Copy the flow's and sign-off's outputs, which must all be of one layout
 	@$(VIEW_SNAPSHOT)
@@ -137,13 +145,13 @@ selftest_inputs = python3 flow/views/snapshot.py --level $(1) --build $(2) --sig
 # stamps, sums and times of another layout, and the manifest on a missing view and a stray file.
 views-check-selftest:
 	@rm -rf $(SELFTEST_WORK); mkdir -p $(SELFTEST_WORK)
-	@for level in $(LEVELS); do \
+	@for level in $(VIEW_LEVELS); do \
 	  [ -f $(VIEWS)/$$level/$$level.lef ] && [ -f $(VIEWS_WORK)/$$level/inputs/final.v ] || \
 	    { echo "views self-test: no views of $$level, run make views first"; exit 1; }; \
 	done
 
 # Spoil the LEF, a Liberty model, the constraints and the database's netlist of each level
-	@for level in $(LEVELS); do \
+	@for level in $(VIEW_LEVELS); do \
 	  $(call view_check,$(VIEWS)/$$level,$${level},$(VIEWS_WORK)/$$level/plain.v) > $(SELFTEST_WORK)/$${level}_views.log 2>&1 || \
 	    { cat $(SELFTEST_WORK)/$${level}_views.log; echo "views self-test: the views of $$level fail the check"; exit 1; }; \
 	  echo "views self-test: the views of $$level pass the check"; \
@@ -179,7 +187,8 @@ views-check-selftest:
 	  --expected $(SELFTEST_WORK)/detector_inputs/expected.txt
 	@python3 flow/views/spoil.py inputs --level msdd_top --source $(VIEWS_WORK)/msdd_top/inputs \
 	  --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --out $(SELFTEST_WORK)/top_inputs
-	@$(call selftest_inputs,msdd_top,$(SELFTEST_WORK)/top_inputs,--block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract) \
+	@$(call selftest_inputs,msdd_top,$(SELFTEST_WORK)/top_inputs,--block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract \
+	  --def build/$(TOP_LEVEL)/final.def) \
 	  > $(SELFTEST_WORK)/top_inputs.log 2>&1; \
 	python3 flow/views/expect.py --label "input check of the top" --status $$? --log $(SELFTEST_WORK)/top_inputs.log \
 	  --expected $(SELFTEST_WORK)/top_inputs/expected.txt

@@ -50,8 +50,9 @@ with open(args.out, "w") as handle:
     handle.write(f"# Hand-off views, built from commit {commit}\n")
     for level, path in (item.split("=", 1) for item in args.reports):
         with open(path) as report:
-            verdict = json.load(report).get("verdict", "unknown")
-        handle.write(f"# {level}: parasitics from a sign-off run with verdict {verdict}\n")
+            run = json.load(report)
+        handle.write(f"# {level}: parasitics from sign-off run {run.get('name', 'unnamed')} "
+                     f"with verdict {run.get('verdict', 'unknown')}\n")
     handle.write(f"# {'view':<{width - 2}}  {'bytes':>10}  {'sha256':<64}  commit\n")
     for name, size, digest in rows:
         handle.write(f"{name:<{width}}  {size:>10}  {digest}  {commit}\n")

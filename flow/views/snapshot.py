@@ -14,10 +14,15 @@ parser.add_argument("--signoff", required=True, help="the level's sign-off folde
 parser.add_argument("--corners", required=True, help="sign-off's extraction corners")
 parser.add_argument("--abstract", help="the level's own abstract and timing models")
 parser.add_argument("--block-views", help="the block's abstract and timing models that the level was built with")
+parser.add_argument("--block-stamp", help="the floorplan stamp of the layout that the level was built on "
+                    "(default: the one in --build)")
+parser.add_argument("--def", dest="signoff_def",
+                    help="the level's DEF as sign-off's report names it (default: build/LEVEL/final.def)")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 level = args.level
+signoff_def = args.signoff_def or f"build/{level}/final.def"
 failures = []
 
 
@@ -47,7 +52,7 @@ if args.abstract:
     for suffix in [".lef", "_slow.lib", "_typ.lib", "_fast.lib"]:
         sources[f"abstract/{level}{suffix}"] = os.path.join(args.abstract, level + suffix)
 if args.block_views:
-    sources["stamps/floorplan.sha"] = os.path.join(args.build, "stamps", "floorplan.sha")
+    sources["stamps/floorplan.sha"] = args.block_stamp or os.path.join(args.build, "stamps", "floorplan.sha")
 corners = args.corners.split()
 for corner in corners:
     sources[f"signoff/parasitics/{corner}.spef"] = os.path.join(args.signoff, "parasitics", f"{corner}.spef")
@@ -110,9 +115,9 @@ try:
 except ValueError:
     fail(f"{level}: {sources['signoff/report.json']} can't be read")
     report = {}
-def_sums = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"build/{level}/final.def")]
+def_sums = [value for key, value in report.get("inputs", {}).items() if key.endswith(signoff_def)]
 if not def_sums:
-    fail(f"{level}: {sources['signoff/report.json']} names no build/{level}/final.def among its inputs")
+    fail(f"{level}: {sources['signoff/report.json']} names no {signoff_def} among its inputs")
 elif def_sums[0] != digest(copies["final.def"]):
     fail(f"{level}: sign-off's parasitics in {args.signoff} were extracted from another final.def, run its sign-off again")
 for corner in corners:
@@ -120,7 +125,7 @@ for corner in corners:
         header = handle.read(4096)
     if f'*DESIGN "{level}"' not in header:
         fail(f"{level}: {sources[f'signoff/parasitics/{corner}.spef']} is not a SPEF of {level}")
-print(f"views inputs: {level}, sign-off run with verdict {report.get('verdict', 'unknown')}")
+print(f"views inputs: {level}, sign-off run {report.get('name', 'unnamed')} with verdict {report.get('verdict', 'unknown')}")
 
 if failures:
     print(f"views inputs: {level} failed, problems: {len(failures)}")
