@@ -114,8 +114,8 @@ help:
 	@echo "  equiv      the routed netlist against the RTL, through the synthesized netlist"
 	@echo "  equiv-selftest  the equivalence check on a spoiled netlist, which must fail"
 	@echo "  early      early sign-off run on the placed level"
-	@echo "  ci         all and both self-tests for both levels, then the checks of checks/ci.mk"
-	@echo "  signoff    both levels from RTL to GDS, both sign-off runs and every project check (make signoff-help)"
+	@echo "  ci         all and the self-tests of every level, the ECO's too, and the checks of checks/ci.mk, in lanes"
+	@echo "  signoff    the detector and TOP_LEVEL's top from RTL to GDS, both sign-off runs and every project check (make signoff-help)"
 	@echo "  views      hand-off views of both levels in build/views, with a manifest and a read-back check"
 	@echo "  views-check-selftest  the views check on spoiled copies, which must fail"
 	@echo "A stage runs again when the content of its inputs changes."
@@ -124,14 +124,9 @@ help:
 all: image gds $(if $(filter msdd_detector,$(LEVEL)),abstract) check route-check
 
 # Continuous integration
-# Both levels run even when the detector's check fails, and the target fails if either did.
+# The flows of every level and the checks run in the lanes of checks/ci.mk, and the target fails if any step did.
 ci:
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) -k --no-print-directory LEVEL=$$level all check-selftest route-check-selftest || status=1; \
-	done; \
-	$(MAKE) --no-print-directory ci-checks || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory ci-checks
 
 # Input stamps
 # A stamp holds the sums of a stage's inputs and settings and is rewritten only when they change.

@@ -2,24 +2,66 @@
 
 SIGNOFF := signoff
 CI_DIR := build/ci
-CI_STEPS := ci-model ci-unit ci-early ci-equiv check-netlists check-power-sources check-power-sources-selftest \
-  check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest check-antenna-strict-selftest check-ir-bist \
-  check-ir-bist-selftest check-index-selftest check-index-proof check-index-proof-selftest ci-function
+CI_EARLY_LEVELS := msdd_detector msdd_top
+CI_EQUIV_LEVELS := msdd_detector msdd_top msdd_top_eco
+CI_FUNCTION_LEVELS := msdd_detector msdd_top msdd_top_eco
 
-.PHONY: ci-checks ci-model ci-unit ci-function early ci-early ci-equiv
+# Lanes
+# The lanes run side by side, each on its share of THREADS, and each runs its steps one after another. Only the
+# layout lane calls the flow's targets, so two makes never judge the stamps of one level at once.
+CI_LANES := layout detector top sources
+ifndef CI_LANE_THREADS
+CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
+endif
+ci.lane.layout := flow-detector flow-top flow-eco ci-equiv ci-early check-netlists check-power-sources \
+  check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
+ci.lane.detector := ci-function-msdd_detector
+ci.lane.top := ci-function-msdd_top
+ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check-index-proof-selftest \
+  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_eco
+CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
-# Run every step, even after a failure
+# The ECO's function checks read the patched sources, which its flow writes again whenever they change, so they
+# start once the layout lane has made its last call on the ECO.
+ci.after.ci-function-msdd_top_eco := ci-equiv
+
+# Flows, and the make arguments of each step that is not a target of its own name
+ci.make.flow-detector := -k LEVEL=msdd_detector all check-selftest route-check-selftest
+ci.make.flow-top := -k LEVEL=msdd_top all check-selftest route-check-selftest
+ci.make.flow-eco := -k LEVEL=msdd_top_eco all route-check-selftest eco-cone-selftest
+
+# Order the steps of each lane
+ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(foreach lane,$(CI_LANES),$(call ci_chain,$(ci.lane.$(lane))))
+
+# Rule of each step
+define ci_step_rule
+ci-step-$(1): $(addprefix ci-step-,$(ci.after.$(1)))
+	@CI_DIR=$(CI_DIR) checks/ci_step.sh $(1) $(CI_LANE_THREADS) \
+	  $$(MAKE) -j1 --no-print-directory THREADS=$(CI_LANE_THREADS) $(or $(ci.make.$(1)),$(1))
+endef
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step_rule,$(step))))
+
+.PHONY: ci-checks ci-model ci-unit ci-function early ci-early ci-equiv $(addprefix ci-step-,$(CI_STEPS))
+
+# Run the lanes, then judge every step
+# make runs each lane even after a failure, and a step without a status did not run, which fails CI.
 ci-checks:
-	@mkdir -p $(CI_DIR); \
-	status=0; failed=""; \
+	@mkdir -p $(CI_DIR); rm -rf $(CI_DIR)/status $(CI_DIR)/logs
+	@echo "== ci: $(words $(CI_STEPS)) steps in $(words $(CI_LANES)) lanes ($(CI_LANES)), $(CI_LANE_THREADS) threads a lane"
+	@start=$$(date +%s); \
+	$(MAKE) -k -j $(words $(CI_LANES)) --no-print-directory $(addprefix ci-step-,$(CI_STEPS)); \
+	status=$$?; failed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "== ci $$step ($(THREADS) threads)"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; status=1; failed="$$failed $$step"; fi; \
-	  echo "== ci $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/times.txt; \
+	  code=$$(cat $(CI_DIR)/status/$$step 2>/dev/null); \
+	  if [ -z "$$code" ]; then echo "== ci $$step did not run"; failed="$$failed $$step"; \
+	  elif [ "$$code" != 0 ]; then failed="$$failed $$step"; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "== ci failed:$$failed"; fi; \
-	exit $$status
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ] || [ -n "$$failed" ]; then \
+	  echo "== ci failed in $$seconds s:$${failed:- the lanes stopped}" | tee -a $(CI_DIR)/times.txt; exit 1; \
+	fi; \
+	echo "== ci passed in $$seconds s, $(words $(CI_STEPS)) steps" | tee -a $(CI_DIR)/times.txt
 
 # Model
 ci-model:
@@ -49,15 +91,22 @@ ci-unit-detector:
 	  echo "detector unit bench failed, see $(DETECTOR_UNIT)/run.log"; exit 1; \
 	fi
 
-# Sign-off function checks of both levels, from the sources
+# Sign-off function checks of each configuration, from the sources
+# The ECO's configuration reads the patched copy of the sources that its flow wrote. The target leaves that copy
+# alone, because in CI another lane's checks may be reading it.
+.PHONY: $(addprefix ci-function-,$(CI_FUNCTION_LEVELS))
+
 ci-function:
-	@mkdir -p $(CI_DIR)/signoff; \
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(CI_DIR)/signoff/$$level 2>&1 | tee $(CI_DIR)/signoff/$$level.log || status=1; \
+	@status=0; \
+	for level in $(CI_FUNCTION_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-function-$$level || status=1; \
 	done; \
 	exit $$status
+
+$(addprefix ci-function-,$(CI_FUNCTION_LEVELS)): ci-function-%:
+	@mkdir -p $(CI_DIR)/signoff
+	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log
 
 # Placed DEF for the early sign-off run
 $(BUILD)/placed.def: $(BUILD)/5_place.odb $(FLOW_DIR)/write_def.tcl
@@ -69,17 +118,18 @@ early: $(BUILD)/placed.def
 	@$(SIGNOFF) run signoff/$(LEVEL).toml --early $< -j $(THREADS) --out $(CI_DIR)/early/$(LEVEL) 2>&1 \
 	  | tee $(CI_DIR)/early/$(LEVEL).log
 
+# The ECO has no placement of its own, so the early run covers the detector and release 1.0's top.
 ci-early:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(CI_EARLY_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level early || status=1; \
 	done; \
 	exit $$status
 
-# Equivalence of both levels, and its self-test
+# Equivalence of every level, and its self-test
 ci-equiv:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(CI_EQUIV_LEVELS); do \
 	  $(MAKE) -k --no-print-directory LEVEL=$$level equiv equiv-selftest || status=1; \
 	done; \
 	exit $$status
