@@ -171,9 +171,72 @@ y = 836 um, near the middle of the die and as far from both ring segments as
 a point can be. The drop inside an instance comes on top of the top's, at
 0.070% in functional use and 0.081% in BIST mode in the detector's own runs,
 so the drop at a cell is at most 0.72% in all. The drop in your ring and
-package is not included, and current density in the straps was not judged.
+package is not included.
 The run record *IR drop on the chip's supply feed* compares this feed with
 the earlier one over the whole length of every strap.
+
+The current divides unevenly over the feed points. ``u_det3`` ends about
+80 um from the east ends of the straps, while the queue SRAMs lie between the
+west ends and ``u_det0``. The east ends therefore carry 53 to 54% of the
+current in functional use, and in BIST mode, where the queue SRAMs draw
+32.5 mW, the west ends carry 60 to 61%. The table gives the largest current
+at one feed point and through one strap, both of its ends together, from the
+current files of the same two IR runs of release 1.0. A feed point's current
+is the sum of the currents in the grid resistors that meet it, and the points
+of each net together carry the whole supply current at 1.2 V (172.3 mA in
+functional use, 120.0 mA in BIST mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 15 19 15 14 16
+
+   * - Workload
+     - Net
+     - Largest feed point (mA)
+     - At x, y (um)
+     - Largest strap (mA)
+     - West ends (mA)
+     - East ends (mA)
+   * - Functional
+     - ``VDD``
+     - 6.36
+     - 3465.02, 833.78
+     - 8.98
+     - 78.6
+     - 93.7
+   * - Functional
+     - ``VSS``
+     - 5.42
+     - 3466.42, 853.78
+     - 8.07
+     - 80.1
+     - 92.2
+   * - BIST
+     - ``VDD``
+     - 3.10
+     - 3465.02, 833.78
+     - 5.27
+     - 72.4
+     - 47.6
+   * - BIST
+     - ``VSS``
+     - 2.63
+     - 3466.42, 853.78
+     - 4.83
+     - 73.3
+     - 46.7
+
+The largest strap is the one at the feed point of the same row, near the
+middle height of the instances. Inside a strap the current can exceed that of
+its ends, because the TopMetal1 straps move current between the straps of a
+net, and the largest current in one TopMetal2 segment is 6.49 mA on ``VDD``
+in functional use. Size each joint of your ring for the largest feed point and
+each ring segment for the total of its side, with your own margin for the
+fast corner. The figures assume an ideal ring at typical conditions (1.20 V,
+25 C). Current density in the straps, the vias and at the joints was not
+judged, and no current limit was applied to any figure here. The release 1.1
+ECO adds 15 cells of logic net and keeps the grid, and its IR runs give the
+drops of ECO on the released top below.
 
 What is left to the chip
 ------------------------
