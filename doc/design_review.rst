@@ -154,3 +154,35 @@ Second read
      - The copy is taken when the search starts. ``STATUS.IDLE`` and
        ``STATUS.COMMIT_DONE`` let software drain the block and know the grid.
      - ``config``
+
+Changes after release 1.0
+-------------------------
+
+Each change after release 1.0 is an ECO on the released top (see *ECO on the
+released top* in :doc:`integration`). The run named in the last column is the
+release run of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A faulty sender that drops a burst in every cycle, and two in a cycle
+       where ``in_first`` ends an open burst on a word that also carries
+       ``in_last``, wraps ``DROPPED`` past 65,535 in about 0.2 ms at
+       153.6 MHz. Software that polls it every millisecond then reads a small
+       count after a flood of drops.
+     - Medium
+     - Release 1.1: ``DROPPED`` saturates at 0xFFFF and holds until a core
+       reset, and an increment of 2 at 0xFFFE gives 0xFFFF. ``ACCEPTED``,
+       ``SENT`` and ``DISCARDED`` still wrap, because software takes their
+       differences.
+     - ``drop_saturation`` of the patched bench (``eco/``), which fails on
+       release 1.0 with "two drops at fffe: DROPPED read 00000000, expected
+       ffff", in the ECO's sign-off of the release 1.1 run
+       (``runs/release_1_1.rst``)
