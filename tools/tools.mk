@@ -28,3 +28,6 @@ LAYOUT := klayout
 LAYOUT_RUN = $(LAYOUT) -zz -r
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version; $(VIEWER) -version; $(LAYOUT) -v
+
+# Router hooks of the top's functional ECO
+export ECO_HOOKS := tools/eco_hooks.tcl
