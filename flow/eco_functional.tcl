@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/slack.tcl
 source $::env(ECO_CONE)
+source $::env(ECO_HOOKS)
 set reports $::env(REPORTS_DIR)
 set db [ord::get_db]
 set changes [open $reports/eco_changes.rpt w]
@@ -27,7 +28,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $released_cells] released cells locked, [dict size $released_nets] nets"
 
 # Open the router's session before the edits
-follow_edits
+eco_open_session
 
 # Find the layout's nets at the cone inputs
 foreach leaf $eco_leaves {
@@ -199,7 +200,7 @@ foreach inst $new_cells {
 }
 
 # Place the new cells and route the changed nets
-set result [follow_edits -detailed]
+set result [eco_place_and_route]
 puts "eco: after placement and routing of the edit: $result"
 extract_for_timing $reports/eco_edit.spef
 write_slack_table $reports/eco_edit_slack.rpt
@@ -218,8 +219,7 @@ foreach inst $new_cells {
     }
   }
 }
-repair_routed_timing -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+eco_repair $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(RCX_RULES)
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
@@ -228,7 +228,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/eco_antennas.rpt
-puts "eco: check_wiring faults: [check_wiring]"
+puts "eco: wiring faults: [eco_wiring_faults]"
 # The route check reads the router's violations of the final layout from the route stage's report name.
 drt::check_drc -output_file $reports/route_drc.rpt
 

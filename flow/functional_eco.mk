@@ -48,7 +48,7 @@ eco-cone: $(ECO_CONE)
 
 # Edit of the routed layout
 $(STAMPS)/eco_functional.sha: $(RELEASED_DB) $(ECO_CONE) FORCE
-	$(call stamp,$(RELEASED_DB) $(ECO_CONE) $(FLOW_COMMON) $(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+	$(call stamp,$(RELEASED_DB) $(ECO_CONE) $(FLOW_COMMON) $(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/slack.tcl $(ECO_HOOKS),$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_functional.sha
 	@mkdir -p $(REPORTS)
