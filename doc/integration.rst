@@ -17,10 +17,53 @@ The ports, streams, registers and BIST handshake are specified in
 :doc:`interface`, and the timing constraints in :doc:`constraints`. The test
 controller's side of the test pins is in :doc:`test`. Every figure below
 names the run that produced it. Unless a figure names another run, it comes
-from the release run at commit ``1da6201``, which rebuilt both levels from a
-clean checkout with ``make signoff`` and ran the whole sign-off of each and
+from the release 1.0 run at commit ``1da6201``, which rebuilt both levels from
+a clean checkout with ``make signoff`` and ran the whole sign-off of each and
 every project check on them. The flow's stages and settings are those of
-commit ``f407f4f``; no later commit changes a stage of the flow.
+commit ``f407f4f``; no later commit changes a stage of the flow. Release 1.1
+is release 1.0's top with one functional ECO, and the section ECO on the
+released top gives what it changes for you, with the figures of the release
+1.1 run at ``398ef35``.
+
+ECO on the released top
+-----------------------
+
+Release 1.1 changes one register. ``DROPPED`` (0x020) saturates at 0xFFFF
+and holds until a core reset, and a word that drops two bursts at 0xFFFE
+gives 0xFFFF. In release 1.0 it wrapped at 65,536. ``ACCEPTED``, ``SENT`` and
+``DISCARDED`` still wrap, because you take their differences. The register
+table of release 1.1 is the patched copy of :doc:`interface` that ``make
+LEVEL=msdd_top_eco eco-source`` writes into ``build/eco/src/doc``, since the
+ECO's changes to the sources stand as a patch in ``eco/``.
+
+Nothing else that you see changes. The release 1.1 run shows it as follows:
+
+- Pins, pin order and outline: the ECO's sign-off compares the final layout
+  with release 1.0's routed top and finds 0 changes in ports, pin shapes, pin
+  order and outline, none in the place of any released cell and none in the
+  clock tree. The edit adds 52 cells and removes 37 near the ``dropped``
+  registers.
+- Supply: the grid is release 1.0's, and ``make check-power-sources`` finds
+  the same 84 and 86 feed points. The static drop is 0.647% in functional use
+  and 0.326% in BIST mode, as in release 1.0, and the power is 206.78 mW.
+- Port budgets: the constraints are release 1.0's files. Flat timing of both
+  levels gives the same worst slack in every mode on both Liberty revisions
+  (setup +0.470 ns and hold +0.100 ns on 0.1.3, +0.219 ns and +0.074 ns on
+  0.1.4), and every port group's worst slack lies within 0.001 ns of
+  release 1.0's.
+- Detector: it was not touched. Its LEF, Liberty models, netlists and SDC
+  files in the hand-off views are byte for byte release 1.0's, and its GDS
+  differs only in the dates of its records.
+- Top's timing models: they are written again from the ECO's layout. The
+  largest change of a port arc is the hold requirement of ``scan_in[50]`` in
+  the slow model, up to 0.049 ns longer, and every other port arc moves by at
+  most 0.008 ns. The ``clk`` minimum period of the model rises from 5.408 to
+  5.568 ns, because the new counter's path is now among the longest inside
+  the top, against the 6.51 ns period. Take the views and the sign-off
+  reports of release 1.1 together.
+
+The run record ``runs/eco_dropped_saturation.rst`` gives the edit and the
+figures before and after it.
 
 Outline and placement in the SoC
 --------------------------------
@@ -235,8 +278,8 @@ each ring segment for the total of its side, with your own margin for the
 fast corner. The figures assume an ideal ring at typical conditions (1.20 V,
 25 C). Current density in the straps, the vias and at the joints was not
 judged, and no current limit was applied to any figure here. The release 1.1
-ECO adds 15 cells of logic net and keeps the grid, and its IR runs give the
-drops of ECO on the released top below.
+ECO keeps the grid and the power, and its IR runs give the same drops (see
+ECO on the released top).
 
 What is left to the chip
 ------------------------
@@ -780,7 +823,8 @@ What was signed off
 
 The sign-off command's whole runs of the detector and of the top in the
 release run at ``1da6201`` end in SIGNOFF PASS, in the ``func``, ``bist`` and ``shift`` modes at the three
-corners. They cover timing, DRC and LVS with the instance GDS merged into the
+corners, and so do those of the detector and of the ECO top in the release 1.1
+run at ``398ef35``. They cover timing, DRC and LVS with the instance GDS merged into the
 top, antennas, the supply grid, functional IR drop on the stripe-end feed, the
 testbench on the RTL and on both netlists with coverage and mutants, and the
 equivalence of the routed netlist with synthesis. The project's own checks
@@ -793,9 +837,10 @@ equivalence of the RTL with the routed netlist (``make equiv``).
 
 Open points and weaknesses; the first is a miss at the release bars:
 
-- The release is not signed off at the top. Its release run fails on one
-  check: by the design's own bench alone the top catches 25 of its 30 drawn
-  mutants (83.3%) against a bar of 85% at a release. The detector catches 26
+- Neither release is signed off at the top. Each top's release run fails on
+  one check: by the design's own bench alone the top catches 25 of its 30
+  drawn mutants (83.3%) against a bar of 85% at a release, in release 1.0
+  and, with the same draw, in release 1.1's ECO top. The detector catches 26
   (86.7%) and passes its release run. The top's five survivors change no
   port (``runs/mutants_release.rst``), so this is a limit of the tests, not
   a known fault of the block.

@@ -6,8 +6,8 @@ corners, in ns; hold is at the fast corner. A dash marks a figure that the run
 did not produce. The records beside this file give the cause and fix.
 
 ``signoff.csv`` is generated: the sign-off command writes it when run with
-``--record`` (last in the release run at ``1da6201``, both levels), and later whole runs compare their
-figures against it.
+``--record`` (last in the release 1.1 run at ``398ef35``, the detector and the ECO top), and later whole
+runs compare their figures against it. Its ``msdd_top`` rows are those of the release 1.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,24 @@ figures against it.
      - 0.950 and 5.906 die
    * - Release 1.0 at ``1da6201``, ``make signoff`` and ``--release`` (``release_1_0``)
      - both
+     - sign-off
+     - +0.470
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die
+   * - ECO of the saturating drop count, flow's extraction (``eco_dropped_saturation``)
+     - top
+     - ECO
+     - +0.830
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 5.906 die
+   * - Release 1.1 at ``398ef35``, ``make signoff`` and ``--release`` (``release_1_1``)
+     - detector and ECO top
      - sign-off
      - +0.470
      - 0
