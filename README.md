@@ -72,7 +72,8 @@ Open, and weaknesses found by the runs:
   `signoff/pending` holds it.
 - The detector's equivalence rests partly on simulation. The sign-off
   command's RTL check proves the next state of 3,410 of the detector's 3,639
-  registers and leaves 229 register bits after a multiplier (`u_nco.out_*`,
+  registers and leaves 229 register bits after a multiplier, the same list
+  in the release 1.0 and 1.1 runs (`u_nco.out_*`,
   `correlation_*_1`, `branch_2`, `difference_*_5`, `update_*_6`) to its 64
   random runs of 20,000 cycles. `make equiv` proves that none of them can
   change the detector's outputs or macro pins, but no check proves any of
