@@ -55,12 +55,13 @@ Nothing else that you see changes. The release 1.1 run shows it as follows:
   files in the hand-off views are byte for byte release 1.0's, and its GDS
   differs only in the dates of its records.
 - Top's timing models: they are written again from the ECO's layout. The
-  largest change of a port arc is the hold requirement of ``scan_in[50]`` in
-  the slow model, up to 0.049 ns longer, and every other port arc moves by at
-  most 0.008 ns. The ``clk`` minimum period of the model rises from 5.408 to
-  5.568 ns, because the new counter's path is now among the longest inside
-  the top, against the 6.51 ns period. Take the views and the sign-off
-  reports of release 1.1 together.
+  largest change of a port arc is the hold requirement of ``scan_in[50]``,
+  up to 0.049 ns longer in the slow model (0.031 ns typical, 0.019 ns fast),
+  and every other port arc moves by at most 0.008 ns. The ``clk`` minimum
+  period of the slow model rises from 5.408 to 5.568 ns, against the 6.51 ns
+  period. The new counter's path is the likely cause, since it is the only
+  logic that changed, but the path behind that figure was not read. Take
+  the views and the sign-off reports of release 1.1 together.
 
 The run record ``runs/eco_dropped_saturation.rst`` gives the edit and the
 figures before and after it.
