@@ -59,9 +59,12 @@ Nothing else that you see changes. The release 1.1 run shows it as follows:
   up to 0.049 ns longer in the slow model (0.031 ns typical, 0.019 ns fast),
   and every other port arc moves by at most 0.008 ns. The ``clk`` minimum
   period of the slow model rises from 5.408 to 5.568 ns, against the 6.51 ns
-  period. The new counter's path is the likely cause, since it is the only
-  logic that changed, but the path behind that figure was not read. Take
-  the views and the sign-off reports of release 1.1 together.
+  period, because the new counter's path is now the top's longest from
+  register to register: into ``u_ingest.dropped[7]`` it keeps +0.942 ns in
+  the flow's own extraction at the slow corner, where release 1.0's longest
+  such path kept +1.102 ns. The top's worst setup slack (+0.759 ns) lies on
+  port paths and does not change. Take the views and the sign-off reports of
+  release 1.1 together.
 
 The run record ``runs/eco_dropped_saturation.rst`` gives the edit and the
 figures before and after it.
