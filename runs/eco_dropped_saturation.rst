@@ -104,8 +104,12 @@ new path still read -0.294 ns, because ``drops_seen[0]`` sits about 900 um
 south of the counter and the sweep had taken the two buffers on that wire
 with the old cone. The stage therefore lets the repair work on the cone
 inputs too, and aims it at 0.8 ns, the released top's worst slack in the
-flow's extraction. The repair resized 13 new cells and inserted none, and
-the new path ends at +0.827 ns or better.
+flow's extraction. The repair resized 13 new cells and inserted none. In the
+flow's final extraction the new path into ``u_ingest.dropped[7]`` keeps
++0.942 ns at the slow corner, which makes it the top's longest path from
+register to register (release 1.0's longest kept +1.102 ns). The top's worst
+setup slack lies on port paths and is unchanged. The hand-off timing model's
+``clk`` minimum period rises by the difference, from 5.408 to 5.568 ns.
 
 Before and after
 ----------------
