@@ -133,6 +133,18 @@ Figures
      - 100%, 99.8% (498 of 499)
      - 100%, 99.8% (657 of 658)
 
+Release 1.0's top alone
+-----------------------
+
+``make signoff TOP_LEVEL=msdd_top THREADS=4 SIGNOFF_JOBS=8``, without
+``--record``, in another fresh clone (commit ``56551d4``, which differs from
+``398ef35`` in documents only) signs off release 1.0's top with the same
+scripts. It ended in MAKE SIGNOFF PASS, all 16 steps, in 2,724 s. The whole
+runs gave ``SIGNOFF PASS msdd_detector: 30 passed`` and ``SIGNOFF PASS
+msdd_top: 31 passed``, their ``record`` check included, and every project
+check gave release 1.0's figures. The rebuilt top's ``final.def`` and
+``final.v`` were again those of the release 1.0 run byte for byte.
+
 Failed or not checked
 ---------------------
 

@@ -46,7 +46,8 @@ release 1.1 run at `398ef35` unless its row names another source.
 
 `make signoff` signs off the ECO top by default. `make signoff
 TOP_LEVEL=msdd_top` builds and signs off release 1.0's top alone, with every
-project check on it.
+project check on it: in a fresh clone of `56551d4` it ended in MAKE SIGNOFF
+PASS, all 16 steps (`runs/release_1_1.rst`).
 
 Closed at this release:
 
