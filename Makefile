@@ -8,6 +8,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Patched copy of the sources, which the top's ECO builds from and its checks read
+ECO_SOURCE := build/eco/src
+
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/check.mk

@@ -8,7 +8,7 @@ $(error TOP_LEVEL is $(TOP_LEVEL), and must be msdd_top or msdd_top_eco)
 endif
 export TOP_LEVEL
 # The ECO's checks read its patched copy of the RTL.
-export TOP_RTL_DIR := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),build/eco/src/rtl,rtl)
+export TOP_RTL_DIR := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),$(ECO_SOURCE)/rtl,rtl)
 
 # Flat timing reads the standard cells that sign-off and the flow read, the stock flow's platform copy (Liberty
 # revision 0.1.3). check-flat-timing-kit repeats it on the kit's own copy (revision 0.1.4), whose wider pin

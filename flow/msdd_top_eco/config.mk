@@ -5,7 +5,6 @@ include flow/msdd_top/config.mk
 
 # Sources
 # The patches of eco/ are applied to a copy of the sources, which synthesis and the bench read.
-ECO_SOURCE := build/eco/src
 RTL_FILES := $(ECO_SOURCE)/rtl/msdd_pkg.sv $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 CONSTRAINTS_LEVEL := msdd_top
 
