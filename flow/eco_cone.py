@@ -15,7 +15,6 @@ import sys
 INSTANCE = re.compile(r"^  (\S+) (\\\S+|\S+)\s+\($")
 PIN = re.compile(r"^    \.(\w+)\((.*?)\),?$")
 FUNCTIONS = {}
-BUFFER = re.compile(r"sg13g2_buf_\d+")
 DECLARATION = re.compile(r"^  (input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\S+?)\s*;$")
 
 
@@ -39,7 +38,6 @@ class Netlist:
         self.cells = {}
         self.ports = {}
         self.drivers = {}
-        self.loads = collections.defaultdict(list)
         current = None
         with open(path) as handle:
             for line in handle:
@@ -69,8 +67,6 @@ class Netlist:
         for name, kind in self.ports.items():
             if kind == "input":
                 self.drivers[name] = ("port", name, None)
-            else:
-                self.loads[name].append(("port", name, None))
         for name, cell in self.cells.items():
             pins = directions.get(cell["type"])
             if pins is None:
@@ -84,8 +80,6 @@ class Netlist:
                         if net in self.drivers:
                             sys.exit(f"eco_cone: {net} has two drivers in {path}")
                         self.drivers[net] = ("cell", name, pin_bit)
-                    else:
-                        self.loads[net].append(("cell", name, pin_bit))
         self.sequential = sequential
         self.signatures = {}
 

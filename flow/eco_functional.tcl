@@ -21,11 +21,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set released_nets [dict create]
-foreach net [$block getNets] {
-  dict set released_nets [$net getName] 1
-}
-puts "eco: [dict size $released_cells] released cells locked, [dict size $released_nets] nets"
+puts "eco: [dict size $released_cells] released cells locked, [llength [$block getNets]] nets"
 
 # Open the router's session before the edits
 eco_open_session
@@ -242,7 +238,6 @@ dict for {name status} $released_cells {
 
 # Record what the edit changed
 set added 0
-set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $released_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     incr added
