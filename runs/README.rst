@@ -247,3 +247,21 @@ runs compare their figures against it. Its ``msdd_top`` rows are those of the re
      - 0
      - 0
      - 0.950 and 5.906 die
+   * - First start of the release 1.1 run at ``4401082``, stopped after 30 s (``release_1_1``)
+     - detector
+     - flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Whole sign-off of the ECO top in the working tree, stopped in DRC (``eco_dropped_saturation``)
+     - top
+     - sign-off
+     - +0.759
+     - 0
+     - +0.119
+     - 0
+     - -
+     - 5.906 die

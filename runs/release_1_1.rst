@@ -32,6 +32,14 @@ Step 1 rebuilt release 1.0's top as the ECO's start. Its ``final.def`` and
 ``286e4439...`` and ``1d08e4e0...``), at the same 4 threads, and its GDS and
 the detector's differ from release 1.0's only in the dates of their records.
 
+Commits after ``398ef35`` change no stage's result: they name the ECO's
+source folder once, drop unused variables from the ECO scripts (the ECO's
+layout is again the same byte for byte), and move the sign-off settings that
+both tops share into ``signoff/msdd_top.common.toml``. Partial runs of both
+configurations after that move gave the same items and figures in lock,
+structure, crossings, macros, sdc, constrained, exceptions, frozen, equiv,
+placement, grid and power as the configuration of ``398ef35``.
+
 CI (``.ci/run``) passed at ``3b5f857`` in a fresh clone with an empty
 ``HOME``, alone on the machine, in 1,031 s. The commits from there to
 ``398ef35`` move the router's own commands of the ECO into ``tools/`` (the
