@@ -259,9 +259,9 @@ runs compare their figures against it. Its ``msdd_top`` rows are those of the re
    * - Whole sign-off of the ECO top in the working tree, stopped in DRC (``eco_dropped_saturation``)
      - top
      - sign-off
-     - +0.759
-     - 0
-     - +0.119
-     - 0
      - -
-     - 5.906 die
+     - -
+     - -
+     - -
+     - -
+     - -
