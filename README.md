@@ -40,8 +40,8 @@ SIGNOFF FAIL for `msdd_top_eco` on mutants alone, 25 of 30 against 26, the
 same count as release 1.0's top. In the same run `make`
 rebuilt release 1.0's top byte for byte: its routed DEF and netlist equal
 those of the release 1.0 run. CI (`.ci/run`) passed in a fresh clone with an
-empty `HOME`, alone on the machine, at `3b5f857` in 1,031 s and at `e2c1690`
-in 959 s (`checks/ci.rst`). Every figure below comes from the
+empty `HOME`, alone on the machine, at `3b5f857` in 1,031 s, at `e2c1690`
+in 959 s and at `0bc3388` in 1,112 s (`checks/ci.rst`). Every figure below comes from the
 release 1.1 run at `398ef35` unless its row names another source.
 
 `make signoff` signs off the ECO top by default. `make signoff
