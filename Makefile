@@ -54,7 +54,8 @@ BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-DETECTOR_VIEWS := build/msdd_detector/abstract
+DETECTOR_LEVEL ?= msdd_detector
+DETECTOR_VIEWS := build/$(DETECTOR_LEVEL)/abstract
 export FLOW_DIR := flow
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -76,16 +77,17 @@ export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
-ifneq ($(filter msdd_top msdd_top_eco,$(LEVEL)),)
+TOP_LEVELS := msdd_top msdd_top_eco msdd_top_spares
+ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
-export BLOCK_GDS := build/msdd_detector/final.gds
+export BLOCK_GDS := build/$(DETECTOR_LEVEL)/final.gds
 LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 SLOW_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 TYP_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_typ.lib
 FAST_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_fast.lib
 endif
 TREE_CORNERS := slow fast
-export BLOCK_CLOCK_REPORT := build/msdd_detector/reports/clock_final.rpt
+export BLOCK_CLOCK_REPORT := build/$(DETECTOR_LEVEL)/reports/clock_final.rpt
 
 export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 
@@ -124,7 +126,7 @@ help:
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
-all: image gds $(if $(filter msdd_detector,$(LEVEL)),abstract) check route-check
+all: image gds $(if $(filter msdd_detector msdd_detector_spares,$(LEVEL)),abstract) check route-check
 
 # Continuous integration
 # The flows of every level and the checks run in the lanes of checks/ci.mk, and the target fails if any step did.
@@ -253,6 +255,8 @@ route: $(BUILD)/8_route.odb
 # The top's functional ECO starts from the released top's routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)
 include flow/functional_eco.mk
+else ifneq ($(filter %_spares,$(LEVEL)),)
+include flow/spare_cells.mk
 else
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
@@ -286,10 +290,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 gds: $(BUILD)/final.gds
 
 # Detector views for the top
-ifneq ($(filter msdd_top msdd_top_eco,$(LEVEL)),)
+ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 # One call builds the views and the GDS, so the top never meets a detector newer than its own layout.
 $(BLOCK_VIEWS) $(BLOCK_GDS) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=msdd_detector abstract gds
+	$(MAKE) --no-print-directory LEVEL=$(DETECTOR_LEVEL) abstract gds
 endif
 
 $(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
@@ -298,13 +302,13 @@ $(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
 # One session for each corner, from constraints without the slow library's driving cells
 VIEW_STAGE = CORNERS=$(1) CLOCK_TREE_BUILT=1 TIMING_VIEWS=1 VIEWS_DIR=$(BUILD)/abstract FINAL_SPEF=$(BUILD)/final.spef
 
-$(BUILD)/abstract/$(LEVEL).lef: $(STAMPS)/abstract.sha
+$(BUILD)/abstract/$(DESIGN_NAME).lef: $(STAMPS)/abstract.sha
 	@mkdir -p $(@D)
 	$(call run_stage,abstract,$(call VIEW_STAGE,slow),$(BUILD)/final.odb,_slow)
 	$(call run_stage,abstract,$(call VIEW_STAGE,typ),$(BUILD)/final.odb,_typ)
 	$(call run_stage,abstract,$(call VIEW_STAGE,fast),$(BUILD)/final.odb,_fast)
 
-abstract: $(BUILD)/abstract/$(LEVEL).lef
+abstract: $(BUILD)/abstract/$(DESIGN_NAME).lef
 
 # Pictures of the placed and routed level
 $(BUILD)/images/place.png: $(BUILD)/5_place.odb $(FLOW_DIR)/image.tcl
@@ -316,7 +320,7 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(if $(filter msdd_top_eco,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7

@@ -634,8 +634,26 @@ if {[$block findBTerm "$::env(SCAN_IN_PORT)\[$width\]"] ne "NULL"} {
 
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_*df* $master]} {
+    # Spare flops hold no state of the design and stay outside the chains, with scan enable tied low.
+    set enable [$inst findITerm SCE]
+    set tie ""
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      foreach iterm [[$enable getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie [[$iterm getInst] getMaster]
+        }
+      }
+    }
+    if {$tie eq "" || [$tie getName] ne "sg13g2_tielo"} {
+      fail "spare flop [clean_name $inst] has no scan enable tied low"
+    }
+    incr spare_flops
+    continue
+  }
   if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
   } elseif {[string match sg13g2_df* $master]} {
@@ -649,6 +667,9 @@ if {$chained != $scan_flops} {
   fail "$chained flops on chains, $scan_flops scan flops in the level"
 } else {
   pass "$chain_count chains hold all $scan_flops scan flops"
+}
+if {$spare_flops > 0} {
+  pass "$spare_flops spare flops outside the chains, scan enable tied low"
 }
 
 # Scan enable tree

@@ -1,0 +1,59 @@
+# Spare cells on a released routed level
+
+RELEASED_DB := build/$(RELEASED_LEVEL)/final.odb
+RELEASED_DEF := build/$(RELEASED_LEVEL)/final.def
+SPARE_PLAN := $(BUILD)/spare_plan.tcl
+SPARE_ROUTES := $(BUILD)/spare_routes.def
+SPARE_LEFS := $(SC_LEF) $(SRAM_LEFS) $(filter build/%,$(ADDITIONAL_LEFS))
+SPARE_PLAN_SETTINGS := $(SPARE_REACH_PLAN) $(SPARE_HALO) $(SPARE_CHANNEL)
+
+.PHONY: spare-plan spares
+
+# Released level
+# One call rebuilds the released level, so the spares always start from the layout that its sources give.
+$(RELEASED_DB) $(RELEASED_DEF) &: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(RELEASED_LEVEL) final
+
+# Module centres from the released placement
+$(STAMPS)/spare_plan.sha: $(RELEASED_DEF) FORCE
+	$(call stamp,$(RELEASED_DEF) flow/spare_plan.py $(SPARE_LEFS),$(SPARE_PLAN_SETTINGS))
+
+$(SPARE_PLAN): $(STAMPS)/spare_plan.sha
+	@mkdir -p $(REPORTS)
+	@echo "== $(LEVEL) spare plan"
+	python3 flow/spare_plan.py --def $(RELEASED_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --reach $(SPARE_REACH_PLAN) \
+	  --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL) --margin 15 --tcl $@ --report $(REPORTS)/spare_plan.rpt
+
+spare-plan: $(SPARE_PLAN)
+
+# Spare cells placed and their tie nets routed in a scratch copy
+$(STAMPS)/spares.sha: $(RELEASED_DB) $(SPARE_PLAN) FORCE
+	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl,$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
+
+$(BUILD)/8_spares.odb: $(STAMPS)/spares.sha
+	$(call run_stage,spares,SPARE_PLAN=$(SPARE_PLAN) SPARE_ROUTES=$(SPARE_ROUTES),$(RELEASED_DB))
+
+spares: $(BUILD)/8_spares.odb
+
+# Tie routes merged into the placed level
+$(STAMPS)/spare_merge.sha: $(BUILD)/8_spares.odb FORCE
+	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
+
+$(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
+	$(call run_stage,spare_merge,SPARE_ROUTES=$(SPARE_ROUTES),$(BUILD)/8_spares.odb)
+
+# Reach and area of the spares in the routed level
+SPARE_CHECK = python3 checks/spare_check.py $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) --level $(DESIGN_NAME) \
+  --reach $(SPARE_REACH) --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) --halo $(SPARE_HALO) \
+  --channel $(SPARE_CHANNEL)
+
+.PHONY: check-spares check-spares-selftest
+check-spares: $(BUILD)/final.odb
+	@$(SPARE_CHECK) --def $(BUILD)/final.def --report $(REPORTS)/spare_check.rpt
+
+# Reach self-test
+# The check must fail on a copy of the routed DEF without the module whose loss leaves a register farthest away.
+check-spares-selftest: $(BUILD)/final.odb
+	@checks/spare_check_selftest.sh $(BUILD)/final.def $(BUILD)/spare_selftest -- $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) \
+	  --level $(DESIGN_NAME) --reach $(SPARE_REACH) --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) \
+	  --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL)
