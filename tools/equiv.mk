@@ -1,7 +1,7 @@
 # Equivalence check
 
 EQUIV_SETTINGS = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
-  BLACKBOXES="$(SYNTH_BLACKBOXES)" NETLIST=$(NETLIST) FINAL_NETLIST=$(BUILD)/final.v STAGES=$(BUILD)/synth/stages
+  BLACKBOXES="$(SYNTH_BLACKBOXES)" NETLIST=$(NETLIST) FINAL_NETLIST=$(BUILD)/final.v STAGES=$(dir $(NETLIST))stages
 
 # Output bus whose bits the self-test exchanges
 EQUIV_SPOIL_BUS := $(if $(filter msdd_top,$(DESIGN_NAME)),out_data,res_data)

@@ -22,6 +22,8 @@ SIM_RUN = tools/sim_run.sh
 # Layout pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -no_init -exit
+# Pictures that mark cells, which needs the viewer's window; the script ends the session itself
+VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -threads $(THREADS) -no_splash -no_init
 
 # GDS stream-out and merge
 LAYOUT := klayout
