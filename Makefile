@@ -325,11 +325,14 @@ image: $(if $(filter msdd_top_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png)
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_spares := 3.7
+DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
 doc-image:
 	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION.$(LEVEL)) \
-	  $(VIEWER_RUN) -log $(LOGS)/doc_image.log $(FLOW_DIR)/image.tcl > /dev/null
+	  $(if $(filter %_spares,$(LEVEL)),IMAGE_MARK=spare_* $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
+	  $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check
 CHECK_DB ?= $(BUILD)/5_place.odb

@@ -1,14 +1,15 @@
 # Netlist checks
 
-# Top that is signed off and checked
-# Both tops keep the module name msdd_top, so only their folders differ.
-TOP_LEVEL ?= msdd_top_eco
-ifeq ($(filter msdd_top msdd_top_eco,$(TOP_LEVEL)),)
-$(error TOP_LEVEL is $(TOP_LEVEL), and must be msdd_top or msdd_top_eco)
+# Top that is signed off and checked, and the detector level that it holds
+# Every top keeps the module name msdd_top and every detector msdd_detector, so only their folders differ.
+TOP_LEVEL ?= msdd_top_spares
+ifeq ($(filter msdd_top msdd_top_eco msdd_top_spares,$(TOP_LEVEL)),)
+$(error TOP_LEVEL is $(TOP_LEVEL), and must be msdd_top, msdd_top_eco or msdd_top_spares)
 endif
 export TOP_LEVEL
-# The ECO's checks read its patched copy of the RTL.
-export TOP_RTL_DIR := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),$(ECO_SOURCE)/rtl,rtl)
+export CHECK_DETECTOR := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),msdd_detector_spares,msdd_detector)
+# The ECO's and the spare top's checks read the patched copy of the RTL.
+export TOP_RTL_DIR := $(if $(filter msdd_top_eco msdd_top_spares,$(TOP_LEVEL)),$(ECO_SOURCE)/rtl,rtl)
 
 # Flat timing reads the standard cells that sign-off and the flow read, the stock flow's platform copy (Liberty
 # revision 0.1.3). check-flat-timing-kit repeats it on the kit's own copy (revision 0.1.4), whose wider pin

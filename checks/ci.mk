@@ -3,7 +3,7 @@
 SIGNOFF := signoff
 CI_DIR := build/ci
 CI_EARLY_LEVELS := msdd_detector msdd_top
-CI_EQUIV_LEVELS := msdd_detector msdd_top msdd_top_eco
+CI_EQUIV_LEVELS := msdd_detector msdd_top msdd_top_eco msdd_detector_spares msdd_top_spares
 CI_FUNCTION_LEVELS := msdd_detector msdd_top msdd_top_eco
 
 # Lanes
@@ -13,7 +13,7 @@ CI_LANES := layout detector top sources
 ifndef CI_LANE_THREADS
 CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
 endif
-ci.lane.layout := flow-detector flow-top flow-eco ci-equiv ci-early check-netlists check-power-sources \
+ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares ci-equiv ci-early check-netlists check-power-sources \
   check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
 ci.lane.detector := ci-function-msdd_detector
 ci.lane.top := ci-function-msdd_top
@@ -29,6 +29,8 @@ ci.after.ci-function-msdd_top_eco := ci-equiv
 ci.make.flow-detector := -k LEVEL=msdd_detector all check-selftest route-check-selftest
 ci.make.flow-top := -k LEVEL=msdd_top all check-selftest route-check-selftest
 ci.make.flow-eco := -k LEVEL=msdd_top_eco all route-check-selftest eco-cone-selftest
+ci.make.flow-detector-spares := -k LEVEL=msdd_detector_spares all route-check-selftest check-spares check-spares-selftest
+ci.make.flow-top-spares := -k LEVEL=msdd_top_spares all route-check-selftest check-spares check-spares-selftest
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))

@@ -17,7 +17,9 @@ source checks/verdict.sh
 top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
 top_build=build/$top_level
 top_out=${SIGNOFF_OUT:-build/signoff}/$top_level
-detector_out=${SIGNOFF_OUT:-build/signoff}/msdd_detector
+detector_level=${CHECK_DETECTOR:-msdd_detector}
+detector_build=build/$detector_level
+detector_out=${SIGNOFF_OUT:-build/signoff}/$detector_level
 spef() {
   ls "$1"/parasitics/"$2"_*.spef 2>/dev/null | head -n 1
 }
@@ -37,15 +39,15 @@ if [ $found -eq ${#signoff_files[@]} ]; then
   export DETECTOR_SPEF_SLOW=$(spef "$detector_out" slow) DETECTOR_SPEF_FAST=$(spef "$detector_out" fast)
   export CLOCK_TREE_BUILT=1
 elif [ -f $top_build/final.v ] && [ -f $top_build/final.spef ] && \
-     [ -f build/msdd_detector/final.v ] && [ -f build/msdd_detector/final.spef ]; then
+     [ -f $detector_build/final.v ] && [ -f $detector_build/final.spef ]; then
   # Use the flow's routed netlists and extracted wires
   # The flow extracts once, with the nominal rules, so both corners read the same wires.
   echo "flat: $found of ${#signoff_files[@]} sign-off outputs in $top_out and $detector_out," \
     "using the flow's routed netlists and extracted wires"
-  source="routed layouts from the flow in $top_build and build/msdd_detector with their extracted wires"
-  export TOP_NETLIST=$top_build/final.v DETECTOR_NETLIST=build/msdd_detector/final.v
+  source="routed layouts from the flow in $top_build and $detector_build with their extracted wires"
+  export TOP_NETLIST=$top_build/final.v DETECTOR_NETLIST=$detector_build/final.v
   export TOP_SPEF_SLOW=$top_build/final.spef TOP_SPEF_FAST=$top_build/final.spef
-  export DETECTOR_SPEF_SLOW=build/msdd_detector/final.spef DETECTOR_SPEF_FAST=build/msdd_detector/final.spef
+  export DETECTOR_SPEF_SLOW=$detector_build/final.spef DETECTOR_SPEF_FAST=$detector_build/final.spef
   export CLOCK_TREE_BUILT=1
 else
   # Fall back on the latest layouts with estimated wires

@@ -45,8 +45,9 @@ EOF
 }
 
 # The detector on the bist run
-echo "ir_bist: msdd_detector from signoff/msdd_detector.toml, log in $work/msdd_detector.log"
-"$signoff_cmd" run signoff/msdd_detector.toml --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
+detector_config=signoff/${CHECK_DETECTOR:-msdd_detector}.toml
+echo "ir_bist: msdd_detector from $detector_config, log in $work/msdd_detector.log"
+"$signoff_cmd" run "$detector_config" --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
   > "$work/msdd_detector.log" 2>&1
 judge msdd_detector "$work/msdd_detector/report.json" || verdict FAIL
 python3 checks/ir_worst.py "$work/msdd_detector/ir" msdd_detector 1.2 || verdict FAIL

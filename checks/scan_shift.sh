@@ -49,7 +49,7 @@ done
 # Compare the measured lengths with the scan flops of each level and the flow's report
 # A missing report would leave nothing to compare with, so it fails the check.
 report=$work/chains.rpt
-detector_report=build/msdd_detector/reports/scan_chains.rpt
+detector_report=build/${CHECK_DETECTOR:-msdd_detector}/reports/scan_chains.rpt
 top_report=build/$TOP_LEVEL/reports/scan_chains.rpt
 for file in "$detector_report" "$top_report"; do
   if [ -s "$file" ]; then
@@ -59,8 +59,13 @@ for file in "$detector_report" "$top_report"; do
     status=1
   fi
 done
-awk -v detector_flops="$(grep -c '^ sg13g2_sdf' "$netlist/msdd_detector.v")" \
-    -v top_flops="$(grep -c '^ sg13g2_sdf' "$netlist/msdd_top.v")" \
+# Spare flops hold no state and stay outside the chains, so they are not counted.
+detector_flops=$(grep '^ sg13g2_sdf' "$netlist/msdd_detector.v" | grep -vc ' spare_')
+top_flops=$(grep '^ sg13g2_sdf' "$netlist/msdd_top.v" | grep -vc ' spare_')
+echo "scan: $(grep '^ sg13g2_sdf' "$netlist/msdd_detector.v" | grep -c ' spare_') spare flops in the detector and" \
+  "$(grep '^ sg13g2_sdf' "$netlist/msdd_top.v" | grep -c ' spare_') in the top left out of the chain count"
+awk -v detector_flops="$detector_flops" \
+    -v top_flops="$top_flops" \
     -v detector_report="$detector_report" \
     -v top_report="$top_report" '
   function read_report(file, lengths,    line, fields) {

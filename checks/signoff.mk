@@ -8,7 +8,15 @@ SIGNOFF_STEP_DIR := build/signoff_steps
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 TM2_WORK := build/tm2_work
 
-.PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest
+.PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest check-spares-both
+
+# Spare reach and area of both spare levels, each run even when the other fails
+check-spares-both:
+	@status=0; \
+	for level in msdd_detector_spares msdd_top_spares; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level check-spares || status=1; \
+	done; \
+	exit $$status
 
 signoff-help:
 	@echo "Sign-off targets:"
@@ -16,8 +24,9 @@ signoff-help:
 	@echo "             with a summary in $(SIGNOFF_SUMMARY); SIGNOFF_STEPS picks a subset of:"
 	@echo "             $(SIGNOFF_STEP_LIST)"
 	@echo "             and SIGNOFF_ARGS is added to both sign-off runs (for example --record)"
-	@echo "  TOP_LEVEL  the top that is signed off and checked, now $(TOP_LEVEL): msdd_top_eco (default), the ECO"
-	@echo "             of release 1.1 on release 1.0's routed top, or msdd_top, release 1.0's top"
+	@echo "  TOP_LEVEL  the top that is signed off and checked, now $(TOP_LEVEL): msdd_top_spares (default), release"
+	@echo "             1.2's spare cells on release 1.1's top with the spare detector, msdd_top_eco, the ECO of release"
+	@echo "             1.1 on release 1.0's routed top, or msdd_top, release 1.0's top"
 	@echo "  check-tm2-spacing  TopMetal2 wide-line spacing on the GDS of both levels"
 	@echo "  check-tm2-spacing-selftest  the TopMetal2 check on a planted pair, which must fail"
 	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on three true passes and nine bad inputs"
@@ -55,17 +64,23 @@ check-signoff-summary-selftest:
 	@checks/signoff_summary_selftest.sh
 
 # Steps of the sign-off, in order
-# The ECO is built on release 1.0's routed top, so flow-top runs for either top.
-TOP_FLOW := $(if $(filter msdd_top_eco,$(TOP_LEVEL)),flow-eco,flow-top)
-SIGNOFF_STEP_LIST := $(strip flow-detector flow-top $(filter flow-eco,$(TOP_FLOW)) signoff-detector signoff-top scan-shift \
-  xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views)
+# The ECO is built on release 1.0's routed top and the spare top on the ECO, so every top runs the flows below it.
+TOP_FLOW := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-top-spares,$(if $(filter msdd_top_eco,$(TOP_LEVEL)),flow-eco,flow-top))
+DETECTOR_FLOW := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-detector-spares,flow-detector)
+SPARE_STEPS := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-detector-spares flow-top-spares)
+SIGNOFF_STEP_LIST := $(strip flow-detector flow-top $(if $(filter flow-top,$(TOP_FLOW)),,flow-eco) $(SPARE_STEPS) \
+  signoff-detector signoff-top $(if $(SPARE_STEPS),spare-check) scan-shift xprop bist-netlist flat flat-kit ir-bist \
+  power-sources antenna tm2 layout-checks-detector layout-checks-top views)
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) TOP_LEVEL=$(TOP_LEVEL)
 
 step.flow-detector = $(SIGNOFF_MAKE) LEVEL=msdd_detector all
 step.flow-top = $(SIGNOFF_MAKE) LEVEL=msdd_top all
-step.flow-eco = $(if $(filter flow-eco,$(TOP_FLOW)),$(SIGNOFF_MAKE) LEVEL=msdd_top_eco all)
-step.signoff-detector = $(SIGNOFF) run signoff/msdd_detector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.flow-eco = $(if $(filter flow-top,$(TOP_FLOW)),,$(SIGNOFF_MAKE) LEVEL=msdd_top_eco all)
+step.flow-detector-spares = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) LEVEL=msdd_detector_spares all)
+step.flow-top-spares = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) LEVEL=msdd_top_spares all)
+step.signoff-detector = $(SIGNOFF) run signoff/$(CHECK_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.spare-check = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) -k check-spares-both)
 step.signoff-top = $(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift
 step.xprop = $(SIGNOFF_MAKE) check-xprop
@@ -76,19 +91,22 @@ step.ir-bist = $(SIGNOFF_MAKE) check-ir-bist
 step.power-sources = $(SIGNOFF_MAKE) check-power-sources
 step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
 step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
-step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=msdd_detector check route-check
+step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=$(CHECK_DETECTOR) check route-check
 step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=$(TOP_LEVEL) check route-check
 step.views = $(SIGNOFF_MAKE) views
 
 # Steps that must have passed first, when they ran
-# The top reads the detector's views and GDS, the ECO starts from release 1.0's top, and the netlist and layout
-# checks read the detector and the top that is checked.
-BOTH_FLOWS := flow-detector $(TOP_FLOW)
+# The top reads the detector's views and GDS, the ECO starts from release 1.0's top, the spare levels from the
+# released detector and the ECO, and the netlist and layout checks read the detector and the top that are checked.
+BOTH_FLOWS := $(DETECTOR_FLOW) $(TOP_FLOW)
 needs.flow-top := flow-detector
 needs.flow-eco := flow-top
-needs.signoff-detector := flow-detector
-needs.signoff-top := $(TOP_FLOW)
-needs.layout-checks-detector := flow-detector
+needs.flow-detector-spares := flow-detector
+needs.flow-top-spares := flow-eco flow-detector-spares
+needs.signoff-detector := $(DETECTOR_FLOW)
+needs.signoff-top := $(TOP_FLOW) $(if $(SPARE_STEPS),signoff-detector)
+needs.spare-check := $(BOTH_FLOWS)
+needs.layout-checks-detector := $(DETECTOR_FLOW)
 needs.layout-checks-top := $(TOP_FLOW)
 needs.views := signoff-detector signoff-top
 $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))

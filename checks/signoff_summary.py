@@ -9,8 +9,8 @@ import sys
 import time
 
 
-# Tops that a run may sign off: release 1.0's and the ECO built on it
-TOPS = ("msdd_top", "msdd_top_eco")
+# Tops that a run may sign off: release 1.0's, the ECO built on it and the spare top built on the ECO
+TOPS = ("msdd_top", "msdd_top_eco", "msdd_top_spares")
 
 
 class Unparsed(Exception):
@@ -197,6 +197,17 @@ def judge_tm2(log, start, code):
                     f"detector {counts['msdd_detector']} violations ({detector})")
 
 
+def judge_spare_check(log, start, code):
+    found = re.findall(r"^spare check: (PASS|FAIL) on (\w+), (\d+) modules, spare area ([\d.]+ %), \d+ registers, "
+                       r"worst ([\d.]+ um)", log, re.MULTILINE)
+    levels = {level: (verdict, modules, area, worst) for verdict, level, modules, area, worst in found}
+    if set(levels) != {"msdd_detector", "msdd_top"}:
+        raise Unparsed(f"spare check of {' and '.join(sorted(levels)) or 'neither level'} only")
+    passed = all(verdict == "PASS" for verdict, *_ in levels.values())
+    return passed, ", ".join(f"{'detector' if level == 'msdd_detector' else 'top'} {modules} modules, {area}, "
+                             f"reach {worst}" for level, (verdict, modules, area, worst) in sorted(levels.items()))
+
+
 def judge_layout_checks(log, start, code):
     failures = re.findall(r"^(floorplan check: \d+ failures|route check: \d+ failures in \w+ mode)$", log, re.MULTILINE)
     floorplan = re.search(r"^floorplan check: passed$", log, re.MULTILINE)
@@ -211,10 +222,11 @@ def judge_layout_checks(log, start, code):
 # Judges of the steps, for the top that the run signed off
 # The ECO's flow step exists only when the ECO is the top.
 def judges(top):
+    detector = "msdd_detector_spares" if top == "msdd_top_spares" else "msdd_detector"
     found = {
         "flow-detector": judge_flow("msdd_detector"),
         "flow-top": judge_flow("msdd_top"),
-        "signoff-detector": judge_signoff("msdd_detector"),
+        "signoff-detector": judge_signoff(detector),
         "signoff-top": judge_signoff(top),
         "scan-shift": judge_scan_shift,
         "xprop": judge_xprop,
@@ -230,7 +242,11 @@ def judges(top):
         "layout-checks-top": judge_layout_checks,
     }
     if top != "msdd_top":
-        found["flow-eco"] = judge_flow(top)
+        found["flow-eco"] = judge_flow("msdd_top_eco")
+    if top == "msdd_top_spares":
+        found["flow-detector-spares"] = judge_flow("msdd_detector_spares")
+        found["flow-top-spares"] = judge_flow("msdd_top_spares")
+        found["spare-check"] = judge_spare_check
     return found
 
 

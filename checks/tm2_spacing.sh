@@ -21,7 +21,7 @@ detector_reason="the detector's grid ends at TopMetal1 and the top adds TopMetal
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(build/${TOP_LEVEL:?give GDS files or set TOP_LEVEL}/final.gds msdd_top build/msdd_detector/final.gds msdd_detector)
+  runs=(build/${TOP_LEVEL:?give GDS files or set TOP_LEVEL}/final.gds msdd_top build/${CHECK_DETECTOR:-msdd_detector}/final.gds msdd_detector)
 fi
 
 # The bad input: two lines 6 um wide and 4 um apart over 60 um, beside three legal pairs

@@ -10,7 +10,7 @@ mkdir -p "$out"
 
 # The top's netlist keeps its module's name, whichever top it is written from.
 for level in msdd_detector msdd_top; do
-  folder=build/$level
+  folder=build/${CHECK_DETECTOR:-msdd_detector}
   [ $level = msdd_top ] && folder=build/$top_level
 
   # Take the latest placed or routed layout
@@ -31,7 +31,7 @@ for level in msdd_detector msdd_top; do
     exit 1
   fi
   echo "$database" > "$out/$level.source"
-  echo "netlist: $level from $database, $(grep -c '^ sg13g2_sdf' "$out/$level.v") scan flops"
+  echo "netlist: $level from $database, $(grep '^ sg13g2_sdf' "$out/$level.v" | grep -vc ' spare_') scan flops"
   grep "^netlist:" "$out/$level.log" | sed "s/^netlist:/netlist: $level,/" || true
 done
 

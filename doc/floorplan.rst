@@ -235,3 +235,129 @@ holds the routed level to its constraints, macros, supplies, wiring and slack.
    * - channel between instances
      - (none)
      - 0 to 40 um
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2, so that a later fix of a few
+gates changes metal and vias alone. They are added by a scripted stage on the
+released routed databases (``make LEVEL=msdd_detector_spares`` and
+``LEVEL=msdd_top_spares``), which keeps every released cell, wire and pin.
+
+Each spare module holds the same 21 cells, 293.9 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the scan flop with reset that every register of both levels uses
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the most used two-input gates after inverters and buffers in both netlists
+   * - ``sg13g2_inv_1``
+     - 2
+     - the most used cell of the detector, and the polarity fix of any gate
+   * - ``sg13g2_buf_1``
+     - 1
+     - the most used buffer of both levels, for a repaired load or a delay
+   * - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - the complex gates that synthesis uses most (2,365, 1,559 and 2,163 in the detector)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a 2:1 select, which the netlists build from ``a22oi`` and ``o21ai`` but a fix needs in one cell
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - counters and comparators, 2,792 of them in the detector
+   * - ``sg13g2_tielo``
+     - 6
+     - one for each group of at most eight inputs, the kit's fanout limit
+
+Every input of a spare cell is held low by a tie cell of its module, and every
+output is left open. A spare flop has its clock, reset, D, scan enable and scan
+in tied to the same tie cell. The clock is tied because the clock tree is
+frozen: a spare flop on a clock net would add a sink and load to a released
+leaf. The reset is held asserted, so the flop powers up and stays at 0, which
+keeps it out of four-state simulation and gives equivalence a constant. Scan
+enable and scan in are held low, so the spare flop is on no scan chain and
+full scan still covers every functional flop (Test, section Chains). A fix that
+takes a spare flop moves its clock pin onto the nearest leaf net of the tree.
+
+Modules are placed by ``flow/spare_plan.py``. It covers every standard-cell
+register of the level with modules whose centres lie on a 20 um grid where the
+released layout has room, at least four free runs of 18 um within 60 by 40 um,
+and takes the centre that reaches the most uncovered registers first, so
+modules are densest where the registers are. The plan keeps every register
+within 175 um, Manhattan, of a module centre, so that 25 um of the 200 um bar
+is left for the spread of a module's cells. Centres keep 15 um clear of every
+SRAM halo (10 um) and of every channel narrower than 40 um between two macros,
+and at the top they stand only in the top's own regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``msdd_detector``
+     - ``msdd_top``
+   * - registers
+     - 3,639
+     - 2,310
+   * - modules (cells)
+     - 28 (588)
+     - 32 (672)
+   * - tie nets
+     - 168
+     - 192
+   * - spare area
+     - 8,230 um2, 1.72%
+     - 9,406 um2, 3.79%
+   * - farthest register from a module centre
+     - 179.6 um
+     - 184.6 um
+
+The top's registers lie in strips 3.4 mm long, in the queue column, the south
+and north strips and the collector strip. Reaching all of them takes 32
+modules, which is 4,438 um2 (1.79 points) more than 2% of the top's
+standard-cell area, so the reach stands and the top's area bar is 4%.
+
+Spare instances are named ``spare_<module>_<cell>``, for example
+``spare_m07_flop0``, ``spare_m07_nand2_0`` and ``spare_m07_tie3``, and their tie
+nets ``spare_<module>_low<n>``. The hand-off views list every spare cell with
+its place, orientation and tie net (Integration, section Spare cells).
+
+The stage places each cell of a module at the free site nearest the module
+centre whose Metal1 meets no released wire and whose input pins each keep a
+free Metal2 track. It then routes only the tie nets, in a scratch copy of the
+database in which every released wire near a module is an obstruction, and
+encodes those routes into the placed database. No released net is rerouted.
+
+Release 1.1's ECO changed 52 cells beside ``u_ingest.dropped``. Three modules
+have their centres within 200 um of those registers (``m16`` at 25 um,
+``m00`` at 155 um and ``m28`` at 178 um). Cell for cell they could have
+carried 17 of the 52: 6 of the 16 ``nand2``, 3 of the 13 ``o21ai``, both
+``nor2``, the 3 inverters and the ``xor2``, ``xnor2`` and ``a21oi``. They
+lack 10 ``nand2``, 10 ``o21ai``, the 10 ``nor2b`` (each a ``nor2`` and an
+inverter), 2 ``nand2b``, a ``nand3``, an ``and2`` and an ``a21o``. A change of
+that size still needs new base layers, and the spares serve fixes of a few
+gates.
+
+.. figure:: images/msdd_detector_spares_route.png
+
+   The routed detector with its spare modules named at their centres, drawn
+   by ``make doc-image LEVEL=msdd_detector_spares``.
+
+.. figure:: images/msdd_top_spares_route.png
+
+   The routed top with its spare modules named at their centres, drawn by
+   ``make doc-image LEVEL=msdd_top_spares``.
+
+``make LEVEL=LEVEL check-spares`` measures the reach and the spare area of a
+spare level from its routed DEF (``checks/spare_check.py``) and fails past the
+bars, and ``make LEVEL=LEVEL check-spares-selftest`` shows it failing on a copy
+with one module taken out.

@@ -267,6 +267,15 @@ are stitched by location after the first placement. Take the order of each
 chain from the routed netlist of the layout you test (Hand-off views in
 :doc:`integration`).
 
+Full scan covers every functional flop. From release 1.2 both levels also
+hold spare flops (Spare cells in :doc:`floorplan`), which hold no state of the
+design and lie on no chain: their scan enable, scan in, clock, reset and D
+are tied low, so each stays reset at 0. Each instance holds 56 spare flops
+(``spare_m00_flop0`` to ``spare_m27_flop1``), 224 in the four instances, and
+the top 64 of its own (``spare_m00_flop0`` to ``spare_m31_flop1``). The scan
+shift check counts them apart from the chains, and the floorplan check fails
+if a spare flop's scan enable is not tied low.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,8 @@
 # Spare cells on a released routed level
 
 RELEASED_DB := build/$(RELEASED_LEVEL)/final.odb
+# The spares change no logic of the released level, so its synthesized netlist stays the level's.
+NETLIST := build/$(RELEASED_LEVEL)/synth/$(DESIGN_NAME).v
 RELEASED_DEF := build/$(RELEASED_LEVEL)/final.def
 SPARE_PLAN := $(BUILD)/spare_plan.tcl
 SPARE_ROUTES := $(BUILD)/spare_routes.def
@@ -27,8 +29,9 @@ $(SPARE_PLAN): $(STAMPS)/spare_plan.sha
 spare-plan: $(SPARE_PLAN)
 
 # Spare cells placed and their tie nets routed in a scratch copy
-$(STAMPS)/spares.sha: $(RELEASED_DB) $(SPARE_PLAN) FORCE
-	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl,$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
+# At the top the stamp also holds the spare detector's views, which the later stages time the top with.
+$(STAMPS)/spares.sha: $(RELEASED_DB) $(SPARE_PLAN) $(BLOCK_VIEWS) FORCE
+	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
 
 $(BUILD)/8_spares.odb: $(STAMPS)/spares.sha
 	$(call run_stage,spares,SPARE_PLAN=$(SPARE_PLAN) SPARE_ROUTES=$(SPARE_ROUTES),$(RELEASED_DB))
@@ -40,6 +43,7 @@ $(STAMPS)/spare_merge.sha: $(BUILD)/8_spares.odb FORCE
 	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
+	@cp build/$(RELEASED_LEVEL)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
 	$(call run_stage,spare_merge,SPARE_ROUTES=$(SPARE_ROUTES),$(BUILD)/8_spares.odb)
 
 # Reach and area of the spares in the routed level

@@ -1,8 +1,12 @@
 # Hand-off views of both levels
 
-# The views keep the module names, and the top's come from the layout and sign-off run of TOP_LEVEL.
+# The views keep the module names, and come from the layouts and sign-off runs of TOP_LEVEL and its detector.
 VIEW_LEVELS := msdd_detector msdd_top
-view_source = $(if $(filter msdd_top,$(1)),$(TOP_LEVEL),$(1))
+view_source = $(if $(filter msdd_top,$(1)),$(TOP_LEVEL),$(CHECK_DETECTOR))
+# Spare levels also hand off a map of their spare cells.
+VIEW_SPARES := $(filter msdd_top_spares,$(TOP_LEVEL))
+# The interface document as of the release: the repository's for release 1.0, the patched copy after it.
+VIEW_INTERFACE := $(if $(filter msdd_top,$(TOP_LEVEL)),doc/interface.rst,$(ECO_SOURCE)/doc/interface.rst)
 VIEWS := build/views
 VIEWS_WORK := build/views_work
 # Sign-off's parasitics come from the last whole run of each level, which sign-off keeps here.
@@ -23,7 +27,8 @@ SELFTEST_WORK := $(VIEWS_WORK)/selftest
 
 # Views of level $(1), under build/views/$(1)
 view_names = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v $(1)_pg.v \
-  $(foreach corner,$(VIEW_RC_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
+  $(foreach corner,$(VIEW_RC_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc) \
+  $(if $(VIEW_SPARES),$(1)_spares.csv)
 
 # Read-back check of the views of level $(2) in folder $(1), with the netlist written afresh from its database in $(3)
 view_check = python3 flow/views/check.py --level $(2) --netlist $(1)/$(2).v --supply-netlist $(1)/$(2)_pg.v \
@@ -50,11 +55,12 @@ VIEW_GDS_CHECK = DESIGN_NAME=$(LEVEL) VIEW_NETLIST=$(VIEW_INPUTS)/final.v VIEW_M
 # The flow's outputs that the views are made of
 # The top is checked against the detector's views as this run took them, and the detector against its own abstract.
 # The ECO has no floorplan of its own, so the top is held to the floorplan stamp of release 1.0's top, which it
-# was built on.
-VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp build/msdd_top/stamps/floorplan.sha
+# was built on. The spare top is held to its spare stage's stamp, which holds the spare detector's views.
+VIEW_BLOCK_STAMP := $(if $(VIEW_SPARES),build/msdd_top_spares/stamps/spares.sha,build/msdd_top/stamps/floorplan.sha)
+VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
   --def $(VIEW_BUILD)/final.def --corners "$(VIEW_RC_CORNERS)" --out $(VIEW_INPUTS) \
-  $(if $(filter msdd_top,$(LEVEL)),$(VIEW_TOP_OPTIONS),--abstract $(BUILD)/abstract)
+  $(if $(filter msdd_top,$(LEVEL)),$(VIEW_TOP_OPTIONS),--abstract $(VIEW_BUILD)/abstract)
 
 .PHONY: views views-level views-gds-check views-check-selftest
 
@@ -64,7 +70,9 @@ views:
 	for level in $(VIEW_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level views-level || exit 1; \
 	done; \
-	python3 flow/views/manifest.py --views $(VIEWS) --out $(VIEWS)/manifest.txt \
+	cp $(VIEW_INTERFACE) $(VIEWS)/interface.rst || exit 1; \
+	echo "views: interface document from $(VIEW_INTERFACE)"; \
+	python3 flow/views/manifest.py --views $(VIEWS) --out $(VIEWS)/manifest.txt interface.rst \
 	  $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(call view_names,$(level)))) \
 	  --reports $(foreach level,$(VIEW_LEVELS),$(level)=$(VIEWS_WORK)/$(level)/inputs/signoff/report.json) || exit 1; \
 	echo "views: both levels in $$(( $$(date +%s) - start )) s, $(THREADS) threads, the top from $(TOP_LEVEL)"
@@ -86,7 +94,7 @@ views-level:
 ifeq ($(LEVEL),msdd_detector)
 # Take the detector's abstract and models as the flow wrote them for the top
 	@cp -p $(VIEW_INPUTS)/abstract/* $(LEVEL_VIEWS)/
-	@echo "views $(LEVEL): abstract and timing models from $(BUILD)/abstract"
+	@echo "views $(LEVEL): abstract and timing models from $(VIEW_BUILD)/abstract"
 else
 # Write the top's abstract and models as the flow writes the detector's, one session for each corner
 # A model counts the driving cell of the clock port into every arc, so the sessions read a copy of the top's
@@ -110,6 +118,11 @@ endif
 	@$(call view_session,netlist,flow/views/netlist.tcl,INPUT_DB=$(VIEW_INPUTS)/final.odb \
 	  PLAIN_NETLIST=$(LEVEL_WORK)/plain.v SUPPLY_NETLIST=$(LEVEL_VIEWS)/$(LEVEL)_pg.v)
 	@echo "views $(LEVEL): netlists without and with supply pins"
+
+# Map the spare cells
+ifneq ($(VIEW_SPARES),)
+	@python3 flow/views/spare_map.py --level $(LEVEL) --def $(VIEW_INPUTS)/final.def --out $(LEVEL_VIEWS)/$(LEVEL)_spares.csv
+endif
 
 # Take sign-off's parasitics
 	@for corner in $(VIEW_RC_CORNERS); do \

@@ -28,13 +28,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# Hardened detector
-[[macro]]
-name = "msdd_detector"
-lef = "$detector_views/msdd_detector.lef"
-gds = "build/msdd_detector/final.gds"
-lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_views/msdd_detector_typ.lib", fast = "$detector_views/msdd_detector_fast.lib" }
-
 # Raw core reset into the instances
 [[crossing]]
 scheme = "other"

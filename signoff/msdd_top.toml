@@ -6,6 +6,13 @@ synth = "build/msdd_top/synth/msdd_top.v"
 def = "build/msdd_top/final.def"
 gds = "build/msdd_top/final.gds"
 
+# Hardened detector
+[[macro]]
+name = "msdd_detector"
+lef = "$detector_views/msdd_detector.lef"
+gds = "build/msdd_detector/final.gds"
+lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_views/msdd_detector_typ.lib", fast = "$detector_views/msdd_detector_fast.lib" }
+
 # Checkers bound inside the design: the SRAM enable guard on all 20 macros, the dispatch order probe and
 # the array index bounds of every engine and result unit, in every run of the main bench
 [[extra_bench]]

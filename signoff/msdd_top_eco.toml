@@ -1,4 +1,4 @@
-include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top.sources.toml", "signoff/msdd_top.common.toml"]
+include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top.sources.toml", "signoff/msdd_top.common.toml", "signoff/msdd_top.patched_bench.toml"]
 # The patched copy of the sources, which make LEVEL=msdd_top_eco eco-source writes
 design = "build/eco/design.json"
 
@@ -7,13 +7,12 @@ synth = "build/msdd_top_eco/synth/msdd_top.v"
 def = "build/msdd_top_eco/final.def"
 gds = "build/msdd_top_eco/final.gds"
 
-# Checkers bound inside the design: the SRAM enable guard on all 20 macros, the dispatch order probe and
-# the array index bounds of every engine and result unit, in every run of the main bench
-[[extra_bench]]
-top = "msdd_tb"
-files = ["build/eco/src/tb/msdd_tb_pkg.sv", "build/eco/src/tb/msdd_macro_guard.sv", "build/eco/src/tb/msdd_detector_probe.sv", "build/eco/src/tb/msdd_index_checker.sv", "build/eco/src/tb/msdd_tb.sv"]
-inc = ["build/eco/src/tb"]
-plusargs = ["+test=workload +inside", "+test=uncontended +inside", "+test=doppler +inside", "+test=config +inside", "+test=framing +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=bist_grant +inside", "+test=drop_saturation +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+11", "+test=resets_commit +inside +verilator+rand+reset+2 +verilator+seed+23", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
+# Hardened detector
+[[macro]]
+name = "msdd_detector"
+lef = "$detector_views/msdd_detector.lef"
+gds = "build/msdd_detector/final.gds"
+lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_views/msdd_detector_typ.lib", fast = "$detector_views/msdd_detector_fast.lib" }
 
 # ECO on the released top
 # The edit adds the new cone of DROPPED's registers and takes out the old one, so the netlist and the logic

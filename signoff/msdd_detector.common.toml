@@ -1,0 +1,93 @@
+# Drafthorse-MSDD detector: the sign-off settings that the released detector and its spare level share
+
+# Power workload, which a BIST-mode run sets with -D
+[vars]
+power_mode = "func"
+power_run = "test=workload"
+power_from = "traffic_from_ns"
+power_to = "traffic_to_ns"
+
+# Modes
+
+# Checkers bound inside the design: the SRAM enable guard on all 20 macros, the dispatch order probe and
+# the array index bounds of every engine and result unit, in every run of the main bench
+[[extra_bench]]
+top = "msdd_tb"
+files = ["rtl/msdd_sync.sv", "rtl/msdd_cdc.sv", "rtl/msdd_apb.sv", "rtl/msdd_regs.sv", "rtl/msdd_ingest.sv", "rtl/msdd_queue.sv", "rtl/msdd_dispatch.sv", "rtl/msdd_bus_stage.sv", "rtl/msdd_collect.sv", "rtl/msdd_mode.sv", "rtl/msdd_top.sv", "tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_index_checker.sv", "tb/msdd_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload +inside", "+test=uncontended +inside", "+test=doppler +inside", "+test=config +inside", "+test=framing +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=bist_grant +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+11", "+test=resets_commit +inside +verilator+rand+reset+2 +verilator+seed+23", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/msdd_detector/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/msdd_detector/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/msdd_detector/shift.sdc"]
+
+# Port budgets, derived from the top floorplan in the constraints chapter
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# South buses, from and to the bus stage beside the instance
+[[timing.port]]
+name = ["smp_*", "res_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# North configuration and BIST, from and to the north-west corner of the top
+[[timing.port]]
+name = ["cfg_*", "bist_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# North test pins, the top's 16 ns and its own route
+[[timing.port]]
+name = ["scan_*", "test_*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Sample buffers and survivor memory
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Raw core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "raw core reset, released through the instance's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset port straight to every flop, and the tester holds it inactive while shifting"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+# Power and IR: the functional workload over its sustained traffic, or with
+# -D power_mode=bist -D power_run=test=bist -D power_from=bist_from_ns -D power_to=bist_to_ns
+# the March on all 20 macros at once
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
