@@ -94,8 +94,10 @@ export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 .PHONY: help all ci synth floorplan scan pdn stitch place cts groute route eco final gds abstract image doc-image check check-selftest route-check route-check-selftest tool-versions clean-level FORCE
 
 help:
-	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top, and for LEVEL=msdd_top_eco, the functional"
-	@echo "ECO of the released top (patched sources, synthesis, eco on build/msdd_top/final.odb, then final onwards):"
+	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top, for LEVEL=msdd_top_eco, the functional"
+	@echo "ECO of the released top (patched sources, synthesis, eco on build/msdd_top/final.odb, then final onwards),"
+	@echo "and for LEVEL=msdd_detector_spares and LEVEL=msdd_top_spares, spare cells on the released detector and ECO top"
+	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"

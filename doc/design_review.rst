@@ -158,8 +158,9 @@ Second read
 Changes after release 1.0
 -------------------------
 
-Each change after release 1.0 is an ECO on the released top (see *ECO on the
-released top* in :doc:`integration`). The run named in the last column is the
+Each change after release 1.0 is a scripted edit of the released routed
+layouts (see *ECO on the released top* and *Spare cells for metal-only
+fixes* in :doc:`integration`). The run named in the last column is the
 release run of the change.
 
 .. list-table::
@@ -186,3 +187,14 @@ release run of the change.
        release 1.0 with "two drops at fffe: DROPPED read 00000000, expected
        ffff", in the ECO's sign-off of the release 1.1 run
        (``runs/release_1_1.rst``)
+   * - E2
+     - Neither level holds a spare cell, so once a base is made a fix of any
+       logic, even one gate, needs new base layers and a full mask set.
+     - Medium
+     - Release 1.2: spare modules in both levels (two scan flops with reset,
+       13 gates and six tie cells each, 28 in the detector and 32 at the top)
+       within 200 um of every register, added on the released routed
+       databases with every released cell and wire kept.
+     - The spare check (``make LEVEL=LEVEL check-spares``) and the ``frozen``
+       and ``goals`` checks of the spare levels' sign-off, in the release 1.2
+       run (``runs/release_1_2.rst``)

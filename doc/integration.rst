@@ -69,6 +69,68 @@ Nothing else that you see changes. The release 1.1 run shows it as follows:
 The run record ``runs/eco_dropped_saturation.rst`` gives the edit and the
 figures before and after it.
 
+Spare cells for metal-only fixes
+--------------------------------
+
+From release 1.2 both levels carry spare cells, so that a fix of a few gates
+changes metal and vias alone and reuses the base layers. Each level holds
+modules of 21 cells: two scan flops with reset, a 2:1 mux, ``xor2``,
+``xnor2``, ``a22oi``, ``o21ai``, ``a21oi``, two each of ``nand2``, ``nor2``
+and ``inv``, a ``buf_1`` and six tie-low cells that hold every input low. The
+detector holds 28 modules and the top 32 of its own, placed so that every
+register lies within 200 um of a module (Spare cells in :doc:`floorplan`).
+
+A metal-only change may touch these layers. Every other layer, from the
+wells to the contacts, stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Layers a fix may change
+     - Layers left as released
+   * - ``msdd_detector``
+     - Metal1 to Metal5 and Via1 to Via4
+     - TopMetal1 and TopVia1, which hold only the detector's grid, and the
+       abstract's pins
+   * - ``msdd_top``
+     - Metal1 to TopMetal1 and Via1 to TopVia1, outside the instances
+     - TopMetal2 and TopVia2, which hold only the grid, and the pins
+
+The detector is one master placed four times. A metal-only change of the
+detector changes all four instances, so a fix that one instance alone needs
+must be made in the top's metal around it. The map of every spare cell, with
+its level, module, instance, master, place, orientation and tie net, is
+``build/views/msdd_detector/msdd_detector_spares.csv`` and
+``build/views/msdd_top/msdd_top_spares.csv`` in the hand-off views, written by
+``flow/views/spare_map.py``. Places are in the level's own coordinates, and a
+detector spare of instance ``u_detN`` is named ``u_detN/spare_...`` in the
+top's netlist.
+
+The spares add area but no logic that you see. Ports, pins, outline, the
+place of every released cell, the clock tree and the logic of the released
+cells are those of release 1.1 in both levels' sign-off. The spares raise
+the utilization of each core, macros included, as sign-off measures it in
+the whole runs of the spare levels (``runs/spare_cells.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Without spares
+     - With spares
+     - Spare area
+   * - ``msdd_detector``
+     - 64.18%
+     - 65.07%
+     - 8,230 um2
+   * - ``msdd_top``
+     - 75.65%
+     - 75.81%
+     - 9,406 um2
+
 Outline and placement in the SoC
 --------------------------------
 

@@ -20,6 +20,27 @@ msdd_detector,setup_slack_ns,0.470378
 msdd_detector,synth_cells,24705
 msdd_detector,timed_endpoints,23259
 msdd_detector,wire_length_um,1.17936e+06
+msdd_detector_spares,bench_bist_from_ns,512
+msdd_detector_spares,bench_bist_to_ns,33813
+msdd_detector_spares,bench_bursts_per_s,58336
+msdd_detector_spares,bench_cycles,75215
+msdd_detector_spares,bench_engines,1
+msdd_detector_spares,bench_latency_cycles,10819
+msdd_detector_spares,bench_traffic_from_ns,407
+msdd_detector_spares,bench_traffic_to_ns,488870
+msdd_detector_spares,cell_area_um2,479120
+msdd_detector_spares,core_area_um2,931698
+msdd_detector_spares,die_area_um2,950325
+msdd_detector_spares,excepted_endpoints,576
+msdd_detector_spares,exceptions,9
+msdd_detector_spares,hold_slack_ns,0.129673
+msdd_detector_spares,max_delays_ns,15
+msdd_detector_spares,period_ns,6.51
+msdd_detector_spares,power_mw,46.796
+msdd_detector_spares,setup_slack_ns,0.470632
+msdd_detector_spares,synth_cells,24705
+msdd_detector_spares,timed_endpoints,23259
+msdd_detector_spares,wire_length_um,1.18471e+06
 msdd_top,bench_bist_from_ns,512
 msdd_top,bench_bist_to_ns,33813
 msdd_top,bench_bursts_per_s,58336
@@ -66,3 +87,26 @@ msdd_top_eco,setup_slack_ns,0.759323
 msdd_top_eco,synth_cells,5433
 msdd_top_eco,timed_endpoints,20140
 msdd_top_eco,wire_length_um,1.34967e+06
+msdd_top_spares,bench_bist_from_ns,512
+msdd_top_spares,bench_bist_to_ns,33813
+msdd_top_spares,bench_bursts_per_s,58336
+msdd_top_spares,bench_cycles,75215
+msdd_top_spares,bench_engines,1
+msdd_top_spares,bench_latency_cycles,10819
+msdd_top_spares,bench_traffic_from_ns,407
+msdd_top_spares,bench_traffic_to_ns,488870
+msdd_top_spares,cell_area_um2,248408
+msdd_top_spares,core_area_um2,5.86391e+06
+msdd_top_spares,die_area_um2,5.90642e+06
+msdd_top_spares,die_aspect_ratio,2.04134
+msdd_top_spares,excepted_endpoints,3256
+msdd_top_spares,exceptions,17
+msdd_top_spares,hold_slack_ns,0.119447
+msdd_top_spares,latency_margin_cycles,173
+msdd_top_spares,max_delays_ns,42
+msdd_top_spares,period_ns,6.51
+msdd_top_spares,power_mw,206.813
+msdd_top_spares,setup_slack_ns,0.759247
+msdd_top_spares,synth_cells,5433
+msdd_top_spares,timed_endpoints,20140
+msdd_top_spares,wire_length_um,1.3554e+06

@@ -1,0 +1,104 @@
+Spare cells in both levels
+=========================
+
+Decided: release 1.2 is release 1.1 with spare modules added to the routed
+detector and to the routed ECO top, so that a later fix of a few gates
+changes metal and vias alone. Every released cell, wire and pin is kept, and
+nothing functional changes. The figures below come from the whole sign-off
+runs of both spare levels in the working tree at ``0c2e897`` (``spare_dev``)
+unless a line names the release 1.2 run.
+
+The plan
+--------
+
+The plan is in the floorplan chapter, section Spare cells. A module holds
+21 cells (293.9 um2): two ``sdfrbpq_1``, a ``mux2_1``, an ``xor2_1``, an
+``xnor2_1``, an ``a22oi_1``, an ``o21ai_1``, an ``a21oi_1``, two each of
+``nand2_1``, ``nor2_1`` and ``inv_1``, a ``buf_1`` and six ``tielo``. Every
+input is tied low, the spare flops' clock, reset, D, scan enable and scan in
+included, and every output is open. ``flow/spare_plan.py`` covers every
+register within 175 um with module centres where the released layout has
+free runs of sites, away from SRAM halos and narrow channels::
+
+    spare plan: 3639 registers, 29135 cells, 3 macros
+    spare plan: 28 modules cover all 3639 registers within 175 um
+    spare plan: 2310 registers, 12126 cells, 12 macros
+    spare plan: 32 modules cover all 2310 registers within 175 um
+
+The goals of both sign-off configurations were set from these counts before
+the whole runs: ``cells_added`` exactly 588 and 672, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` at most the 168
+and 192 tie nets, and setup and hold no more than 10 ps below the release's,
+since the spares join no released net and only the coupling of the new tie
+wires can move a path.
+
+How the spares are added
+------------------------
+
+``flow/spares.tcl`` works on the released ``final.odb`` of each level. It
+locks every released cell and removes the fillers. It then places each cell
+of a module at the free site nearest the module centre whose Metal1 meets no
+released wire (grown by 0.3 um) and whose input pins each keep a Metal2 track
+with no released Metal2 within 0.35 um. The tie cell of each group goes
+beside the cells it holds. The fillers are put back.
+
+The router moves wires that are already in the design to make way for new
+ones, so the tie nets are not routed in the level's own database. A scratch
+copy keeps only the tie nets. Every released wire within 20 um of a module
+becomes an obstruction and its net is removed. The router routes the tie
+nets there on Metal2 to Metal4, and ``flow/spare_merge.tcl`` encodes their
+routes into the placed database and checks it::
+
+    spares: 28 modules, 168 tie nets, placed database written
+    spares: scratch copy keeps 168 tie nets, 29356 nets removed, 189726 obstructions
+    [INFO DRT-9903] check_drc: 0 violations.
+
+Earlier tries of the stage on the detector failed, and each changed the next:
+
+- Searched within 40 by 60 um of a centre, dense rows left no free site for
+  a flop. The search now spans 80 by 120 um, and the plan takes only centres
+  with free runs of 18 um near them.
+- ``read_def -incremental`` read the scratch copy's routes but created no
+  wire, so the merge encodes them itself.
+- With the released Metal2 not looked at, the scratch route left 257
+  violations, shorts where a via onto a spare pin met a released wire.
+- Released wires copied into one special net instead of obstructions shut
+  137 spare pins in (DRT-0073), after 12 minutes.
+- A pin check that skipped the flops' clock pins (of type CLOCK) and Metal1
+  pieces too small for a via left 4 to 18 shorts in the merged level.
+
+The sign-off command counts the spare flops as added registers in ``logic``
+and ``clock_tree``. They are the only ``except`` of ``[frozen]``
+(``spare_*_flop*``), with the reason that they join no clock net and hold no
+state. The ``rtl``, ``equiv``, ``structure``, ``clocks`` and ``constrained``
+checks pass with no table for the spares: a partial run of the detector's
+configuration before the whole runs showed it, so none was added.
+
+Before and after
+----------------
+
+Release figures are those of the release 1.1 run at ``398ef35``; TNS is 0 in
+every mode and corner of every run.
+
+TABLES
+
+The detector's abstract LEF equals release 1.0's byte for byte, so the top
+needed no change for it. Its Liberty models differ in 393 of 1,362 value
+groups at the slow corner (393 typical, 394 fast): the largest change of an
+arc is 2.3 ps (``bist_done`` rise, slow), and the ``area`` attribute is
+1.06 um2 smaller (907,594.30 against 907,595.36 um2). The top was timed with
+the spare detector's models.
+
+What failed or went unchecked
+-----------------------------
+
+- The top's spare area is 3.79% of its standard-cell area, above the 2% of
+  the plan's bar, because reaching every register in the top's long strips
+  takes 32 modules. The top's bar is 4% and the record states the excess
+  (4,438 um2).
+- A spare cell's own timing is not checked beyond what sign-off times: a
+  spare flop has no clock, and a spare gate drives nothing.
+- The spare flops and gates are not in the mutant draw or the benches, since
+  they hold no function.
+- The spare modules near ``u_ingest.dropped`` could have carried 17 of
+  release 1.1's 52 ECO cells kind for kind.
