@@ -112,11 +112,13 @@ proc constant_driver {pin} {
 }
 
 # Check the annotation
-# Tie nets with their buffers and ports that drive nothing carry no wires, so they are left out of the count.
+# Tie nets with their buffers, the open outputs of spare cells and ports that drive nothing carry no wires, so they
+# are left out of the count.
 set annotation $reports/$mode.$corner.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set unannotated {}
 set constants 0
+set open_outputs 0
 set unloaded 0
 set file [open $annotation]
 while {[gets $file line] >= 0} {
@@ -128,6 +130,9 @@ while {[gets $file line] >= 0} {
   set port [get_ports -quiet $name]
   if {$pin ne "" && [constant_driver $pin]} {
     incr constants
+  } elseif {$pin ne "" && [regexp {(^|/)spare_[^/]+/[^/]+$} $name] &&
+            [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0} {
+    incr open_outputs
   } elseif {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
     incr unloaded
   } else {
@@ -135,7 +140,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "flat: $mode $corner, [llength $unannotated] drivers without parasitics, besides $constants on tie nets and $unloaded unloaded ports"
+puts "flat: $mode $corner, [llength $unannotated] drivers without parasitics, besides $constants on tie nets, $open_outputs open spare outputs and $unloaded unloaded ports"
 foreach name [lrange $unannotated 0 9] {
   puts "flat: $mode $corner, no parasitics on $name"
 }
