@@ -853,7 +853,8 @@ step and MAKE SIGNOFF PASS or FAIL.
        drivers
      - ``make views``
    * - Verilog
-     - The routed netlist, with and without supply pins
+     - The routed netlist, with and without supply pins. Both hold the spare
+       cells, which the chip's LVS needs.
      - ``make views``
    * - SPEF
      - Sign-off's extraction at each extraction corner (max RC, nominal and
@@ -862,6 +863,15 @@ step and MAKE SIGNOFF PASS or FAIL.
    * - SDC
      - One file for each mode (``func``, ``bist``, ``shift``), written out by
        the timer with every value spelled out
+     - ``make views``
+   * - Spare map
+     - Every spare cell of the level with its module, instance, master,
+       place, orientation and tie net (``LEVEL_spares.csv``, from release
+       1.2)
+     - ``make views``
+   * - Interface
+     - The interface document as of the release, with the patch of ``eco/``
+       applied after release 1.0 (``interface.rst``)
      - ``make views``
    * - Manifest
      - Size, SHA-256 and commit of every view, and the verdict of the

@@ -6,8 +6,11 @@ corners, in ns; hold is at the fast corner. A dash marks a figure that the run
 did not produce. The records beside this file give the cause and fix.
 
 ``signoff.csv`` is generated: the sign-off command writes it when run with
-``--record`` (last in the release 1.1 run at ``398ef35``, the detector and the ECO top), and later whole
-runs compare their figures against it. Its ``msdd_top`` rows are those of the release 1.0 run.
+``--record``, and later whole runs compare their figures against it. Its
+``msdd_top`` rows are those of the release 1.0 run, its ``msdd_detector`` and
+``msdd_top_eco`` rows those of the release 1.1 run at ``398ef35``, and its
+``msdd_detector_spares`` and ``msdd_top_spares`` rows those of the whole runs
+of both spare levels at ``0c2e897`` (``spare_cells``).
 
 .. list-table::
    :header-rows: 1
