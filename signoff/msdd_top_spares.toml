@@ -8,6 +8,10 @@ synth = "build/msdd_top_eco/synth/msdd_top.v"
 def = "build/msdd_top_spares/final.def"
 gds = "build/msdd_top_spares/final.gds"
 
+# Spare detector's whole run, which the BIST-mode IR check points at its own run of the detector with -D
+[vars]
+detector_report = "build/signoff/msdd_detector_spares/report.json"
+
 # Hardened detector with its own spares
 # The block keeps its master name, and its whole run is the spare detector's.
 [[macro]]
@@ -15,7 +19,7 @@ name = "msdd_detector"
 lef = "build/msdd_detector_spares/abstract/msdd_detector.lef"
 gds = "build/msdd_detector_spares/final.gds"
 lib = { slow = "build/msdd_detector_spares/abstract/msdd_detector_slow.lib", typical = "build/msdd_detector_spares/abstract/msdd_detector_typ.lib", fast = "build/msdd_detector_spares/abstract/msdd_detector_fast.lib" }
-report = "build/signoff/msdd_detector_spares/report.json"
+report = "$detector_report"
 
 # Spares on the released ECO top
 # The stage adds spare modules on free sites of the top's own regions and routes only their tie nets, so every
