@@ -290,8 +290,8 @@ takes a spare flop moves its clock pin onto the nearest leaf net of the tree.
 
 Modules are placed by ``flow/spare_plan.py``. It covers every standard-cell
 register of the level with modules whose centres lie on a 20 um grid where the
-released layout has room, at least four free runs of 18 um within 60 by 40 um,
-and takes the centre that reaches the most uncovered registers first, so
+released layout has room, at least four free runs of 18 um within 60 um in x
+and 40 um in y, and takes the centre that reaches the most uncovered registers first, so
 modules are densest where the registers are. The plan keeps every register
 within 175 um, Manhattan, of a module centre, so that 25 um of the 200 um bar
 is left for the spread of a module's cells. Centres keep 15 um clear of every

@@ -23,7 +23,9 @@ every project check on them. The flow's stages and settings are those of
 commit ``f407f4f``; no later commit changes a stage of the flow. Release 1.1
 is release 1.0's top with one functional ECO, and the section ECO on the
 released top gives what it changes for you, with the figures of the release
-1.1 run at ``398ef35``.
+1.1 run at ``398ef35``. Release 1.2 adds spare cells to both levels, and the
+section Spare cells for metal-only fixes gives what they change, with the
+figures of the release 1.2 run (``runs/release_1_2.rst``).
 
 ECO on the released top
 -----------------------
@@ -900,7 +902,8 @@ What was signed off
 The sign-off command's whole runs of the detector and of the top in the
 release run at ``1da6201`` end in SIGNOFF PASS, in the ``func``, ``bist`` and ``shift`` modes at the three
 corners, and so do those of the detector and of the ECO top in the release 1.1
-run at ``398ef35``. They cover timing, DRC and LVS with the instance GDS merged into the
+run at ``398ef35`` and those of the spare detector and the spare top in the
+release 1.2 run at ``78c7d93``. They cover timing, DRC and LVS with the instance GDS merged into the
 top, antennas, the supply grid, functional IR drop on the stripe-end feed, the
 testbench on the RTL and on both netlists with coverage and mutants, and the
 equivalence of the routed netlist with synthesis. The project's own checks
@@ -913,10 +916,11 @@ equivalence of the RTL with the routed netlist (``make equiv``).
 
 Open points and weaknesses; the first is a miss at the release bars:
 
-- Neither release is signed off at the top. Each top's release run fails on
+- No release is signed off at the top. Each top's release run fails on
   one check: by the design's own bench alone the top catches 25 of its 30
   drawn mutants (83.3%) against a bar of 85% at a release, in release 1.0
-  and, with the same draw, in release 1.1's ECO top. The detector catches 26
+  and, with the same draw, in release 1.1's ECO top and release 1.2's spare
+  top. The detector catches 26
   (86.7%) and passes its release run. The top's five survivors change no
   port (``runs/mutants_release.rst``), so this is a limit of the tests, not
   a known fault of the block.

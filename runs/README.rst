@@ -268,3 +268,39 @@ of both spare levels at ``0c2e897`` (``spare_cells``).
      - -
      - -
      - -
+   * - Spare stage on the detector, six tries in the working tree, the last clean (``spare_cells``)
+     - detector
+     - spares
+     - -
+     - -
+     - -
+     - -
+     - 257 to 0
+     - -
+   * - Whole sign-off of both spare levels at ``0c2e897`` with ``--record`` (``spare_cells``)
+     - spare detector and spare top
+     - sign-off
+     - +0.471
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die
+   * - Spare top's mutants with its own bench alone (``spare_cells``)
+     - top
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25 of 30 caught
+   * - Release 1.2 at ``78c7d93``, ``make signoff`` and ``--release`` (``release_1_2``)
+     - spare detector and spare top
+     - sign-off
+     - +0.471
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die
