@@ -42,6 +42,12 @@ default and has the IR check point it at its own detector run. It changes no
 stage and no sign-off result of the release run: the ``levels`` check passes
 on the default, and ``check-ir-bist`` gives the same drops. CI then passed at ``1cc22a6`` in 1,122 s.
 
+``make signoff TOP_LEVEL=msdd_top_eco`` with ``SIGNOFF_STEPS`` set to the
+scan shift, reset, netlist BIST, flat timing, TopMetal2, floorplan and route
+checks and the views passed on the working build at ``20733a8`` (27 views,
+the interface document from the patched copy), after the ECO top's GDS was
+written again; its flows and sign-off runs were not repeated there.
+
 ``make signoff`` summary
 ------------------------
 
