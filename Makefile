@@ -85,6 +85,9 @@ LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 SLOW_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_slow.lib
 TYP_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_typ.lib
 FAST_LIB_FILES += $(DETECTOR_VIEWS)/msdd_detector_fast.lib
+else
+# A top exports its block's GDS to the make that builds the detector, which must not merge its own earlier GDS.
+export BLOCK_GDS :=
 endif
 TREE_CORNERS := slow fast
 export BLOCK_CLOCK_REPORT := build/$(DETECTOR_LEVEL)/reports/clock_final.rpt

@@ -7,7 +7,7 @@ RELEASED_DEF := build/$(RELEASED_LEVEL)/final.def
 SPARE_PLAN := $(BUILD)/spare_plan.tcl
 SPARE_ROUTES := $(BUILD)/spare_routes.def
 SPARE_LEFS := $(SC_LEF) $(SRAM_LEFS) $(filter build/%,$(ADDITIONAL_LEFS))
-SPARE_PLAN_SETTINGS := $(SPARE_REACH_PLAN) $(SPARE_HALO) $(SPARE_CHANNEL)
+SPARE_PLAN_SETTINGS := $(SPARE_REACH_PLAN) $(SPARE_MARGIN) $(SPARE_HALO) $(SPARE_CHANNEL)
 
 .PHONY: spare-plan spares
 
@@ -18,13 +18,13 @@ $(RELEASED_DB) $(RELEASED_DEF) &: FORCE
 
 # Module centres from the released placement
 $(STAMPS)/spare_plan.sha: $(RELEASED_DEF) FORCE
-	$(call stamp,$(RELEASED_DEF) flow/spare_plan.py $(SPARE_LEFS),$(SPARE_PLAN_SETTINGS))
+	$(call stamp,$(RELEASED_DEF) flow/spare_plan.py flow/spare_settings.mk $(SPARE_LEFS),$(SPARE_PLAN_SETTINGS))
 
 $(SPARE_PLAN): $(STAMPS)/spare_plan.sha
 	@mkdir -p $(REPORTS)
 	@echo "== $(LEVEL) spare plan"
 	python3 flow/spare_plan.py --def $(RELEASED_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --reach $(SPARE_REACH_PLAN) \
-	  --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL) --margin 15 --tcl $@ --report $(REPORTS)/spare_plan.rpt
+	  --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL) --margin $(SPARE_MARGIN) --tcl $@ --report $(REPORTS)/spare_plan.rpt
 
 spare-plan: $(SPARE_PLAN)
 
@@ -47,17 +47,14 @@ $(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
 	$(call run_stage,spare_merge,SPARE_ROUTES=$(SPARE_ROUTES),$(BUILD)/8_spares.odb)
 
 # Reach and area of the spares in the routed level
-SPARE_CHECK = python3 checks/spare_check.py $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) --level $(DESIGN_NAME) \
-  --reach $(SPARE_REACH) --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) --halo $(SPARE_HALO) \
-  --channel $(SPARE_CHANNEL)
+SPARE_CHECK_ARGS = $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) --level $(DESIGN_NAME) --reach $(SPARE_REACH) \
+  --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL)
 
 .PHONY: check-spares check-spares-selftest
 check-spares: $(BUILD)/final.odb
-	@$(SPARE_CHECK) --def $(BUILD)/final.def --report $(REPORTS)/spare_check.rpt
+	@python3 checks/spare_check.py $(SPARE_CHECK_ARGS) --def $(BUILD)/final.def --report $(REPORTS)/spare_check.rpt
 
 # Reach self-test
 # The check must fail on a copy of the routed DEF without the module whose loss leaves a register farthest away.
 check-spares-selftest: $(BUILD)/final.odb
-	@checks/spare_check_selftest.sh $(BUILD)/final.def $(BUILD)/spare_selftest -- $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) \
-	  --level $(DESIGN_NAME) --reach $(SPARE_REACH) --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) \
-	  --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL)
+	@checks/spare_check_selftest.sh $(BUILD)/final.def $(BUILD)/spare_selftest -- $(SPARE_CHECK_ARGS)

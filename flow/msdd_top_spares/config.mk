@@ -8,13 +8,7 @@ RELEASED_LEVEL := msdd_top_eco
 DETECTOR_LEVEL := msdd_detector_spares
 
 # Spare modules
-export SPARE_REACH_PLAN = 175
-export SPARE_REACH = 200
-export SPARE_HALO = 10
-export SPARE_CHANNEL = 40
-export SPARE_ROUTING_LAYERS = Metal2-Metal4
-# Spare area, as a share of the level's standard-cell area
+include flow/spare_settings.mk
 # The top's registers lie in strips 3.4 mm long, and reaching all of them within the plan's distance takes
 # 32 modules, 3.8% of its standard-cell area, so the reach stands and the area bar is raised to 4%.
-export SPARE_AREA_MIN = 1.0
 export SPARE_AREA_MAX = 4.0
