@@ -304,3 +304,39 @@ of both spare levels at ``0c2e897`` (``spare_cells``).
      - 0
      - 0
      - 0.950 and 5.906 die
+   * - Partial sign-off of the spare detector (structure, equiv, rtl, constrained, clocks, slack, frozen, goals), frozen failed on the 56 spare flops (``spare_cells``)
+     - spare detector
+     - sign-off
+     - +0.471
+     - 0
+     - +0.130
+     - -
+     - -
+     - -
+   * - ``make signoff`` project steps on the working layouts at ``c2cf4c3``, flat timing failed on the spares' open outputs (``spare_cells``)
+     - spare detector and spare top
+     - checks
+     - +0.468
+     - 0
+     - +0.100
+     - -
+     - -
+     - -
+   * - CI at ``78c7d93``, failed on ``check-ir-bist`` (``release_1_2``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``1cc22a6``, passed in 1,122 s (``release_1_2``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

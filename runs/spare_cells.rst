@@ -226,6 +226,12 @@ What failed or went unchecked
   runs in the spare detector's whole run, the 229 of the release 1.1 runs and
   9 low bits of ``branch_2`` and ``difference_*_5``, which release 1.0's run
   also listed. No check proves these registers one by one.
+- The first ``make signoff`` of the project checks on the spare levels (at
+  ``c2cf4c3``, with ``SIGNOFF_STEPS``) failed flat timing on both Liberty
+  revisions: the check counted the 1,728 open outputs of spare cells as
+  drivers without parasitics. They are now counted apart, and the check then
+  passed with 0 other drivers unannotated. The same run failed the views on
+  a stale GDS (next item).
 - In the working tree the top's ``final.gds`` of the whole run was written
   before a second pass of the spare and final stages (after the spare
   detector's views joined the stage's stamp) rewrote ``final.def``. The
