@@ -340,3 +340,12 @@ of both spare levels at ``0c2e897`` (``spare_cells``).
      - -
      - -
      - -
+   * - CI at ``1414ca1``, passed in 1,142 s (``release_1_2``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -45,7 +45,7 @@ run `make` rebuilt release 1.1's ECO top byte for byte: its routed DEF and
 netlist equal those of the release 1.1 run (MD5 `3ccecaf1...` and
 `c922f2b2...`, 4 threads). CI (`.ci/run`) passed in a fresh clone of `1cc22a6` with an empty `HOME`,
 alone on the machine, in 1,122 s, after failing at `78c7d93` on the BIST-mode
-IR check alone (`checks/ci.rst`). Every figure below comes from the release 1.2 run unless
+IR check alone, and again at `1414ca1` in 1,142 s (`checks/ci.rst`). Every figure below comes from the release 1.2 run unless
 its row names another source.
 
 `make signoff` signs off the two spare levels by default. `make signoff
