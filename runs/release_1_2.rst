@@ -41,6 +41,10 @@ not start. Commit ``1cc22a6`` makes that report a variable with the same
 default and has the IR check point it at its own detector run. It changes no
 stage and no sign-off result of the release run: the ``levels`` check passes
 on the default, and ``check-ir-bist`` gives the same drops. CI then passed at ``1cc22a6`` in 1,122 s.
+``22dd284`` keeps the spare settings of both levels in one file and stops a
+top's block GDS from reaching the make that builds the detector; both spare
+levels rebuild with the same ``final.def`` byte for byte, and CI passed at
+``1414ca1`` in 1,142 s.
 
 ``make signoff TOP_LEVEL=msdd_top_eco`` with ``SIGNOFF_STEPS`` set to the
 scan shift, reset, netlist BIST, flat timing, TopMetal2, floorplan and route
