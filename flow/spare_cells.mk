@@ -40,7 +40,7 @@ spares: $(BUILD)/8_spares.odb
 
 # Tie routes merged into the placed level
 $(STAMPS)/spare_merge.sha: $(BUILD)/8_spares.odb FORCE
-	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(FLOW_DIR)/wire_encode.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
 	@cp build/$(RELEASED_LEVEL)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
