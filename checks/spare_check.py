@@ -9,6 +9,7 @@ import time
 from collections import Counter
 
 SPARE_NAME = re.compile(r"spare_(m\d\d)_(\S+)$")
+TIE_NET = re.compile(r"spare_m\d\d_low\d+$")
 FLOP_MASTER = re.compile(r"sg13g2_.*df.*$")
 FILLER_MASTER = re.compile(r"sg13g2_(fill|decap)_")
 SRAM_PREFIX = "RM_IHPSG13_"
@@ -221,6 +222,27 @@ def read_def(path):
     return design, units, die, declared, header_line, components, unparsed
 
 
+def read_spare_nets(path):
+    """Nets on the pins of spare cells, from the NETS section."""
+    nets = {}
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find("\nNETS ")
+    if start < 0:
+        raise Unreadable(f"{path} has no NETS section")
+    end = text.find("\nEND NETS", start)
+    if end < 0:
+        raise Unreadable(f"{path} has no END NETS")
+    for entry in text[start:end].split(";")[1:]:
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        for instance, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", entry):
+            nets.setdefault(instance.replace("\\", ""), {})[pin] = name
+    return nets
+
+
 def place(components, masters, units):
     for component in components:
         if component.status not in PLACED:
@@ -316,6 +338,7 @@ def main():
     try:
         masters = read_lefs(args.lef)
         design, units, die, declared, header_line, components, unparsed = read_def(args.def_path)
+        spare_nets = read_spare_nets(args.def_path)
     except (Unreadable, ValueError, IndexError, OSError) as error:
         return stop([str(error)])
     say(f"read {len(components)} components of {design} from {args.def_path}")
@@ -362,8 +385,18 @@ def main():
     say(f"{len(macros)} macros, {len(cells)} standard cells without fillers, {others} components of other classes, "
         f"{len(unplaced)} unplaced")
 
+    # Tell the free spares from those that took a function
+    # A free spare has every pin on its module's tie nets, or on none.
+    placed_spares = [component for component in cells if component.name.startswith("spare_")]
+    used = {}
+    for component in placed_spares:
+        functional = {pin: net for pin, net in spare_nets.get(component.name, {}).items() if not TIE_NET.match(net)}
+        if functional:
+            used[component.name] = functional
+    say(f"{len(placed_spares)} spare cells placed, {len(used)} of them carry a function")
+
     # Measure the areas
-    spares = [component for component in cells if component.name.startswith("spare_")]
+    spares = [component for component in placed_spares if component.name not in used]
     cell_area = sum((c.rect[2] - c.rect[0]) * (c.rect[3] - c.rect[1]) for c in cells if c.rect) / units ** 2
     spare_area = sum((c.rect[2] - c.rect[0]) * (c.rect[3] - c.rect[1]) for c in spares if c.rect) / units ** 2
     share = 100 * spare_area / cell_area if cell_area else 0.0
@@ -380,7 +413,7 @@ def main():
 
     # Group the spares into modules
     modules = {}
-    for component in spares:
+    for component in placed_spares:
         match = SPARE_NAME.match(component.name)
         if match is None:
             failures.append(f"spare {component.name} is not named spare_m<two digits>_<cell>")
@@ -390,10 +423,12 @@ def main():
     for module, members in sorted(modules.items()):
         box = (min(c.rect[0] for c in members), min(c.rect[1] for c in members),
                max(c.rect[2] for c in members), max(c.rect[3] for c in members))
-        area = sum((c.rect[2] - c.rect[0]) * (c.rect[3] - c.rect[1]) for c in members) / units ** 2
         mix = tuple(sorted(Counter(c.master for c in members).items()))
-        flops = any(FLOP_MASTER.match(c.master) for c in members)
-        table[module] = {"centre": centre(box), "cells": len(members), "area": area, "mix": mix, "flops": flops}
+        area = sum((c.rect[2] - c.rect[0]) * (c.rect[3] - c.rect[1]) for c in members if c.name not in used) / units ** 2
+        flops = any(FLOP_MASTER.match(c.master) and c.name not in used for c in members)
+        free = sum(1 for c in members if c.name not in used)
+        table[module] = {"centre": centre(box), "cells": len(members), "free": free, "area": area, "mix": mix,
+                         "flops": flops}
     flop_modules = [module for module in table if table[module]["flops"]]
     say(f"{len(table)} spare modules, {len(flop_modules)} of them with flip-flops")
 
@@ -433,6 +468,24 @@ def main():
         else:
             failures.append(f"{len(beyond)} registers have no spare flip-flop module within reach, since there is none")
 
+    # Count the free spares of each kind within reach of each register block
+    # A block is the first level of a register's name, and a spare serves it when some register of the block
+    # lies within the reach.
+    blocks_of = {}
+    for register in registers:
+        blocks_of.setdefault(register.name.replace("\\", "").split(".")[0], []).append(centre(register.rect))
+    kinds = sorted({c.master for c in spares if not c.master.endswith("tielo")})
+    near = {}
+    for block, points in sorted(blocks_of.items()):
+        counts = Counter()
+        for component in spares:
+            if component.master not in kinds:
+                continue
+            x, y = centre(component.rect)
+            if any(abs(x - px) + abs(y - py) <= reach for px, py in points):
+                counts[component.master] += 1
+        near[block] = (len(points), counts)
+
     # Check the keep-out zones
     blocks = [macro for macro in macros if macro.rect]
     zones = []
@@ -446,7 +499,7 @@ def main():
     say(f"{len(blocks)} macro keep-outs and {len(lanes)} {'channel' if len(lanes) == 1 else 'channels'} "
         f"under {args.channel:g} um")
     offenders = []
-    for component in spares:
+    for component in placed_spares:
         if component.rect is None:
             continue
         for zone, rect in zones:
@@ -466,7 +519,7 @@ def main():
                 loss[nearest] = (after, register.name, ranked[1][1] if len(ranked) > 1 else None)
         module, (after, victim, successor) = max(loss.items(), key=lambda item: item[1][0])
         if after > reach:
-            removed = [c for c in spares if c.name.startswith(f"spare_{module}_")]
+            removed = [c for c in placed_spares if c.name.startswith(f"spare_{module}_")]
             spoil(args.def_path, args.spoil_module_out, header_line, declared, removed)
             to = f"{um(after, units):.2f} um from module {successor}" if successor else "without a spare flip-flop"
             say(f"spoil: took out module {module} ({len(removed)} cells), which leaves {victim} {to}, "
@@ -482,7 +535,7 @@ def main():
                ("macros", len(macros)),
                ("standard cells", f"{len(cells)} (fillers and decaps left out, spares counted)"),
                ("standard-cell area", f"{cell_area:.1f} um2"),
-               ("spare cells", len(spares)),
+               ("spare cells", f"{len(placed_spares)} placed, {len(spares)} free, {len(used)} carry a function"),
                ("spare area", f"{spare_area:.1f} um2 ({share:.3f} %)"),
                ("spare modules", f"{len(table)} ({len(flop_modules)} with flip-flops)"),
                ("registers", len(registers)),
@@ -491,11 +544,11 @@ def main():
                ("keep-out offenders", len(offenders))]
     report += ["Figures"] + [f"  {label:24}{value}" for label, value in figures] + [""]
     report += ["Modules",
-               f"  {'module':8}{'centre x um':>13}{'centre y um':>13}{'cells':>7}{'area um2':>10}  mix"]
+               f"  {'module':8}{'centre x um':>13}{'centre y um':>13}{'cells':>7}{'free':>6}{'area um2':>10}  mix"]
     for module, entry in table.items():
         x, y = entry["centre"]
         mix = "common" if entry["mix"] == common else "differs"
-        report.append(f"  {module:8}{um(x, units):13.2f}{um(y, units):13.2f}{entry['cells']:7d}"
+        report.append(f"  {module:8}{um(x, units):13.2f}{um(y, units):13.2f}{entry['cells']:7d}{entry['free']:6d}"
                       f"{entry['area']:10.1f}  {mix}")
     report += ["", f"Common mix ({mixes[common] if mixes else 0} modules)"]
     report += [f"  {master:24}{count:5d}" for master, count in common]
@@ -512,7 +565,15 @@ def main():
     report += [f"  {zone}: ({um(r[0], units):.2f}, {um(r[1], units):.2f}) to ({um(r[2], units):.2f}, "
                f"{um(r[3], units):.2f})" for zone, r in zones]
     report += ["", "Keep-out offenders"] + [f"  {line}" for line in offenders or ["none"]]
-    report += ["", "Not checked", "  The connections of the spare cells (open outputs, tied inputs) are not read."]
+    report += ["", "Spare cells that carry a function"]
+    report += [f"  {name:24}{', '.join(f'{pin} {net}' for pin, net in sorted(pins.items()))}"
+               for name, pins in sorted(used.items())] or ["  none"]
+    short = [kind.replace("sg13g2_", "") for kind in kinds]
+    report += ["", f"Free spares within {args.reach:g} um of each register block",
+               "  " + ",".join(["block", "registers"] + short)]
+    report += ["  " + ",".join([block, str(count)] + [str(counts[kind]) for kind in kinds])
+               for block, (count, counts) in near.items()]
+    report += ["", "Not checked", "  Whether the tie nets hold every input of the free spares low is not judged."]
     report += ["", "Verdict"] + [f"  FAIL: {reason}" for reason in failures]
     summary = (f"{args.level}, {len(table)} modules, spare area {share:.3f} %, {len(registers)} registers, "
                f"worst {worst_text}, {time.time() - started:.1f} s")

@@ -11,7 +11,7 @@ out=$2
 shift 3
 check=$(cd "$(dirname "$0")" && pwd)/spare_check.py
 mkdir -p "$out"
-rm -f "$out/spoiled.def" "$out/original.log" "$out/spoiled.log"
+rm -f "$out/spoiled.def" "$out/original.log" "$out/spoiled.log" "$out/taken.def" "$out/taken.log"
 
 # Check the design as it is
 # The same run writes the spoiled copy, taking out the module whose loss leaves a register farthest away.
@@ -41,4 +41,33 @@ if ! grep -q '^FAIL:.* beyond the reach ' "$out/spoiled.log"; then
   exit 1
 fi
 module=$(sed -n 's/.*took out module \(m[0-9]*\).*/\1/p' "$out/original.log")
-echo "spare self-test: PASS, the check passed $def and failed the copy without module $module on the reach"
+
+# Check a copy in which that module's flops carry a function
+# Their tie nets take other names, as a metal-only change gives them, so the module keeps its cells but no
+# free flop, and the check must fail on the reach again.
+echo "spare self-test: writing $out/taken.def, in which the flops of module $module sit on functional nets"
+python3 - "$def" "$out/taken.def" "$module" <<'PYTHON' || { echo "spare self-test: FAIL: no taken copy"; exit 1; }
+import re
+import sys
+source, target, module = sys.argv[1:4]
+text = open(source).read()
+start = text.index("\nNETS ")
+nets = set(re.findall(r"\n\s*- (spare_%s_low\d+) [^;]*\( spare_%s_flop\d+ " % (module, module), text[start:]))
+if not nets:
+    sys.exit(f"no tie net of module {module} holds a flop")
+for net in nets:
+    text = text[:start] + re.sub(r"(\n\s*- )%s " % net, r"\1taken_%s " % net, text[start:])
+open(target, "w").write(text)
+print(f"spare self-test: renamed {', '.join(sorted(nets))}")
+PYTHON
+python3 "$check" "$@" --def "$out/taken.def" --report "$out/taken.rpt" | tee "$out/taken.log"
+code=${PIPESTATUS[0]}
+if [ "$code" = 0 ]; then
+  echo "spare self-test: FAIL: the check passed the copy whose module $module has no free flop"
+  exit 1
+fi
+if ! grep -q '^FAIL:.* beyond the reach ' "$out/taken.log"; then
+  echo "spare self-test: FAIL: the check failed the taken copy (exit $code) but not on the reach"
+  exit 1
+fi
+echo "spare self-test: PASS, the check passed $def and failed the copies without module $module and with its flops taken, on the reach"
