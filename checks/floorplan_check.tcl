@@ -632,27 +632,54 @@ if {[$block findBTerm "$::env(SCAN_IN_PORT)\[$width\]"] ne "NULL"} {
   fail "the level has more than $width scan inputs"
 }
 
+# Collect the nets of the scan enable tree, through its buffers
+set enable_tree {}
+set pending [list [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  lappend enable_tree [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set taken_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match spare_* [$inst getName]] && [string match sg13g2_*df* $master]} {
     # Spare flops hold no state of the design and stay outside the chains, with scan enable tied low.
+    # A spare flop that a metal-only change took has its scan enable on the scan enable tree, and must be
+    # on a chain like any other register.
     set enable [$inst findITerm SCE]
     set tie ""
+    set tree 0
     if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
       foreach iterm [[$enable getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
           set tie [[$iterm getInst] getMaster]
         }
       }
+      set tree [expr {[lsearch -exact $enable_tree [[$enable getNet] getName]] >= 0}]
     }
-    if {$tie eq "" || [$tie getName] ne "sg13g2_tielo"} {
+    if {$tree} {
+      lappend taken_flops [clean_name $inst]
+    } elseif {$tie eq "" || [$tie getName] ne "sg13g2_tielo"} {
       fail "spare flop [clean_name $inst] has no scan enable tied low"
+      incr spare_flops
+      continue
+    } else {
+      incr spare_flops
+      continue
     }
-    incr spare_flops
-    continue
   }
   if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
@@ -670,6 +697,9 @@ if {$chained != $scan_flops} {
 }
 if {$spare_flops > 0} {
   pass "$spare_flops spare flops outside the chains, scan enable tied low"
+}
+if {[llength $taken_flops] > 0} {
+  pass "[llength $taken_flops] spare flops taken into the chains: [join $taken_flops {, }]"
 }
 
 # Scan enable tree

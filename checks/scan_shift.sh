@@ -59,11 +59,20 @@ for file in "$detector_report" "$top_report"; do
     status=1
   fi
 done
-# Spare flops hold no state and stay outside the chains, so they are not counted.
-detector_flops=$(grep '^ sg13g2_sdf' "$netlist/msdd_detector.v" | grep -vc ' spare_')
-top_flops=$(grep '^ sg13g2_sdf' "$netlist/msdd_top.v" | grep -vc ' spare_')
-echo "scan: $(grep '^ sg13g2_sdf' "$netlist/msdd_detector.v" | grep -c ' spare_') spare flops in the detector and" \
-  "$(grep '^ sg13g2_sdf' "$netlist/msdd_top.v" | grep -c ' spare_') in the top left out of the chain count"
+# Count the flops that the chains must hold
+# Free spare flops hold no state and stay outside the chains, with their scan enable on a tie net. A spare
+# flop that a metal-only change took is a register of the design and counts with its chain.
+count_flops() {
+  awk '/^ sg13g2_sdf/ { inside = 1; text = "" }
+       inside { text = text $0 }
+       inside && /\);/ { inside = 0; if (text ~ /^ sg13g2_sdf[^ ]* spare_/ && text ~ /\.SCE\(spare_m[0-9]+_low[0-9]+\)/) free++; else chained++ }
+       END { print chained + 0, free + 0 }' "$1"
+}
+read -r detector_flops detector_free < <(count_flops "$netlist/msdd_detector.v")
+read -r top_flops top_free < <(count_flops "$netlist/msdd_top.v")
+taken=$(( $(grep -c '^ sg13g2_sdf[^ ]* spare_' "$netlist/msdd_top.v") - top_free ))
+echo "scan: $detector_free free spare flops in the detector and $top_free in the top left out of the chain count," \
+  "$taken taken spare flops of the top counted with the chains"
 awk -v detector_flops="$detector_flops" \
     -v top_flops="$top_flops" \
     -v detector_report="$detector_report" \

@@ -31,7 +31,7 @@ for level in msdd_detector msdd_top; do
     exit 1
   fi
   echo "$database" > "$out/$level.source"
-  echo "netlist: $level from $database, $(grep '^ sg13g2_sdf' "$out/$level.v" | grep -vc ' spare_') scan flops"
+  echo "netlist: $level from $database, $(grep -c '^ sg13g2_sdf' "$out/$level.v") scan flops, $(grep -c '^ sg13g2_sdf[^ ]* spare_' "$out/$level.v") of them spares"
   grep "^netlist:" "$out/$level.log" | sed "s/^netlist:/netlist: $level,/" || true
 done
 
