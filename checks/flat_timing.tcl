@@ -112,8 +112,8 @@ proc constant_driver {pin} {
 }
 
 # Check the annotation
-# Tie nets with their buffers, the open outputs of spare cells and ports that drive nothing carry no wires, so they
-# are left out of the count.
+# Tie nets with their buffers, open outputs (of spare cells, and of a cell whose only reader a metal-only change
+# moved) and ports that drive nothing carry no wires, so they are left out of the count.
 set annotation $reports/$mode.$corner.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set unannotated {}
@@ -130,7 +130,7 @@ while {[gets $file line] >= 0} {
   set port [get_ports -quiet $name]
   if {$pin ne "" && [constant_driver $pin]} {
     incr constants
-  } elseif {$pin ne "" && [regexp {(^|/)spare_[^/]+/[^/]+$} $name] &&
+  } elseif {$pin ne "" &&
             [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] == 0} {
     incr open_outputs
   } elseif {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
@@ -140,7 +140,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "flat: $mode $corner, [llength $unannotated] drivers without parasitics, besides $constants on tie nets, $open_outputs open spare outputs and $unloaded unloaded ports"
+puts "flat: $mode $corner, [llength $unannotated] drivers without parasitics, besides $constants on tie nets, $open_outputs open outputs and $unloaded unloaded ports"
 foreach name [lrange $unannotated 0 9] {
   puts "flat: $mode $corner, no parasitics on $name"
 }
