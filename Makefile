@@ -9,7 +9,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 # Patched copy of the sources, which the top's ECO builds from and its checks read
+ECO_PATCHES := eco/dropped_saturation.patch
 ECO_SOURCE := build/eco/src
+ECO_DESIGN := build/eco/design.json
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
@@ -259,6 +261,7 @@ route: $(BUILD)/8_route.odb
 # Incremental repair of the routed layout on extracted wires
 # The top's functional ECO starts from the released top's routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)
+include flow/eco_source.mk
 include flow/functional_eco.mk
 else ifneq ($(filter %_spares,$(LEVEL)),)
 include flow/spare_cells.mk
