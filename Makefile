@@ -8,12 +8,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Patched copy of the sources, which the top's ECO builds from and its checks read
-ECO_PATCHES := eco/dropped_saturation.patch
-ECO_SOURCE := build/eco/src
-ECO_DESIGN := build/eco/design.json
-
 include tools/tools.mk
+include flow/releases.mk
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/check.mk
 
@@ -79,7 +75,6 @@ export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
-TOP_LEVELS := msdd_top msdd_top_eco msdd_top_spares
 ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
 export BLOCK_GDS := build/$(DETECTOR_LEVEL)/final.gds
@@ -127,13 +122,14 @@ help:
 	@echo "  equiv-selftest  the equivalence check on a spoiled netlist, which must fail"
 	@echo "  early      early sign-off run on the placed level"
 	@echo "  ci         all and the self-tests of every level, the ECO's too, and the checks of checks/ci.mk, in lanes"
-	@echo "  signoff    the detector and TOP_LEVEL's top from RTL to GDS, both sign-off runs and every project check (make signoff-help)"
-	@echo "  views      hand-off views of both levels in build/views, with a manifest and a read-back check"
+	@echo "  signoff    the levels of RELEASE (now $(RELEASE)) from RTL to GDS, the sign-off runs of its detector and top and"
+	@echo "             every project check (make signoff-help)"
+	@echo "  views      hand-off views of RELEASE's detector and top in build/views, with a manifest and a read-back check"
 	@echo "  views-check-selftest  the views check on spoiled copies, which must fail"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
-all: image gds $(if $(filter msdd_detector msdd_detector_spares,$(LEVEL)),abstract) check route-check
+all: image gds $(if $(filter $(DETECTOR_LEVELS),$(LEVEL)),abstract) check route-check
 
 # Continuous integration
 # The flows of every level and the checks run in the lanes of checks/ci.mk, and the target fails if any step did.

@@ -1,15 +1,7 @@
 # Netlist checks
 
-# Top that is signed off and checked, and the detector level that it holds
-# Every top keeps the module name msdd_top and every detector msdd_detector, so only their folders differ.
-TOP_LEVEL ?= msdd_top_spares
-ifeq ($(filter msdd_top msdd_top_eco msdd_top_spares,$(TOP_LEVEL)),)
-$(error TOP_LEVEL is $(TOP_LEVEL), and must be msdd_top, msdd_top_eco or msdd_top_spares)
-endif
-export TOP_LEVEL
-export CHECK_DETECTOR := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),msdd_detector_spares,msdd_detector)
-# The ECO's and the spare top's checks read the patched copy of the RTL.
-export TOP_RTL_DIR := $(if $(filter msdd_top_eco msdd_top_spares,$(TOP_LEVEL)),$(ECO_SOURCE)/rtl,rtl)
+# The scripts judge the release's top and detector, which they read as TOP_LEVEL and CHECK_DETECTOR. Every top
+# keeps the module name msdd_top and every detector msdd_detector, so only their folders differ.
 
 # Flat timing reads the standard cells that sign-off and the flow read, the stock flow's platform copy (Liberty
 # revision 0.1.3). check-flat-timing-kit repeats it on the kit's own copy (revision 0.1.4), whose wider pin
@@ -55,9 +47,9 @@ check-ir-bist-selftest:
 	  cat build/checks/ir_bist_selftest.log; echo "ir_bist self-test: failed, but not on the window"; exit 1; \
 	else echo "ir_bist self-test: failed on the window, as it must"; fi
 
-# Antenna rules on the merged GDS of TOP_LEVEL, with a diode counted only from the layer that joins it (540 s on the routed top)
+# Antenna rules on the release's merged top GDS, with a diode counted only from the layer that joins it (540 s on the routed top)
 check-antenna-strict:
-	@checks/antenna_strict.sh build/$(TOP_LEVEL)/final.gds msdd_top
+	@checks/antenna_strict.sh build/$(RELEASE_TOP)/final.gds msdd_top
 
 # It must fail on one gate under a large Metal1 plate with no diffusion on its net.
 # Every layer from Metal1 to TopMetal2 must carry the marker.
@@ -78,13 +70,13 @@ check-netlists:
 	exit $$status
 
 # Supply feed points of the top, for the sign-off command's IR check
-# The committed file must match the routed top's TopMetal2 stripes. The ECO keeps the released grid, so both tops
-# share the one committed file.
+# The committed file must match the routed top's TopMetal2 stripes. Every later top keeps release 1.0's grid, so
+# all tops share the one committed file.
 .PHONY: power-sources check-power-sources check-power-sources-selftest
-POWER_DEF ?= build/$(TOP_LEVEL)/final.def
+POWER_DEF ?= build/$(RELEASE_TOP)/final.def
 
 power-sources:
-	python3 flow/power_sources.py build/$(TOP_LEVEL)/final.def signoff/msdd_top.sources.toml
+	python3 flow/power_sources.py build/$(RELEASE_TOP)/final.def signoff/msdd_top.sources.toml
 
 check-power-sources:
 	@mkdir -p build/checks
@@ -100,9 +92,9 @@ check-power-sources:
 # It must fail on a routed top that has lost one VDD stripe.
 check-power-sources-selftest:
 	@mkdir -p build/checks
-	@test -f build/$(TOP_LEVEL)/final.def || { echo "power sources self-test: no build/$(TOP_LEVEL)/final.def"; exit 1; }
+	@test -f build/$(RELEASE_TOP)/final.def || { echo "power sources self-test: no build/$(RELEASE_TOP)/final.def"; exit 1; }
 	@awk '/TopMetal2 5000 \+ SHAPE STRIPE/ && !done && net == "VDD" { done = 1; next } /^ *- VDD/ { net = "VDD" } { print }' \
-	  build/$(TOP_LEVEL)/final.def > build/checks/power_sources_bad.def
+	  build/$(RELEASE_TOP)/final.def > build/checks/power_sources_bad.def
 	@if $(MAKE) --no-print-directory check-power-sources POWER_DEF=build/checks/power_sources_bad.def \
 	  > build/checks/power_sources_selftest.log 2>&1; then \
 	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: passed on a missing stripe"; exit 1; \

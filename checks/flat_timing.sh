@@ -17,7 +17,7 @@ source checks/verdict.sh
 top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
 top_build=build/$top_level
 top_out=${SIGNOFF_OUT:-build/signoff}/$top_level
-detector_level=${CHECK_DETECTOR:-msdd_detector}
+detector_level=${CHECK_DETECTOR:?set CHECK_DETECTOR to the detector to check, as make does}
 detector_build=build/$detector_level
 detector_out=${SIGNOFF_OUT:-build/signoff}/$detector_level
 spef() {

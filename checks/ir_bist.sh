@@ -45,7 +45,7 @@ EOF
 }
 
 # The detector on the bist run
-detector_config=signoff/${CHECK_DETECTOR:-msdd_detector}.toml
+detector_config=signoff/${CHECK_DETECTOR:?set CHECK_DETECTOR to the detector to check, as make does}.toml
 echo "ir_bist: msdd_detector from $detector_config, log in $work/msdd_detector.log"
 "$signoff_cmd" run "$detector_config" --only power,ir -j "$threads" --out "$work/msdd_detector" "${bist[@]}" \
   > "$work/msdd_detector.log" 2>&1

@@ -49,8 +49,8 @@ done
 # Compare the measured lengths with the scan flops of each level and the flow's report
 # A missing report would leave nothing to compare with, so it fails the check.
 report=$work/chains.rpt
-detector_report=build/${CHECK_DETECTOR:-msdd_detector}/reports/scan_chains.rpt
-top_report=build/$TOP_LEVEL/reports/scan_chains.rpt
+detector_report=build/${CHECK_DETECTOR:?set CHECK_DETECTOR to the detector to check, as make does}/reports/scan_chains.rpt
+top_report=build/${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}/reports/scan_chains.rpt
 for file in "$detector_report" "$top_report"; do
   if [ -s "$file" ]; then
     echo "scan: flow report $file"

@@ -10,26 +10,27 @@ TM2_WORK := build/tm2_work
 
 .PHONY: signoff signoff-help check-tm2-spacing check-tm2-spacing-selftest check-signoff-summary-selftest check-spares-both
 
-# Spare reach and area of both spare levels, each run even when the other fails
+# Spare reach and area of the release's detector and top, each run even when the other fails
 check-spares-both:
-	@status=0; \
-	for level in msdd_detector_spares msdd_top_spares; do \
+	@if [ -z "$(RELEASE_SPARE_LEVELS)" ]; then echo "check-spares-both: release $(RELEASE) has no spare cells"; exit 1; fi; \
+	status=0; \
+	for level in $(RELEASE_DETECTOR) $(RELEASE_TOP); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level check-spares || status=1; \
 	done; \
 	exit $$status
 
 signoff-help:
 	@echo "Sign-off targets:"
-	@echo "  signoff    the detector and the top from RTL to GDS, the sign-off run of each, then every project check,"
-	@echo "             with a summary in $(SIGNOFF_SUMMARY); SIGNOFF_STEPS picks a subset of:"
+	@echo "  signoff    the levels of RELEASE from RTL to GDS, the sign-off runs of its detector and top, then every"
+	@echo "             project check, with a summary in $(SIGNOFF_SUMMARY); SIGNOFF_STEPS picks a subset of:"
 	@echo "             $(SIGNOFF_STEP_LIST)"
 	@echo "             and SIGNOFF_ARGS is added to both sign-off runs (for example --record)"
-	@echo "  TOP_LEVEL  the top that is signed off and checked, now $(TOP_LEVEL): msdd_top_spares (default), release"
-	@echo "             1.2's spare cells on release 1.1's top with the spare detector, msdd_top_eco, the ECO of release"
-	@echo "             1.1 on release 1.0's routed top, or msdd_top, release 1.0's top"
+	@echo "  RELEASE    the release that is signed off, checked and handed off, now $(RELEASE) (default $(lastword $(RELEASES))):"
+	@printf '             %s  top %s with detector %s\n' $(foreach release,$(RELEASES),$(release) $(release.$(release).top) $(release.$(release).detector))
+	@echo "  signoff-settings  the release, its detector, top and levels, as the summary reads them"
 	@echo "  check-tm2-spacing  TopMetal2 wide-line spacing on the GDS of both levels"
 	@echo "  check-tm2-spacing-selftest  the TopMetal2 check on a planted pair, which must fail"
-	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on three true passes and nine bad inputs"
+	@echo "  check-signoff-summary-selftest  the summary's judge of a sign-off run on true passes and bad inputs"
 	@echo "Runs use THREADS=$(THREADS) threads."
 
 # TopMetal2 wide-line spacing
@@ -64,24 +65,17 @@ check-signoff-summary-selftest:
 	@checks/signoff_summary_selftest.sh
 
 # Steps of the sign-off, in order
-# The ECO is built on release 1.0's routed top and the spare top on the ECO, so every top runs the flows below it.
-TOP_FLOW := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-top-spares,$(if $(filter msdd_top_eco,$(TOP_LEVEL)),flow-eco,flow-top))
-DETECTOR_FLOW := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-detector-spares,flow-detector)
-SPARE_STEPS := $(if $(filter msdd_top_spares,$(TOP_LEVEL)),flow-detector-spares flow-top-spares)
-SIGNOFF_STEP_LIST := $(strip flow-detector flow-top $(if $(filter flow-top,$(TOP_FLOW)),,flow-eco) $(SPARE_STEPS) \
-  signoff-detector signoff-top $(if $(SPARE_STEPS),spare-check) scan-shift xprop bist-netlist flat flat-kit ir-bist \
-  power-sources antenna tm2 layout-checks-detector layout-checks-top views)
+# One flow step for each level of the release, in build order, so every top runs the flows below it.
+SIGNOFF_FLOW_STEPS := $(addprefix flow-,$(RELEASE_LEVELS))
+SIGNOFF_STEP_LIST := $(strip $(SIGNOFF_FLOW_STEPS) signoff-detector signoff-top $(if $(RELEASE_SPARE_LEVELS),spare-check) \
+  scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views)
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
-SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) TOP_LEVEL=$(TOP_LEVEL)
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE)
 
-step.flow-detector = $(SIGNOFF_MAKE) LEVEL=msdd_detector all
-step.flow-top = $(SIGNOFF_MAKE) LEVEL=msdd_top all
-step.flow-eco = $(if $(filter flow-top,$(TOP_FLOW)),,$(SIGNOFF_MAKE) LEVEL=msdd_top_eco all)
-step.flow-detector-spares = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) LEVEL=msdd_detector_spares all)
-step.flow-top-spares = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) LEVEL=msdd_top_spares all)
-step.signoff-detector = $(SIGNOFF) run signoff/$(CHECK_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-step.spare-check = $(if $(SPARE_STEPS),$(SIGNOFF_MAKE) -k check-spares-both)
-step.signoff-top = $(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+$(foreach level,$(DETECTOR_LEVELS) $(TOP_LEVELS),$(eval step.flow-$(level) = $$(SIGNOFF_MAKE) LEVEL=$(level) all))
+step.signoff-detector = $(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.signoff-top = $(SIGNOFF) run signoff/$(RELEASE_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.spare-check = $(if $(RELEASE_SPARE_LEVELS),$(SIGNOFF_MAKE) -k check-spares-both)
 step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift
 step.xprop = $(SIGNOFF_MAKE) check-xprop
 step.bist-netlist = $(SIGNOFF_MAKE) check-bist-netlist
@@ -91,25 +85,30 @@ step.ir-bist = $(SIGNOFF_MAKE) check-ir-bist
 step.power-sources = $(SIGNOFF_MAKE) check-power-sources
 step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
 step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
-step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=$(CHECK_DETECTOR) check route-check
-step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=$(TOP_LEVEL) check route-check
+step.layout-checks-detector = $(SIGNOFF_MAKE) -k LEVEL=$(RELEASE_DETECTOR) check route-check
+step.layout-checks-top = $(SIGNOFF_MAKE) -k LEVEL=$(RELEASE_TOP) check route-check
 step.views = $(SIGNOFF_MAKE) views
 
 # Steps that must have passed first, when they ran
-# The top reads the detector's views and GDS, the ECO starts from release 1.0's top, the spare levels from the
-# released detector and the ECO, and the netlist and layout checks read the detector and the top that are checked.
-BOTH_FLOWS := $(DETECTOR_FLOW) $(TOP_FLOW)
-needs.flow-top := flow-detector
-needs.flow-eco := flow-top
-needs.flow-detector-spares := flow-detector
-needs.flow-top-spares := flow-eco flow-detector-spares
-needs.signoff-detector := $(DETECTOR_FLOW)
-needs.signoff-top := $(TOP_FLOW) $(if $(SPARE_STEPS),signoff-detector)
+# Each flow needs the flows of the levels it is built from, and the checks need the release's detector and top.
+# A spare top's sign-off reads the spare detector's whole run.
+BOTH_FLOWS := flow-$(RELEASE_DETECTOR) flow-$(RELEASE_TOP)
+$(foreach level,$(DETECTOR_LEVELS) $(TOP_LEVELS),$(eval needs.flow-$(level) := $(addprefix flow-,$(level.$(level).from))))
+needs.signoff-detector := flow-$(RELEASE_DETECTOR)
+needs.signoff-top := flow-$(RELEASE_TOP) $(if $(RELEASE_SPARE_LEVELS),signoff-detector)
 needs.spare-check := $(BOTH_FLOWS)
-needs.layout-checks-detector := $(DETECTOR_FLOW)
-needs.layout-checks-top := $(TOP_FLOW)
+needs.layout-checks-detector := flow-$(RELEASE_DETECTOR)
+needs.layout-checks-top := flow-$(RELEASE_TOP)
 needs.views := signoff-detector signoff-top
 $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
+
+# Release that the summary judges
+SIGNOFF_SETTINGS = "release=$(RELEASE)" "top_level=$(RELEASE_TOP)" "detector=$(RELEASE_DETECTOR)" \
+  "levels=$(RELEASE_LEVELS)" "spare_levels=$(RELEASE_SPARE_LEVELS)"
+
+.PHONY: signoff-settings
+signoff-settings:
+	@printf '%s\n' $(SIGNOFF_SETTINGS)
 
 # Run one step into its own folder, or write down why it did not run
 # Each step is one recipe line that always succeeds, so every step runs and the summary alone sets the exit status.
@@ -146,8 +145,8 @@ endef
 signoff:
 	@mkdir -p "$$(readlink -m build)"
 	@rm -rf $(SIGNOFF_STEP_DIR); mkdir -p $(SIGNOFF_STEP_DIR)
-	@printf '%s\n' "threads=$(THREADS)" "top_level=$(TOP_LEVEL)" "steps=$(strip $(SIGNOFF_STEPS))" \
+	@printf '%s\n' "threads=$(THREADS)" $(SIGNOFF_SETTINGS) "steps=$(strip $(SIGNOFF_STEPS))" \
 	  "all_steps=$(SIGNOFF_STEP_LIST)" "signoff_args=$(strip $(SIGNOFF_ARGS))" > $(SIGNOFF_STEP_DIR)/settings
-	@echo "== signoff: $(TOP_LEVEL) and msdd_detector, steps $(strip $(SIGNOFF_STEPS)), $(THREADS) threads"
+	@echo "== signoff: release $(RELEASE), $(RELEASE_TOP) with $(RELEASE_DETECTOR), steps $(strip $(SIGNOFF_STEPS)), $(THREADS) threads"
 	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
 	@python3 checks/signoff_summary.py $(SIGNOFF_STEP_DIR) $(SIGNOFF_SUMMARY)

@@ -9,10 +9,6 @@ import sys
 import time
 
 
-# Tops that a run may sign off: release 1.0's, the ECO built on it and the spare top built on the ECO
-TOPS = ("msdd_top", "msdd_top_eco", "msdd_top_spares")
-
-
 class Unparsed(Exception):
     pass
 
@@ -219,38 +215,49 @@ def judge_layout_checks(log, start, code):
     return True, "floorplan and scan check passed, route check passed in func, bist and shift mode"
 
 
-# Judges of the steps, for the top that the run signed off
-# The ECO's flow step exists only when the ECO is the top.
-def judges(top):
-    detector = "msdd_detector_spares" if top == "msdd_top_spares" else "msdd_detector"
-    found = {
-        "flow-detector": judge_flow("msdd_detector"),
-        "flow-top": judge_flow("msdd_top"),
-        "signoff-detector": judge_signoff(detector),
-        "signoff-top": judge_signoff(top),
+# Judges of the steps, for the release that the run signed off
+# The settings name the release's detector, top and levels, and there is one flow step for each level.
+def judges(release):
+    found = {f"flow-{level}": judge_flow(level) for level in release["levels"]}
+    found.update({
+        "signoff-detector": judge_signoff(release["detector"]),
+        "signoff-top": judge_signoff(release["top"]),
         "scan-shift": judge_scan_shift,
         "xprop": judge_xprop,
         "bist-netlist": judge_bist,
         "flat": judge_flat("build/checks/flat_timing"),
         "flat-kit": judge_flat("build/checks/flat_timing_kit"),
-        "ir-bist": judge_ir(top),
+        "ir-bist": judge_ir(release["top"]),
         "power-sources": judge_power_sources,
         "views": judge_views,
         "antenna": judge_antenna,
         "tm2": judge_tm2,
         "layout-checks-detector": judge_layout_checks,
         "layout-checks-top": judge_layout_checks,
-    }
-    if top != "msdd_top":
-        found["flow-eco"] = judge_flow("msdd_top_eco")
-    if top == "msdd_top_spares":
-        found["flow-detector-spares"] = judge_flow("msdd_detector_spares")
-        found["flow-top-spares"] = judge_flow("msdd_top_spares")
+    })
+    if release["spare_levels"]:
         found["spare-check"] = judge_spare_check
     return found
 
 
-def judge_step(folder, name, top):
+def read_release(settings):
+    """The release named in the settings, or None when they name no release, detector, top or levels, or a
+    detector or top outside the levels"""
+    release = {
+        "name": settings.get("release", "").strip(),
+        "detector": settings.get("detector", "").strip(),
+        "top": settings.get("top_level", "").strip(),
+        "levels": settings.get("levels", "").split(),
+        "spare_levels": settings.get("spare_levels", "").split(),
+    }
+    if not (release["name"] and release["detector"] and release["top"]):
+        return None
+    if not {release["detector"], release["top"], *release["spare_levels"]} <= set(release["levels"]):
+        return None
+    return release
+
+
+def judge_step(folder, name, release):
     """Verdict, figure and seconds of one step"""
     blocked = read(f"{folder}/not_run")
     if blocked is not None:
@@ -263,9 +270,10 @@ def judge_step(folder, name, top):
     missing = re.search(r"No rule to make target '([^']+)'\.\s+Stop\.", log)
     if missing:
         return "FAIL", f"could not run: no make target {missing.group(1)}", seconds
-    if top not in TOPS:
-        return "FAIL", f"could not judge: the settings name no top, or another than {' or '.join(TOPS)}", seconds
-    found = judges(top)
+    if release is None:
+        return "FAIL", ("could not judge: the settings name no release, detector, top or levels, "
+                        "or a detector or top outside the levels"), seconds
+    found = judges(release)
     if name not in found:
         return "FAIL", f"could not run: no step named {name}", seconds
     start_text = read(f"{folder}/start")
@@ -298,8 +306,8 @@ def main():
     partial = sorted(set(every) - set(order), key=every.index) if every else []
 
     # Judge each step
-    top = settings.get("top_level", "")
-    rows = [(name, *judge_step(f"{folder}/{name}", name, top)) for name in order]
+    release = read_release(settings)
+    rows = [(name, *judge_step(f"{folder}/{name}", name, release)) for name in order]
     counts = {verdict: sum(1 for row in rows if row[1] == verdict) for verdict in ("PASS", "FAIL", "NOT RUN")}
     if not rows or counts["FAIL"] or counts["NOT RUN"]:
         overall = "FAIL"
@@ -309,7 +317,9 @@ def main():
     # Write the table
     width = max([len("step")] + [len(row[0]) for row in rows])
     threads = settings.get("threads", "an unknown number of")
-    lines = [f"Sign-off summary of {revision()}, top {top or 'not named'}, "
+    named = (f"release {release['name']}, top {release['top']} with detector {release['detector']}" if release
+             else "no release named")
+    lines = [f"Sign-off summary of {revision()}, {named}, "
              f"{threads} thread{'' if threads == '1' else 's'}, {time.strftime('%Y-%m-%d %H:%M')}"]
     if settings.get("signoff_args"):
         lines.append(f"Sign-off runs with {settings['signoff_args']}")

@@ -2,8 +2,8 @@
 # Self-test of the sign-off summary's judge of a sign-off run
 # It writes step folders for one sign-off run with a known verdict line and report, and the summary must
 # pass the true passes alone: a FAIL verdict, a PASS line over a report that failed, a verdict line of another
-# level, a log cut off before its verdict, a missing report and settings that name no top must each make the
-# step, and the summary, fail.
+# level, a log cut off before its verdict, a missing report, settings that name no top and settings whose top
+# lies outside the release's levels must each make the step, and the summary, fail.
 
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,14 +11,31 @@ work=${SUMMARY_SELFTEST_DIR:-$root/build/signoff_summary_selftest}
 rm -rf "$work"
 mkdir -p "$work"
 status=0
+passes=0
+failures=0
 
-# case name, step, top named in the settings, last line of the log, folder of the report, report verdict,
-# whether report.json exists, expected step verdict
+# Settings of a release as make signoff writes them
+release_settings() {
+  make -s --no-print-directory -C "$root" RELEASE="$1" signoff-settings
+}
+
+# case name, step, release, last line of the log, folder of the report, report verdict, whether report.json
+# exists, expected step verdict, and how the settings are spoiled (no_top, top_outside)
 run_case() {
-  local name=$1 step=$2 top=$3 last=$4 level=$5 report_verdict=$6 report=$7 expected=$8
+  local name=$1 step=$2 release=$3 last=$4 level=$5 report_verdict=$6 report=$7 expected=$8 spoil=${9:-}
   local dir=$work/$name
+  if [ "$expected" = PASS ]; then passes=$((passes + 1)); else failures=$((failures + 1)); fi
   mkdir -p "$dir/steps/$step" "$dir/build/signoff/$level"
-  printf '%s\n' "threads=1" ${top:+"top_level=$top"} "steps=$step" "all_steps=$step" > "$dir/steps/settings"
+  local settings
+  settings=$(release_settings "$release") || { echo "summary self-test: no settings of release $release"; status=1; return; }
+  case $spoil in
+    no_top) settings=$(echo "$settings" | grep -v '^top_level=') ;;
+    top_outside)
+      local top
+      top=$(echo "$settings" | sed -n 's/^top_level=//p')
+      settings=$(echo "$settings" | sed "/^levels=/s/ $top\b//") ;;
+  esac
+  printf '%s\n' "threads=1" "$settings" "steps=$step" "all_steps=$step" > "$dir/steps/settings"
   echo "$step" > "$dir/steps/order"
   printf 'PASS  design       14 of 14 items passed, 1 s\n%s\n' "$last" > "$dir/steps/$step/log"
   echo 0 > "$dir/steps/$step/exit"
@@ -47,25 +64,36 @@ run_case() {
 detector_pass="SIGNOFF PASS msdd_detector: 29 passed; not applicable: frozen"
 release_pass="SIGNOFF PASS msdd_top: 30 passed; not applicable: frozen, rebuilt, faults"
 eco_pass="SIGNOFF PASS msdd_top_eco: 30 passed; not applicable: frozen, rebuilt, faults"
+spare_pass="SIGNOFF PASS msdd_top_spares: 31 passed; not applicable: rebuilt, faults"
+spare_detector_pass="SIGNOFF PASS msdd_detector_spares: 30 passed; not applicable: rebuilt"
 
-# The detector, with the ECO as the top
-run_case pass signoff-detector msdd_top_eco "$detector_pass" msdd_detector PASS yes PASS
-run_case fail_line signoff-detector msdd_top_eco "SIGNOFF FAIL msdd_detector (not signed off): 29 passed; failed: record" \
+# The detector of release 1.1
+run_case pass signoff-detector 1.1 "$detector_pass" msdd_detector PASS yes PASS
+run_case fail_line signoff-detector 1.1 "SIGNOFF FAIL msdd_detector (not signed off): 29 passed; failed: record" \
   msdd_detector FAIL yes FAIL
-run_case report_failed signoff-detector msdd_top_eco "$detector_pass" msdd_detector FAIL yes FAIL
-run_case other_level signoff-detector msdd_top_eco "$release_pass" msdd_detector PASS yes FAIL
-run_case cut_off signoff-detector msdd_top_eco "PASS  slack        12 of 12 items passed, 300 s" msdd_detector PASS yes FAIL
-run_case no_report signoff-detector msdd_top_eco "$detector_pass" msdd_detector PASS no FAIL
+run_case report_failed signoff-detector 1.1 "$detector_pass" msdd_detector FAIL yes FAIL
+run_case other_level signoff-detector 1.1 "$release_pass" msdd_detector PASS yes FAIL
+run_case cut_off signoff-detector 1.1 "PASS  slack        12 of 12 items passed, 300 s" msdd_detector PASS yes FAIL
+run_case no_report signoff-detector 1.1 "$detector_pass" msdd_detector PASS no FAIL
+
+# The spare detector of release 1.2, and release 1.0's detector on its line
+run_case spare_detector_pass signoff-detector 1.2 "$spare_detector_pass" msdd_detector_spares PASS yes PASS
+run_case spare_detector_on_release_line signoff-detector 1.2 "$detector_pass" msdd_detector_spares PASS yes FAIL
 
 # Each top, judged on its own verdict line and report alone
-run_case eco_pass signoff-top msdd_top_eco "$eco_pass" msdd_top_eco PASS yes PASS
-run_case release_pass signoff-top msdd_top "$release_pass" msdd_top PASS yes PASS
-run_case eco_on_release_line signoff-top msdd_top_eco "$release_pass" msdd_top_eco PASS yes FAIL
-run_case release_on_eco_line signoff-top msdd_top "$eco_pass" msdd_top PASS yes FAIL
-run_case eco_on_release_report signoff-top msdd_top_eco "$eco_pass" msdd_top PASS yes FAIL
-run_case no_top signoff-top "" "$eco_pass" msdd_top_eco PASS yes FAIL
+run_case eco_pass signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes PASS
+run_case release_pass signoff-top 1.0 "$release_pass" msdd_top PASS yes PASS
+run_case spare_pass signoff-top 1.2 "$spare_pass" msdd_top_spares PASS yes PASS
+run_case eco_on_release_line signoff-top 1.1 "$release_pass" msdd_top_eco PASS yes FAIL
+run_case release_on_eco_line signoff-top 1.0 "$eco_pass" msdd_top PASS yes FAIL
+run_case spare_on_eco_line signoff-top 1.2 "$eco_pass" msdd_top_spares PASS yes FAIL
+run_case eco_on_release_report signoff-top 1.1 "$eco_pass" msdd_top PASS yes FAIL
+
+# Settings that name no top, or a top outside the release's levels
+run_case no_top signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL no_top
+run_case top_outside signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL top_outside
 
 if [ $status = 0 ]; then
-  echo "summary self-test: passed the three true passes alone and failed the nine bad inputs, as it must"
+  echo "summary self-test: passed the $passes true passes alone and failed the $failures bad inputs, as it must"
 fi
 exit $status

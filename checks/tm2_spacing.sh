@@ -14,14 +14,14 @@ source checks/verdict.sh
 
 "$python" -c "import klayout.db" 2> /dev/null || { echo "tm2: $python has no klayout module"; verdict FAIL; }
 
-# The merged top of TOP_LEVEL, then the detector
+# The merged top of TOP_LEVEL, then the detector of CHECK_DETECTOR
 # The detector's grid ends at TopMetal1, so its GDS carries no TopMetal2. An empty layer passes there, with that
 # reason printed, and fails everywhere else.
 detector_reason="the detector's grid ends at TopMetal1 and the top adds TopMetal2 above it"
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(build/${TOP_LEVEL:?give GDS files or set TOP_LEVEL}/final.gds msdd_top build/${CHECK_DETECTOR:-msdd_detector}/final.gds msdd_detector)
+  runs=(build/${TOP_LEVEL:?give GDS files or set TOP_LEVEL}/final.gds msdd_top build/${CHECK_DETECTOR:?give GDS files or set CHECK_DETECTOR}/final.gds msdd_detector)
 fi
 
 # The bad input: two lines 6 um wide and 4 um apart over 60 um, beside three legal pairs

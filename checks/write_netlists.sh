@@ -6,11 +6,12 @@ cd "$(dirname "$0")/.."
 
 out=${NETLIST_DIR:?}
 top_level=${TOP_LEVEL:?set TOP_LEVEL to the top to check, as make does}
+detector_level=${CHECK_DETECTOR:?set CHECK_DETECTOR to the detector to check, as make does}
 mkdir -p "$out"
 
 # The top's netlist keeps its module's name, whichever top it is written from.
 for level in msdd_detector msdd_top; do
-  folder=build/${CHECK_DETECTOR:-msdd_detector}
+  folder=build/$detector_level
   [ $level = msdd_top ] && folder=build/$top_level
 
   # Take the latest placed or routed layout

@@ -1,12 +1,12 @@
 # Hand-off views of both levels
 
-# The views keep the module names, and come from the layouts and sign-off runs of TOP_LEVEL and its detector.
+# The views keep the module names, and come from the layouts and sign-off runs of the release's top and detector.
 VIEW_LEVELS := msdd_detector msdd_top
-view_source = $(if $(filter msdd_top,$(1)),$(TOP_LEVEL),$(CHECK_DETECTOR))
-# Spare levels also hand off a map of their spare cells.
-VIEW_SPARES := $(filter msdd_top_spares,$(TOP_LEVEL))
-# The interface document as of the release: the repository's for release 1.0, the patched copy after it.
-VIEW_INTERFACE := $(if $(filter msdd_top,$(TOP_LEVEL)),doc/interface.rst,$(ECO_SOURCE)/doc/interface.rst)
+view_source = $(if $(filter msdd_top,$(1)),$(RELEASE_TOP),$(RELEASE_DETECTOR))
+# A release with spare levels also hands off a map of the spare cells of each level.
+VIEW_SPARES := $(if $(RELEASE_SPARE_LEVELS),yes)
+# The interface document as of the release: the repository's for release 1.0, the release's patched copy after it.
+VIEW_INTERFACE := $(if $(RELEASE_SOURCE),$(RELEASE_SOURCE)/doc/interface.rst,doc/interface.rst)
 VIEWS := build/views
 VIEWS_WORK := build/views_work
 # Sign-off's parasitics come from the last whole run of each level, which sign-off keeps here.
@@ -56,7 +56,10 @@ VIEW_GDS_CHECK = DESIGN_NAME=$(LEVEL) VIEW_NETLIST=$(VIEW_INPUTS)/final.v VIEW_M
 # The top is checked against the detector's views as this run took them, and the detector against its own abstract.
 # The ECO has no floorplan of its own, so the top is held to the floorplan stamp of release 1.0's top, which it
 # was built on. The spare top is held to its spare stage's stamp, which holds the spare detector's views.
-VIEW_BLOCK_STAMP := $(if $(VIEW_SPARES),build/msdd_top_spares/stamps/spares.sha,build/msdd_top/stamps/floorplan.sha)
+VIEW_BLOCK_STAMP.msdd_top := build/msdd_top/stamps/floorplan.sha
+VIEW_BLOCK_STAMP.msdd_top_eco := build/msdd_top/stamps/floorplan.sha
+VIEW_BLOCK_STAMP.msdd_top_spares := build/msdd_top_spares/stamps/spares.sha
+VIEW_BLOCK_STAMP := $(VIEW_BLOCK_STAMP.$(RELEASE_TOP))
 VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
   --def $(VIEW_BUILD)/final.def --corners "$(VIEW_RC_CORNERS)" --out $(VIEW_INPUTS) \
@@ -75,7 +78,7 @@ views:
 	python3 flow/views/manifest.py --views $(VIEWS) --out $(VIEWS)/manifest.txt interface.rst \
 	  $(foreach level,$(VIEW_LEVELS),$(addprefix $(level)/,$(call view_names,$(level)))) \
 	  --reports $(foreach level,$(VIEW_LEVELS),$(level)=$(VIEWS_WORK)/$(level)/inputs/signoff/report.json) || exit 1; \
-	echo "views: both levels in $$(( $$(date +%s) - start )) s, $(THREADS) threads, the top from $(TOP_LEVEL)"
+	echo "views: both levels in $$(( $$(date +%s) - start )) s, $(THREADS) threads, release $(RELEASE), the top from $(RELEASE_TOP)"
 
 views-level:
 	@rm -rf $(LEVEL_VIEWS) $(LEVEL_WORK)
@@ -201,7 +204,7 @@ views-check-selftest:
 	@python3 flow/views/spoil.py inputs --level msdd_top --source $(VIEWS_WORK)/msdd_top/inputs \
 	  --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --out $(SELFTEST_WORK)/top_inputs
 	@$(call selftest_inputs,msdd_top,$(SELFTEST_WORK)/top_inputs,--block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract \
-	  --def build/$(TOP_LEVEL)/final.def) \
+	  --def build/$(RELEASE_TOP)/final.def) \
 	  > $(SELFTEST_WORK)/top_inputs.log 2>&1; \
 	python3 flow/views/expect.py --label "input check of the top" --status $$? --log $(SELFTEST_WORK)/top_inputs.log \
 	  --expected $(SELFTEST_WORK)/top_inputs/expected.txt

@@ -1,0 +1,66 @@
+# Releases
+
+RELEASES := 1.0 1.1 1.2
+RELEASE ?= $(lastword $(RELEASES))
+
+# Release 1.0
+release.1.0.detector := msdd_detector
+release.1.0.top := msdd_top
+release.1.0.levels := msdd_detector msdd_top
+release.1.0.patches :=
+release.1.0.source :=
+release.1.0.design :=
+
+# Release 1.1, the functional ECO on release 1.0's routed top
+release.1.1.detector := msdd_detector
+release.1.1.top := msdd_top_eco
+release.1.1.levels := msdd_detector msdd_top msdd_top_eco
+release.1.1.patches := eco/dropped_saturation.patch
+release.1.1.source := build/eco/src
+release.1.1.design := build/eco/design.json
+
+# Release 1.2, spare cells on release 1.0's detector and release 1.1's top
+release.1.2.detector := msdd_detector_spares
+release.1.2.top := msdd_top_spares
+release.1.2.levels := msdd_detector msdd_top msdd_top_eco msdd_detector_spares msdd_top_spares
+release.1.2.patches := eco/dropped_saturation.patch
+release.1.2.source := build/eco/src
+release.1.2.design := build/eco/design.json
+
+# Levels that each level is built from
+level.msdd_detector.from :=
+level.msdd_top.from := msdd_detector
+level.msdd_top_eco.from := msdd_top
+level.msdd_detector_spares.from := msdd_detector
+level.msdd_top_spares.from := msdd_top_eco msdd_detector_spares
+
+DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
+TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)))
+SPARE_LEVELS := msdd_detector_spares msdd_top_spares
+
+# Release that is signed off, checked and handed off
+ifeq ($(filter $(RELEASES),$(RELEASE)),)
+$(error RELEASE is $(RELEASE), and must be one of $(RELEASES))
+endif
+ifeq ($(origin TOP_LEVEL),command line)
+$(error TOP_LEVEL is no longer a setting: RELEASE picks the top ($(foreach release,$(RELEASES),$(release)=$(release.$(release).top))))
+endif
+RELEASE_DETECTOR := $(release.$(RELEASE).detector)
+RELEASE_TOP := $(release.$(RELEASE).top)
+RELEASE_LEVELS := $(release.$(RELEASE).levels)
+RELEASE_PATCHES := $(release.$(RELEASE).patches)
+RELEASE_SOURCE := $(release.$(RELEASE).source)
+RELEASE_DESIGN := $(release.$(RELEASE).design)
+RELEASE_SPARE_LEVELS := $(filter $(SPARE_LEVELS),$(RELEASE_LEVELS))
+
+# Names that the shell checks read
+export TOP_LEVEL := $(RELEASE_TOP)
+export CHECK_DETECTOR := $(RELEASE_DETECTOR)
+export TOP_RTL_DIR := $(if $(RELEASE_SOURCE),$(RELEASE_SOURCE)/rtl,rtl)
+
+# Patched copy that a level builds from, the one of the release that brought the level in
+level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).detector) $(release.$(release).top)),$(release))))
+LEVEL_RELEASE := $(call level_release,$(LEVEL))
+ECO_PATCHES := $(release.$(LEVEL_RELEASE).patches)
+ECO_SOURCE := $(release.$(LEVEL_RELEASE).source)
+ECO_DESIGN := $(release.$(LEVEL_RELEASE).design)
