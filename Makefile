@@ -254,6 +254,11 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 
 route: $(BUILD)/8_route.odb
 
+# Spare cells, their check and its self-test
+ifneq ($(filter $(SPARE_LEVELS),$(LEVEL)),)
+include flow/spare_check.mk
+endif
+
 # Incremental repair of the routed layout on extracted wires
 # The top's functional ECO starts from the released top's routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)

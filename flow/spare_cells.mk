@@ -6,7 +6,6 @@ NETLIST := build/$(RELEASED_LEVEL)/synth/$(DESIGN_NAME).v
 RELEASED_DEF := build/$(RELEASED_LEVEL)/final.def
 SPARE_PLAN := $(BUILD)/spare_plan.tcl
 SPARE_ROUTES := $(BUILD)/spare_routes.def
-SPARE_LEFS := $(SC_LEF) $(SRAM_LEFS) $(filter build/%,$(ADDITIONAL_LEFS))
 SPARE_PLAN_SETTINGS := $(SPARE_REACH_PLAN) $(SPARE_MARGIN) $(SPARE_HALO) $(SPARE_CHANNEL)
 
 .PHONY: spare-plan spares
@@ -45,16 +44,3 @@ $(STAMPS)/spare_merge.sha: $(BUILD)/8_spares.odb FORCE
 $(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
 	@cp build/$(RELEASED_LEVEL)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt
 	$(call run_stage,spare_merge,SPARE_ROUTES=$(SPARE_ROUTES),$(BUILD)/8_spares.odb)
-
-# Reach and area of the spares in the routed level
-SPARE_CHECK_ARGS = $(addprefix --lef ,$(TECH_LEF) $(SPARE_LEFS)) --level $(DESIGN_NAME) --reach $(SPARE_REACH) \
-  --min-area-pct $(SPARE_AREA_MIN) --max-area-pct $(SPARE_AREA_MAX) --halo $(SPARE_HALO) --channel $(SPARE_CHANNEL)
-
-.PHONY: check-spares check-spares-selftest
-check-spares: $(BUILD)/final.odb
-	@python3 checks/spare_check.py $(SPARE_CHECK_ARGS) --def $(BUILD)/final.def --report $(REPORTS)/spare_check.rpt
-
-# Reach self-test
-# The check must fail on a copy of the routed DEF without the module whose loss leaves a register farthest away.
-check-spares-selftest: $(BUILD)/final.odb
-	@checks/spare_check_selftest.sh $(BUILD)/final.def $(BUILD)/spare_selftest -- $(SPARE_CHECK_ARGS)
