@@ -97,7 +97,9 @@ help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top, for LEVEL=msdd_top_eco, the functional"
 	@echo "ECO of the released top (patched sources, synthesis, eco on build/msdd_top/final.odb, then final onwards),"
 	@echo "and for LEVEL=msdd_detector_spares and LEVEL=msdd_top_spares, spare cells on the released detector and ECO top"
-	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test):"
+	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test),"
+	@echo "and for LEVEL=msdd_top_metal_eco, the metal-only ECO of release 1.3 on the routed spare top (its patched"
+	@echo "sources and their synthesis, eco as the metal edit of build/msdd_top_spares/final.odb, then final onwards):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -260,10 +262,13 @@ include flow/spare_check.mk
 endif
 
 # Incremental repair of the routed layout on extracted wires
-# The top's functional ECO starts from the released top's routed layout instead.
+# The top's functional and metal ECOs and the spare levels start from a released routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)
 include flow/eco_source.mk
 include flow/functional_eco.mk
+else ifeq ($(LEVEL),msdd_top_metal_eco)
+include flow/eco_source.mk
+include flow/metal_eco.mk
 else ifneq ($(filter %_spares,$(LEVEL)),)
 include flow/spare_cells.mk
 else
@@ -329,18 +334,21 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(if $(filter msdd_top_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco msdd_top_metal_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_spares := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_metal_eco := 3.7
+# Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
+IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)
 doc-image:
 	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION.$(LEVEL)) \
-	  $(if $(filter %_spares,$(LEVEL)),IMAGE_MARK=spare_* $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
+	  $(if $(IMAGE_MARK),IMAGE_MARK=$(IMAGE_MARK) $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
 	  $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check

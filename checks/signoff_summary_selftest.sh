@@ -66,6 +66,7 @@ release_pass="SIGNOFF PASS msdd_top: 30 passed; not applicable: frozen, rebuilt,
 eco_pass="SIGNOFF PASS msdd_top_eco: 30 passed; not applicable: frozen, rebuilt, faults"
 spare_pass="SIGNOFF PASS msdd_top_spares: 31 passed; not applicable: rebuilt, faults"
 spare_detector_pass="SIGNOFF PASS msdd_detector_spares: 30 passed; not applicable: rebuilt"
+metal_pass="SIGNOFF PASS msdd_top_metal_eco: 31 passed; not applicable: rebuilt, faults"
 
 # The detector of release 1.1
 run_case pass signoff-detector 1.1 "$detector_pass" msdd_detector PASS yes PASS
@@ -76,9 +77,10 @@ run_case other_level signoff-detector 1.1 "$release_pass" msdd_detector PASS yes
 run_case cut_off signoff-detector 1.1 "PASS  slack        12 of 12 items passed, 300 s" msdd_detector PASS yes FAIL
 run_case no_report signoff-detector 1.1 "$detector_pass" msdd_detector PASS no FAIL
 
-# The spare detector of release 1.2, and release 1.0's detector on its line
+# The spare detector of releases 1.2 and 1.3, and release 1.0's detector on its line
 run_case spare_detector_pass signoff-detector 1.2 "$spare_detector_pass" msdd_detector_spares PASS yes PASS
-run_case spare_detector_on_release_line signoff-detector 1.2 "$detector_pass" msdd_detector_spares PASS yes FAIL
+run_case metal_detector_pass signoff-detector 1.3 "$spare_detector_pass" msdd_detector_spares PASS yes PASS
+run_case spare_detector_on_release_line signoff-detector 1.3 "$detector_pass" msdd_detector_spares PASS yes FAIL
 
 # Each top, judged on its own verdict line and report alone
 run_case eco_pass signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes PASS
@@ -87,11 +89,14 @@ run_case spare_pass signoff-top 1.2 "$spare_pass" msdd_top_spares PASS yes PASS
 run_case eco_on_release_line signoff-top 1.1 "$release_pass" msdd_top_eco PASS yes FAIL
 run_case release_on_eco_line signoff-top 1.0 "$eco_pass" msdd_top PASS yes FAIL
 run_case spare_on_eco_line signoff-top 1.2 "$eco_pass" msdd_top_spares PASS yes FAIL
+run_case metal_pass signoff-top 1.3 "$metal_pass" msdd_top_metal_eco PASS yes PASS
+run_case metal_on_spare_line signoff-top 1.3 "$spare_pass" msdd_top_metal_eco PASS yes FAIL
+run_case metal_on_spare_report signoff-top 1.3 "$metal_pass" msdd_top_spares PASS yes FAIL
 run_case eco_on_release_report signoff-top 1.1 "$eco_pass" msdd_top PASS yes FAIL
 
 # Settings that name no top, or a top outside the release's levels
 run_case no_top signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL no_top
-run_case top_outside signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL top_outside
+run_case top_outside signoff-top 1.3 "$metal_pass" msdd_top_metal_eco PASS yes FAIL top_outside
 
 if [ $status = 0 ]; then
   echo "summary self-test: passed the $passes true passes alone and failed the $failures bad inputs, as it must"

@@ -23,3 +23,6 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
 eco-source: $(ECO_SOURCE)/design.json
 
 $(STAMPS)/synth.sha: $(ECO_SOURCE)/design.json
+
+# The equivalence check compares the routed netlist with the synthesis of the patched copy.
+equiv equiv-selftest: $(NETLIST)

@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2 1.3
 RELEASE ?= $(lastword $(RELEASES))
 
 # Release 1.0
@@ -27,16 +27,26 @@ release.1.2.patches := eco/dropped_saturation.patch
 release.1.2.source := build/eco/src
 release.1.2.design := build/eco/design.json
 
+# Release 1.3, a metal-only ECO on release 1.2's routed spare top
+release.1.3.detector := msdd_detector_spares
+release.1.3.top := msdd_top_metal_eco
+release.1.3.levels := msdd_detector msdd_top msdd_top_eco msdd_detector_spares msdd_top_spares msdd_top_metal_eco
+release.1.3.patches := eco/dropped_saturation.patch eco/access_error.patch
+release.1.3.source := build/eco_1_3/src
+release.1.3.design := build/eco_1_3/design.json
+
 # Levels that each level is built from
 level.msdd_detector.from :=
 level.msdd_top.from := msdd_detector
 level.msdd_top_eco.from := msdd_top
 level.msdd_detector_spares.from := msdd_detector
 level.msdd_top_spares.from := msdd_top_eco msdd_detector_spares
+level.msdd_top_metal_eco.from := msdd_top_spares msdd_detector_spares
 
+# Detectors, tops and the levels that carry spare cells
 DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
 TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)))
-SPARE_LEVELS := msdd_detector_spares msdd_top_spares
+SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco
 
 # Release that is signed off, checked and handed off
 ifeq ($(filter $(RELEASES),$(RELEASE)),)

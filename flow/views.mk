@@ -55,10 +55,12 @@ VIEW_GDS_CHECK = DESIGN_NAME=$(LEVEL) VIEW_NETLIST=$(VIEW_INPUTS)/final.v VIEW_M
 # The flow's outputs that the views are made of
 # The top is checked against the detector's views as this run took them, and the detector against its own abstract.
 # The ECO has no floorplan of its own, so the top is held to the floorplan stamp of release 1.0's top, which it
-# was built on. The spare top is held to its spare stage's stamp, which holds the spare detector's views.
+# was built on. The spare top is held to its spare stage's stamp, which holds the spare detector's views, and so
+# is the metal ECO, which has no floorplan or spare stage of its own.
 VIEW_BLOCK_STAMP.msdd_top := build/msdd_top/stamps/floorplan.sha
 VIEW_BLOCK_STAMP.msdd_top_eco := build/msdd_top/stamps/floorplan.sha
 VIEW_BLOCK_STAMP.msdd_top_spares := build/msdd_top_spares/stamps/spares.sha
+VIEW_BLOCK_STAMP.msdd_top_metal_eco := build/msdd_top_spares/stamps/spares.sha
 VIEW_BLOCK_STAMP := $(VIEW_BLOCK_STAMP.$(RELEASE_TOP))
 VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
