@@ -2,9 +2,12 @@
 
 SIGNOFF := signoff
 CI_DIR := build/ci
-CI_EARLY_LEVELS := msdd_detector msdd_top
-CI_EQUIV_LEVELS := msdd_detector msdd_top msdd_top_eco msdd_detector_spares msdd_top_spares
-CI_FUNCTION_LEVELS := msdd_detector msdd_top msdd_top_eco
+# Every level of the newest release, which holds all levels in build order
+CI_LEVELS := $(release.$(lastword $(RELEASES)).levels)
+CI_EARLY_LEVELS := $(release.1.0.levels)
+CI_EQUIV_LEVELS := $(CI_LEVELS)
+# The spare stage changes no function, so the configurations of the levels it was built on cover the spare levels.
+CI_FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares,$(CI_LEVELS))
 
 # Lanes
 # The lanes run side by side, each on its share of THREADS, and each runs its steps one after another. Only the
@@ -13,17 +16,19 @@ CI_LANES := layout detector top sources
 ifndef CI_LANE_THREADS
 CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
 endif
-ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares ci-equiv ci-early check-netlists check-power-sources \
-  check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
+ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco ci-equiv ci-early \
+  check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
 ci.lane.detector := ci-function-msdd_detector
 ci.lane.top := ci-function-msdd_top
 ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check-index-proof-selftest \
-  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_eco
+  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_eco \
+  ci-function-msdd_top_metal_eco
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
-# The ECO's function checks read the patched sources, which its flow writes again whenever they change, so they
-# start once the layout lane has made its last call on the ECO.
+# The ECOs' function checks read the patched sources, which their flows write again whenever they change, so they
+# start once the layout lane has made its last call on each ECO.
 ci.after.ci-function-msdd_top_eco := ci-equiv
+ci.after.ci-function-msdd_top_metal_eco := ci-equiv
 
 # Flows, and the make arguments of each step that is not a target of its own name
 ci.make.flow-detector := -k LEVEL=msdd_detector all check-selftest route-check-selftest
@@ -31,6 +36,7 @@ ci.make.flow-top := -k LEVEL=msdd_top all check-selftest route-check-selftest
 ci.make.flow-eco := -k LEVEL=msdd_top_eco all route-check-selftest eco-cone-selftest
 ci.make.flow-detector-spares := -k LEVEL=msdd_detector_spares all route-check-selftest check-spares check-spares-selftest
 ci.make.flow-top-spares := -k LEVEL=msdd_top_spares all route-check-selftest check-spares check-spares-selftest
+ci.make.flow-metal-eco := -k LEVEL=msdd_top_metal_eco all route-check-selftest check-spares
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
@@ -94,8 +100,8 @@ ci-unit-detector:
 	fi
 
 # Sign-off function checks of each configuration, from the sources
-# The ECO's configuration reads the patched copy of the sources that its flow wrote. The target leaves that copy
-# alone, because in CI another lane's checks may be reading it.
+# The ECOs' configurations read the patched copies of the sources that their flows wrote. The target leaves those
+# copies alone, because in CI another lane's checks may be reading them.
 .PHONY: $(addprefix ci-function-,$(CI_FUNCTION_LEVELS))
 
 ci-function:
