@@ -343,12 +343,15 @@ DOC_IMAGE_RESOLUTION.msdd_top_spares := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_metal_eco := 3.7
 # Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
+# A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
 IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)
+IMAGE_MARKS = IMAGE_MARK='$(IMAGE_MARK)' $(if $(IMAGE_MARK_NETS),IMAGE_MARK_NETS='$(IMAGE_MARK_NETS)') \
+  $(if $(IMAGE_AREA),IMAGE_AREA='$(IMAGE_AREA)')
 doc-image:
 	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION.$(LEVEL)) \
-	  $(if $(IMAGE_MARK),IMAGE_MARK=$(IMAGE_MARK) $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
+	  $(if $(IMAGE_MARK),$(IMAGE_MARKS) $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
 	  $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check
