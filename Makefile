@@ -8,10 +8,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Patched copy of the sources, which the top's ECO builds from and its checks read
-ECO_SOURCE := build/eco/src
-
 include tools/tools.mk
+include flow/releases.mk
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/check.mk
 
@@ -77,7 +75,6 @@ export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
-TOP_LEVELS := msdd_top msdd_top_eco msdd_top_spares
 ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 ADDITIONAL_LEFS += $(DETECTOR_VIEWS)/msdd_detector.lef
 export BLOCK_GDS := build/$(DETECTOR_LEVEL)/final.gds
@@ -100,7 +97,9 @@ help:
 	@echo "Targets, each for LEVEL=msdd_detector (default) or LEVEL=msdd_top, for LEVEL=msdd_top_eco, the functional"
 	@echo "ECO of the released top (patched sources, synthesis, eco on build/msdd_top/final.odb, then final onwards),"
 	@echo "and for LEVEL=msdd_detector_spares and LEVEL=msdd_top_spares, spare cells on the released detector and ECO top"
-	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test):"
+	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test),"
+	@echo "and for LEVEL=msdd_top_metal_eco, the metal-only ECO of release 1.3 on the routed spare top (its patched"
+	@echo "sources and their synthesis, eco as the metal edit of build/msdd_top_spares/final.odb, then final onwards):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -125,13 +124,14 @@ help:
 	@echo "  equiv-selftest  the equivalence check on a spoiled netlist, which must fail"
 	@echo "  early      early sign-off run on the placed level"
 	@echo "  ci         all and the self-tests of every level, the ECO's too, and the checks of checks/ci.mk, in lanes"
-	@echo "  signoff    the detector and TOP_LEVEL's top from RTL to GDS, both sign-off runs and every project check (make signoff-help)"
-	@echo "  views      hand-off views of both levels in build/views, with a manifest and a read-back check"
+	@echo "  signoff    the levels of RELEASE (now $(RELEASE)) from RTL to GDS, the sign-off runs of its detector and top and"
+	@echo "             every project check (make signoff-help)"
+	@echo "  views      hand-off views of RELEASE's detector and top in build/views, with a manifest and a read-back check"
 	@echo "  views-check-selftest  the views check on spoiled copies, which must fail"
 	@echo "A stage runs again when the content of its inputs changes."
 	@echo "Runs use THREADS=$(THREADS) threads."
 
-all: image gds $(if $(filter msdd_detector msdd_detector_spares,$(LEVEL)),abstract) check route-check
+all: image gds $(if $(filter $(DETECTOR_LEVELS),$(LEVEL)),abstract) check route-check
 
 # Continuous integration
 # The flows of every level and the checks run in the lanes of checks/ci.mk, and the target fails if any step did.
@@ -256,10 +256,19 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.sha
 
 route: $(BUILD)/8_route.odb
 
+# Spare cells, their check and its self-test
+ifneq ($(filter $(SPARE_LEVELS),$(LEVEL)),)
+include flow/spare_check.mk
+endif
+
 # Incremental repair of the routed layout on extracted wires
-# The top's functional ECO starts from the released top's routed layout instead.
+# The top's functional and metal ECOs and the spare levels start from a released routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)
+include flow/eco_source.mk
 include flow/functional_eco.mk
+else ifeq ($(LEVEL),msdd_top_metal_eco)
+include flow/eco_source.mk
+include flow/metal_eco.mk
 else ifneq ($(filter %_spares,$(LEVEL)),)
 include flow/spare_cells.mk
 else
@@ -325,18 +334,24 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(if $(filter msdd_top_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco msdd_top_metal_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_spares := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_metal_eco := 3.7
+# Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
+# A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
+IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)
+IMAGE_MARKS = IMAGE_MARK='$(IMAGE_MARK)' $(if $(IMAGE_MARK_NETS),IMAGE_MARK_NETS='$(IMAGE_MARK_NETS)') \
+  $(if $(IMAGE_AREA),IMAGE_AREA='$(IMAGE_AREA)')
 doc-image:
 	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
 	@mkdir -p $(LOGS)
 	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION.$(LEVEL)) \
-	  $(if $(filter %_spares,$(LEVEL)),IMAGE_MARK=spare_* $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
+	  $(if $(IMAGE_MARK),$(IMAGE_MARKS) $(VIEWER_GUI_RUN),$(VIEWER_RUN)) -log $(LOGS)/doc_image.log \
 	  $(FLOW_DIR)/image.tcl > /dev/null
 
 # Floorplan and scan check
