@@ -8,6 +8,9 @@ METAL_ECO_SETTINGS = METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) METAL_ECO_ROUTES=$(MET
 
 .PHONY: metal-eco
 
+# The level's synthesis of the patched sources is what sign-off proves the routed netlist against.
+all: $(NETLIST)
+
 # Released level
 # One call rebuilds the released level, so the change always starts from the layout that its sources give.
 $(RELEASED_DB) $(RELEASED_CHAINS) &: FORCE
@@ -28,3 +31,20 @@ $(STAMPS)/metal_eco_merge.sha: $(BUILD)/8_edit.odb FORCE
 
 $(BUILD)/9_eco.odb: $(STAMPS)/metal_eco_merge.sha
 	$(call run_stage,metal_eco_merge,$(call TREE_STAGE,1) $(METAL_ECO_SETTINGS),$(BUILD)/8_edit.odb)
+
+# Pictures for the documents
+# The whole top marks the spare cells that the change takes, and a second picture shows the change's window with
+# its new nets.
+METAL_ECO_CELLS := $(sort $(shell sed -n 's/^ *{\(spare_[^ ]*\) .*/\1/p' $(METAL_ECO_CHANGE)))
+METAL_ECO_NEW_NETS := $(sort $(shell sed -n 's/^ *{[^ ]* [^ ]* {} \([^ }]*\)}.*/\1/p' $(METAL_ECO_CHANGE)))
+IMAGE_MARK := $(METAL_ECO_CELLS)
+METAL_ECO_DETAIL_AREA := 460 1600 920 1701
+
+.PHONY: doc-image-detail
+doc-image: doc-image-detail
+doc-image-detail:
+	@test -f $(BUILD)/final.def || { echo "doc-image: no $(BUILD)/final.def; build the level first"; exit 1; }
+	@mkdir -p $(LOGS)
+	DEF_FILE=$(BUILD)/final.def IMAGE=doc/images/$(LEVEL)_detail.png IMAGE_RESOLUTION=0.25 \
+	  IMAGE_MARK='$(METAL_ECO_CELLS)' IMAGE_MARK_NETS='$(METAL_ECO_NEW_NETS)' IMAGE_AREA='$(METAL_ECO_DETAIL_AREA)' \
+	  $(VIEWER_GUI_RUN) -log $(LOGS)/doc_image_detail.log $(FLOW_DIR)/image.tcl > /dev/null

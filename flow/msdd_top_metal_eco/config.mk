@@ -17,3 +17,9 @@ RELEASED_LEVEL := msdd_top_spares
 RELEASED_DB := build/msdd_top_spares/final.odb
 RELEASED_NETLIST := build/msdd_top_eco/synth/msdd_top.v
 DETECTOR_LEVEL := msdd_detector_spares
+
+# Routing of the changed nets
+# The changed nets are routed on Metal2 to Metal5, inside the layers that a fix of the top may change, with every
+# other wire within the window's margin of their pins held as an obstruction.
+export METAL_ECO_ROUTING_LAYERS = Metal2-Metal5
+export METAL_ECO_WINDOW_MARGIN = 20
