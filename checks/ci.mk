@@ -7,7 +7,10 @@ CI_LEVELS := $(release.$(lastword $(RELEASES)).levels)
 CI_EARLY_LEVELS := $(release.1.0.levels)
 CI_EQUIV_LEVELS := $(CI_LEVELS)
 # The spare stage changes no function, so the configurations of the levels it was built on cover the spare levels.
-CI_FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares,$(CI_LEVELS))
+# Release 1.1's ECO is left to make signoff: its sources are a frozen patch, the metal ECO's copy carries that
+# patch too, and a third top's mutants would take CI past its 30 minutes.
+FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares,$(CI_LEVELS))
+CI_FUNCTION_LEVELS := $(filter-out msdd_top_eco,$(FUNCTION_LEVELS))
 
 # Lanes
 # The lanes run side by side, each on its share of THREADS, and each runs its steps one after another. Only the
@@ -21,13 +24,11 @@ ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-
 ci.lane.detector := ci-function-msdd_detector
 ci.lane.top := ci-function-msdd_top
 ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check-index-proof-selftest \
-  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_eco \
-  ci-function-msdd_top_metal_eco
+  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_metal_eco
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
-# The ECOs' function checks read the patched sources, which their flows write again whenever they change, so they
-# start once the layout lane has made its last call on each ECO.
-ci.after.ci-function-msdd_top_eco := ci-equiv
+# The metal ECO's function checks read its patched sources, which its flow writes again whenever they change, so
+# they start once the layout lane has made its last call on the ECO.
 ci.after.ci-function-msdd_top_metal_eco := ci-equiv
 
 # Flows, and the make arguments of each step that is not a target of its own name
@@ -102,7 +103,7 @@ ci-unit-detector:
 # Sign-off function checks of each configuration, from the sources
 # The ECOs' configurations read the patched copies of the sources that their flows wrote. The target leaves those
 # copies alone, because in CI another lane's checks may be reading them.
-.PHONY: $(addprefix ci-function-,$(CI_FUNCTION_LEVELS))
+.PHONY: $(addprefix ci-function-,$(FUNCTION_LEVELS))
 
 ci-function:
 	@status=0; \
@@ -111,7 +112,7 @@ ci-function:
 	done; \
 	exit $$status
 
-$(addprefix ci-function-,$(CI_FUNCTION_LEVELS)): ci-function-%:
+$(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 	@mkdir -p $(CI_DIR)/signoff
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log
