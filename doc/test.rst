@@ -259,10 +259,10 @@ measured the same lengths.
      - ``msdd_top``
      - 55
      - ``pclk``
-     - 280
+     - 281 (280 before release 1.3)
 
-Each instance holds 3,639 scan flops and the top 2,310 of its own, 16,866 in
-all. Which flops make up a chain depends on the layout, because the chains
+Each instance holds 3,639 scan flops and the top 2,311 of its own, 16,867 in
+all (2,310 and 16,866 before release 1.3). Which flops make up a chain depends on the layout, because the chains
 are stitched by location after the first placement. Take the order of each
 chain from the routed netlist of the layout you test (Hand-off views in
 :doc:`integration`).
@@ -274,7 +274,15 @@ are tied low, so each stays reset at 0. Each instance holds 56 spare flops
 (``spare_m00_flop0`` to ``spare_m27_flop1``), 224 in the four instances, and
 the top 64 of its own (``spare_m00_flop0`` to ``spare_m31_flop1``). The scan
 shift check counts them apart from the chains, and the floorplan check fails
-if a spare flop's scan enable is not tied low.
+if a spare flop's scan enable is neither tied low nor on the scan enable tree.
+
+Release 1.3 takes one of the top's spare flops, ``spare_m28_flop0``, as the
+``ACCESS_ERROR`` register (``STATUS`` bit 6). It is clocked by the ``pclk``
+tree, reset with the APB domain and stitched into chain 55 between
+``u_cdc.copy[43]`` and ``u_apb.apb_prdata[19]``: its scan input is the output
+of ``u_cdc.copy[43]``, and its output feeds the scan input of
+``u_apb.apb_prdata[19]``. Chain 55 thus holds 281 flops, and every other
+chain keeps its order. The top holds 63 free spare flops from release 1.3.
 
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
@@ -345,7 +353,9 @@ bursts that starts have cost. The offsets and bit layout are in Registers of
 ``pclk`` cycles. After a session from the pins, wait that long after
 ``bist_done`` rises before you read ``BIST_RESULT``. After a start over APB,
 poll ``STATUS`` until ``BIST_DONE`` is 1, which it never shows for an older
-session.
+session. From release 1.3 every ``STATUS`` read also returns and clears
+``ACCESS_ERROR`` (bit 6), so a controller that polls must check that bit in
+each value it reads.
 
 .. list-table::
    :header-rows: 1
