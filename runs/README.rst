@@ -9,8 +9,9 @@ did not produce. The records beside this file give the cause and fix.
 ``--record``, and later whole runs compare their figures against it. Its
 ``msdd_top`` rows are those of the release 1.0 run, its ``msdd_detector`` and
 ``msdd_top_eco`` rows those of the release 1.1 run at ``398ef35``, and its
-``msdd_detector_spares`` and ``msdd_top_spares`` rows those of the whole runs
-of both spare levels at ``0c2e897`` (``spare_cells``).
+``msdd_top_spares`` rows those of the whole runs of both spare levels at
+``0c2e897`` (``spare_cells``), and its ``msdd_detector_spares`` and
+``msdd_top_metal_eco`` rows those of the release 1.3 run at ``15bf266``.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +350,39 @@ of both spare levels at ``0c2e897`` (``spare_cells``).
      - -
      - -
      - -
+   * - Metal ECO stage on the spare top, four tries in the working tree, the last clean (``eco_access_error``)
+     - top
+     - metal ECO
+     - -
+     - -
+     - -
+     - -
+     - 1 to 0
+     - -
+   * - Partial sign-off of the metal ECO top in the working tree, every group but the bench's; ``lvs`` could not vouch for a rewritten spare detector GDS, stopped in DRC (``eco_access_error``)
+     - top
+     - sign-off
+     - +0.759
+     - 0
+     - +0.119
+     - -
+     - -
+     - -
+   * - First release 1.3 run at ``15bf266``, started without ``--record`` and stopped after 5 minutes, in the flows (``release_1_3``)
+     - all levels
+     - flows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Release 1.3 at ``15bf266``, ``make signoff`` with ``--record`` and ``--release`` (``release_1_3``)
+     - spare detector and metal ECO top
+     - sign-off
+     - +0.471
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die

@@ -87,6 +87,29 @@ msdd_top_eco,setup_slack_ns,0.759323
 msdd_top_eco,synth_cells,5433
 msdd_top_eco,timed_endpoints,20140
 msdd_top_eco,wire_length_um,1.34967e+06
+msdd_top_metal_eco,bench_bist_from_ns,512
+msdd_top_metal_eco,bench_bist_to_ns,33813
+msdd_top_metal_eco,bench_bursts_per_s,58336
+msdd_top_metal_eco,bench_cycles,75215
+msdd_top_metal_eco,bench_engines,1
+msdd_top_metal_eco,bench_latency_cycles,10819
+msdd_top_metal_eco,bench_traffic_from_ns,407
+msdd_top_metal_eco,bench_traffic_to_ns,488870
+msdd_top_metal_eco,cell_area_um2,248408
+msdd_top_metal_eco,core_area_um2,5.86391e+06
+msdd_top_metal_eco,die_area_um2,5.90642e+06
+msdd_top_metal_eco,die_aspect_ratio,2.04134
+msdd_top_metal_eco,excepted_endpoints,3258
+msdd_top_metal_eco,exceptions,17
+msdd_top_metal_eco,hold_slack_ns,0.119447
+msdd_top_metal_eco,latency_margin_cycles,173
+msdd_top_metal_eco,max_delays_ns,42
+msdd_top_metal_eco,period_ns,6.51
+msdd_top_metal_eco,power_mw,206.816
+msdd_top_metal_eco,setup_slack_ns,0.759247
+msdd_top_metal_eco,synth_cells,5443
+msdd_top_metal_eco,timed_endpoints,20149
+msdd_top_metal_eco,wire_length_um,1.35651e+06
 msdd_top_spares,bench_bist_from_ns,512
 msdd_top_spares,bench_bist_to_ns,33813
 msdd_top_spares,bench_bursts_per_s,58336
