@@ -159,8 +159,8 @@ Changes after release 1.0
 -------------------------
 
 Each change after release 1.0 is a scripted edit of the released routed
-layouts (see *ECO on the released top* and *Spare cells for metal-only
-fixes* in :doc:`integration`). The run named in the last column is the
+layouts (see *ECO on the released top*, *Spare cells for metal-only
+fixes* and *Refused accesses by a metal-only fix* in :doc:`integration`). The run named in the last column is the
 release run of the change.
 
 .. list-table::
@@ -198,3 +198,18 @@ release run of the change.
      - The spare check (``make LEVEL=LEVEL check-spares``) and the ``frozen``
        and ``goals`` checks of the spare levels' sign-off, in the release 1.2
        run (``runs/release_1_2.rst``)
+   * - E3
+     - An illegal APB access is answered without an error: a write to a
+       read-only register is ignored and a read of ``COMMIT`` or
+       ``BIST_CTRL`` returns 0, both with ``apb_pslverr`` = 0, so firmware
+       that makes either mistake is never told.
+     - Medium
+     - Release 1.3: every access that the register table refuses completes
+       with ``apb_pslverr`` = 1 and has no other effect, and ``STATUS`` bit 6
+       ``ACCESS_ERROR`` holds the news until a ``STATUS`` read. Built from ten
+       spare cells of the top by metal and vias alone.
+     - ``access_error`` of the patched bench (``eco/``), which fails on
+       release 1.2 with "write b2acbbbb to ID: pslverr 0 after 0 wait cycles,
+       expected pslverr 1" and 24 more errors, in the metal ECO's sign-off
+       (``bench``, ``gatesim``, ``equiv``, ``rtl``, ``frozen``, ``goals``) of
+       the release 1.3 run (``runs/release_1_3.rst``)

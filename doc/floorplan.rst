@@ -337,6 +337,12 @@ free Metal2 track. It then routes only the tie nets, in a scratch copy of the
 database in which every released wire near a module is an obstruction, and
 encodes those routes into the placed database. No released net is rerouted.
 
+The stage checks a free Metal2 track over input pins alone, since outputs are
+open while a cell is spare. Release 1.3's fix found the output of
+``spare_m28_inv0`` shut in by released Metal2 wiring and took
+``spare_m28_inv1`` in its place, so check an output's access before you map a
+function onto a spare.
+
 Release 1.1's ECO changed 52 cells beside ``u_ingest.dropped``. Three modules
 have their centres within 200 um of those registers (``m16`` at 25 um,
 ``m00`` at 155 um and ``m28`` at 178 um). Cell for cell they could have
@@ -360,4 +366,14 @@ gates.
 ``make LEVEL=LEVEL check-spares`` measures the reach and the spare area of a
 spare level from its routed DEF (``checks/spare_check.py``) and fails past the
 bars, and ``make LEVEL=LEVEL check-spares-selftest`` shows it failing on a copy
-with one module taken out.
+with one module taken out, and on a copy whose module has its flops taken.
+From release 1.3 the check counts free spares alone: a spare whose pins a
+metal-only fix moved onto functional nets is listed apart, and a module
+reaches a register only while it holds a free flop.
+
+.. figure:: images/msdd_top_metal_eco_detail.png
+
+   Release 1.3's fix around module m28: the ten spare cells that it takes
+   and its new nets highlighted, drawn by ``make doc-image
+   LEVEL=msdd_top_metal_eco``, which also draws the whole top as
+   ``images/msdd_top_metal_eco_route.png``.

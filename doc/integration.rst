@@ -25,7 +25,10 @@ is release 1.0's top with one functional ECO, and the section ECO on the
 released top gives what it changes for you, with the figures of the release
 1.1 run at ``398ef35``. Release 1.2 adds spare cells to both levels, and the
 section Spare cells for metal-only fixes gives what they change, with the
-figures of the release 1.2 run (``runs/release_1_2.rst``).
+figures of the release 1.2 run (``runs/release_1_2.rst``). Release 1.3 makes
+the first metal-only fix with the top's spares, which the section Refused
+accesses by a metal-only fix describes, with the figures of the release 1.3
+run (``runs/release_1_3.rst``).
 
 ECO on the released top
 -----------------------
@@ -103,7 +106,7 @@ wells to the contacts, stays as released.
 The detector is one master placed four times. A metal-only change of the
 detector changes all four instances, so a fix that one instance alone needs
 must be made in the top's metal around it. The map of every spare cell, with
-its level, module, instance, master, place, orientation and tie net, is
+its level, module, instance, master, place, orientation, tie net and use, is
 ``build/views/msdd_detector/msdd_detector_spares.csv`` and
 ``build/views/msdd_top/msdd_top_spares.csv`` in the hand-off views, written by
 ``flow/views/spare_map.py``. Places are in the level's own coordinates, and a
@@ -132,6 +135,322 @@ the whole runs of the spare levels (``runs/spare_cells.rst``):
      - 75.65%
      - 75.81%
      - 9,406 um2
+
+Refused accesses by a metal-only fix
+------------------------------------
+
+From release 1.3 every APB access that the register table does not allow
+completes with ``apb_pslverr`` = 1 and has no other effect: a write to a
+read-only register, or a read of ``COMMIT`` or ``BIST_CTRL``. ``STATUS`` bit 6
+``ACCESS_ERROR`` holds the news of any erring access until you read
+``STATUS``. The register section of the interface document as of release 1.3
+is the patched copy that ``make LEVEL=msdd_top_metal_eco eco-source`` writes
+into ``build/eco_1_3/src/doc``, and the hand-off views carry it.
+
+The change is built from ten spare cells of the top's module ``m28``, which
+sits between the APB slave and the register decode, joined to the released
+logic by Metal1 to Metal5 and their vias. Every cell keeps its place and
+size, the base layers and TopMetal2 are those of release 1.2, and the
+detector is release 1.2's spare detector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_m28_nand2_1``, ``spare_m28_nor2_0``, ``spare_m28_nor2_1``
+     - ``nand2``, ``nor2``, ``nor2``
+     - a write to ``DOPPLER_BASE``, ``DOPPLER_DELTA`` or ``FORGET``
+   * - ``spare_m28_xor2``
+     - ``xor2``
+     - a write to a WO register, or a read of any other
+   * - ``spare_m28_o21ai``
+     - ``o21ai``
+     - the error term that the registered ``apb_pslverr`` takes
+   * - ``spare_m28_nand2_0``
+     - ``nand2``
+     - a read of ``STATUS``, active low
+   * - ``spare_m28_a21oi``, ``spare_m28_inv1``
+     - ``a21oi``, ``inv``
+     - next state of ``ACCESS_ERROR``
+   * - ``spare_m28_flop0``
+     - ``sdfrbpq``
+     - the ``ACCESS_ERROR`` register, on the ``pclk`` tree and scan chain 55
+   * - ``spare_m28_mux2``
+     - ``mux2``
+     - ``apb_prdata[6]`` in a read of ``STATUS``
+
+The spare map of the hand-off views marks each of these cells with the net
+it drives. The table below gives, for each register block of the top (the
+first level of a register's name), how many free spares of each kind lie
+within 200 um of some register of the block after release 1.3, from the
+spare check of the release 1.3 run (``reports/spare_check.rpt`` of
+``msdd_top_metal_eco``). Every block still has every kind within reach, and
+``u_apb`` and ``u_regs`` keep at least two of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 7 7 7 7 7 7 7 7 7 7 7
+
+   * - Block
+     - Regs
+     - a21oi
+     - a22oi
+     - buf
+     - inv
+     - mux2
+     - nand2
+     - nor2
+     - o21ai
+     - flop
+     - xnor2
+     - xor2
+   * - ``g_stage[0]``
+     - 102
+     - 8
+     - 8
+     - 8
+     - 16
+     - 8
+     - 16
+     - 16
+     - 8
+     - 16
+     - 8
+     - 8
+   * - ``g_stage[1]``
+     - 100
+     - 6
+     - 6
+     - 6
+     - 12
+     - 6
+     - 12
+     - 12
+     - 6
+     - 12
+     - 6
+     - 6
+   * - ``g_stage[2]``
+     - 98
+     - 9
+     - 9
+     - 9
+     - 18
+     - 9
+     - 18
+     - 18
+     - 9
+     - 18
+     - 9
+     - 9
+   * - ``g_stage[3]``
+     - 96
+     - 9
+     - 8
+     - 9
+     - 18
+     - 9
+     - 17
+     - 17
+     - 8
+     - 17
+     - 9
+     - 9
+   * - ``u_apb``
+     - 34
+     - 2
+     - 3
+     - 3
+     - 5
+     - 2
+     - 4
+     - 4
+     - 2
+     - 5
+     - 3
+     - 2
+   * - ``u_apb_reset``
+     - 2
+     - 2
+     - 2
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 2
+     - 4
+     - 2
+     - 2
+   * - ``u_bist``
+     - 84
+     - 10
+     - 10
+     - 10
+     - 20
+     - 10
+     - 20
+     - 20
+     - 10
+     - 21
+     - 10
+     - 10
+   * - ``u_bist_pin``
+     - 2
+     - 2
+     - 2
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 2
+     - 4
+     - 2
+     - 2
+   * - ``u_cdc``
+     - 345
+     - 6
+     - 7
+     - 7
+     - 13
+     - 5
+     - 12
+     - 11
+     - 5
+     - 13
+     - 6
+     - 6
+   * - ``u_collect``
+     - 61
+     - 6
+     - 7
+     - 7
+     - 13
+     - 6
+     - 12
+     - 12
+     - 6
+     - 12
+     - 7
+     - 6
+   * - ``u_core_reset``
+     - 2
+     - 2
+     - 2
+     - 2
+     - 4
+     - 2
+     - 4
+     - 4
+     - 2
+     - 4
+     - 2
+     - 2
+   * - ``u_dispatch``
+     - 96
+     - 7
+     - 7
+     - 7
+     - 14
+     - 7
+     - 14
+     - 14
+     - 7
+     - 14
+     - 7
+     - 7
+   * - ``u_east_reset``
+     - 2
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+   * - ``u_ingest``
+     - 63
+     - 10
+     - 12
+     - 12
+     - 23
+     - 10
+     - 21
+     - 20
+     - 11
+     - 21
+     - 12
+     - 10
+   * - ``u_mode``
+     - 54
+     - 8
+     - 9
+     - 9
+     - 17
+     - 8
+     - 16
+     - 16
+     - 8
+     - 17
+     - 9
+     - 8
+   * - ``u_queue``
+     - 1097
+     - 18
+     - 18
+     - 18
+     - 36
+     - 18
+     - 36
+     - 36
+     - 18
+     - 36
+     - 18
+     - 18
+   * - ``u_regs``
+     - 72
+     - 3
+     - 4
+     - 4
+     - 7
+     - 3
+     - 6
+     - 6
+     - 3
+     - 7
+     - 4
+     - 3
+
+Nothing else that you see changes. The release 1.3 run shows it as follows:
+
+- Pins, pin order, outline, the place and size of every cell, the base
+  layers and TopMetal2 are release 1.2's, and so is the clock tree but for
+  the new register's clock pin (the metal ECO's sign-off, ``frozen``). The
+  abstract LEF of the top is byte for byte release 1.2's.
+- Timing: the top's worst setup and hold slack in every mode and corner, and
+  flat timing of both levels on both Liberty revisions, are release 1.2's to
+  the picosecond. The top's timing models are written again from the new
+  layout. The APB inputs that now also feed the new gates (``apb_paddr``,
+  ``apb_pwrite``, ``apb_psel``) take longer arcs, by up to 0.28 ns in the
+  typical model; the tables were not compared value by value, since the
+  models' table indices moved. Take the views of release 1.3 together.
+- Power and supply: the workload's power rises from 206.813 to 206.816 mW,
+  and the static drop stays 0.647% in functional use and 0.326% in BIST mode.
+- Detector: release 1.2's spare detector. Its LEF, Liberty models and
+  netlists in the hand-off views are byte for byte release 1.2's.
+
+Of the top's 672 spare cells, 662 stay free (63 of its 64 spare flops), and
+the free spare area is 3.73% of the top's standard-cell area. Scan chain 55
+holds the new register between ``u_cdc.copy[43]`` and ``u_apb.apb_prdata[19]``
+and is 281 flops long (Chains in :doc:`test`).
 
 Outline and placement in the SoC
 --------------------------------
