@@ -1,5 +1,5 @@
 ECO: illegal APB accesses answer PSLVERR, with a sticky ACCESS_ERROR flag
-========================================================================
+=========================================================================
 
 Decided: release 1.3 is release 1.2's routed spare top with one metal-only
 change, and the whole sign-off of the new top passes with every cell, the
