@@ -386,3 +386,12 @@ did not produce. The records beside this file give the cause and fix.
      - 0
      - 0
      - 0.950 and 5.906 die
+   * - CI at ``2ee894a``, passed in 1,200 s (``release_1_3``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
