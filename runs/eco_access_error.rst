@@ -11,9 +11,10 @@ Release 1.3 is release 1.2's routed spare top with one metal-only change: ten
 spare cells of module m28 take the new access rules and the ``ACCESS_ERROR``
 flag, joined to the released logic by wires and vias alone. No cell is added,
 removed, moved or resized, and the detector is release 1.2's spare detector.
-The plan below was written from the release 1.2 netlist and placement before
-the stage's first run, and the one change that the first run forced is marked
-where it stands.
+The mapping below was made from the release 1.2 netlist and placement before
+the stage's first run. This record was written after the stage's tries in
+the working tree and before the release run, and it marks the one change of
+the mapping that the tries forced.
 
 The change
 ----------
@@ -47,8 +48,9 @@ Plan in gates
 
 The released netlist already decodes most of what the change needs. Each net
 below was identified by simulating its cone exhaustively over ``apb_paddr``
-and ``apb_pwrite`` (``p`` is ``paddr[11:6]`` and ``paddr[1:0]`` all zero, ``n``
-is ``paddr[5:2]``):
+and ``apb_pwrite`` with a short script that was not kept in the repository;
+the sign-off's ``equiv`` and ``rtl`` checks prove the result (``p`` is
+``paddr[11:6]`` and ``paddr[1:0]`` all zero, ``n`` is ``paddr[5:2]``):
 
 .. list-table::
    :header-rows: 1
