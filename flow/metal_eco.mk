@@ -18,7 +18,7 @@ $(RELEASED_DB) $(RELEASED_CHAINS) &: FORCE
 
 # Pins moved, chains traced and the changed nets routed in a scratch copy
 $(STAMPS)/metal_eco.sha: $(RELEASED_DB) $(RELEASED_CHAINS) $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(RELEASED_DB) $(RELEASED_CHAINS) $(METAL_ECO_CHANGE) $(FLOW_COMMON) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/wire_encode.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(METAL_ECO_ROUTING_LAYERS) $(METAL_ECO_WINDOW_MARGIN))
+	$(call stamp,$(RELEASED_DB) $(RELEASED_CHAINS) $(METAL_ECO_CHANGE) $(FLOW_COMMON) $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/scratch_routes.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(METAL_ECO_ROUTING_LAYERS) $(METAL_ECO_WINDOW_MARGIN))
 
 $(BUILD)/8_edit.odb: $(STAMPS)/metal_eco.sha
 	$(call run_stage,metal_eco,$(call TREE_STAGE,1) $(METAL_ECO_SETTINGS),$(RELEASED_DB))
@@ -27,7 +27,7 @@ metal-eco: $(BUILD)/8_edit.odb
 
 # Routes of the changed nets merged into the edited level
 $(STAMPS)/metal_eco_merge.sha: $(BUILD)/8_edit.odb FORCE
-	$(call stamp,$(BUILD)/8_edit.odb $(METAL_ECO_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/metal_eco_merge.tcl $(FLOW_DIR)/wire_encode.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/8_edit.odb $(METAL_ECO_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/metal_eco_merge.tcl $(FLOW_DIR)/scratch_routes.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/metal_eco_merge.sha
 	$(call run_stage,metal_eco_merge,$(call TREE_STAGE,1) $(METAL_ECO_SETTINGS),$(BUILD)/8_edit.odb)

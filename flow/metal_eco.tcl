@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(METAL_ECO_CHANGE)
-source $::env(FLOW_DIR)/wire_encode.tcl
+source $::env(FLOW_DIR)/scratch_routes.tcl
 set reports $::env(REPORTS_DIR)
 set dbu [$block getDbUnitsPerMicron]
 
@@ -179,8 +179,7 @@ puts "metal eco: $metal_eco_flop joins $joined"
 write_db $::env(OUTPUT_DB)
 
 # Route the changed nets in a scratch copy
-# The router may move wires that are already in the design to make way, so the copy keeps only the changed
-# nets. Every other wire near them becomes an obstruction and its net is removed, and the merge step reads the
+# Every other wire near them becomes an obstruction and its net is removed, and the merge step reads the
 # changed nets' routes into the edited database.
 set x0 ""
 foreach name $changed {
@@ -200,77 +199,17 @@ foreach name $changed {
   }
 }
 set margin [expr {$::env(METAL_ECO_WINDOW_MARGIN) * $dbu}]
-set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-puts [format "metal eco: window %.1f %.1f to %.1f %.1f um" {*}[lmap value $window {expr {$value / double($dbu)}}]]
-
+puts [format "metal eco: window %.1f %.1f to %.1f %.1f um" \
+  {*}[lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  {expr {$value / double($dbu)}}]]
 set changed_lookup [dict create]
 foreach name $changed {
   dict set changed_lookup $name 1
 }
-set obstructions 0
-set nets_removed 0
-set shape [odb::dbShape]
-lassign $window wx0 wy0 wx1 wy1
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_lookup [net_name $net]]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {[$shape xMax] < $wx0 || [$shape xMin] > $wx1 || [$shape yMax] < $wy0 || [$shape yMin] > $wy1} {
-        continue
-      }
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set via_box [$via getBBox]
-        set dx [expr {[$shape xMin] - [$via_box xMin]}]
-        set dy [expr {[$shape yMin] - [$via_box yMin]}]
-        foreach box [$via getBoxes] {
-          odb::dbObstruction_create $block [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
-          incr obstructions
-        }
-      } else {
-        odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        incr obstructions
-      }
-    }
-  }
-  odb::dbNet_destroy $net
-  incr nets_removed
-}
+lassign [obstruct_other_nets $changed_lookup [list [list $x0 $y0 $x1 $y1]] $margin] nets_removed obstructions
 puts "metal eco: scratch copy keeps [llength $changed] nets, $nets_removed nets removed, $obstructions obstructions"
 
-# Route the changed nets
-set_routing_layers -signal $::env(METAL_ECO_ROUTING_LAYERS)
-global_route -verbose
-detailed_route -output_drc $reports/metal_eco_route_drc.rpt -verbose 1
-set drc [open $reports/metal_eco_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-if {$violations > 0} {
-  error "metal eco: the router leaves $violations violations in the changed nets, see metal_eco_route_drc.rpt"
-}
-set unrouted {}
-foreach name $changed {
-  if {[[find_net $name] getWire] eq "NULL"} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "metal eco: [llength $unrouted] changed nets without wires, first [lindex $unrouted 0]"
-}
-
-# Write the changed nets' routes alone
-write_def $reports/metal_eco_scratch.def
-set scratch [open $reports/metal_eco_scratch.def]
-set text [read $scratch]
-close $scratch
-set header [string range $text 0 [expr {[string first "\nDIEAREA" $text]}]]
-regexp {\nNETS [0-9]+ ;.*?\nEND NETS\n} $text nets
-set routes [open $::env(METAL_ECO_ROUTES) w]
-puts -nonewline $routes "$header[string trimleft $nets]END DESIGN\n"
-close $routes
+# Route the changed nets and write their routes alone
+route_scratch_nets $changed $::env(METAL_ECO_ROUTING_LAYERS) $reports/metal_eco_route_drc.rpt
+write_net_routes $reports/metal_eco_scratch.def $::env(METAL_ECO_ROUTES)
 puts "metal eco: routes of [llength $changed] nets written"

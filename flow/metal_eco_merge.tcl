@@ -2,27 +2,17 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(ECO_HOOKS)
-source $::env(FLOW_DIR)/wire_encode.tcl
+source $::env(FLOW_DIR)/scratch_routes.tcl
 set reports $::env(REPORTS_DIR)
 
 # Read the changed nets and their routes
 set names [open $reports/metal_eco_nets.rpt]
 set changed [split [string trim [read $names]] "\n"]
 close $names
-set routes [open $::env(METAL_ECO_ROUTES)]
-set text [read $routes]
-close $routes
-regexp {\nNETS [0-9]+ ;(.*?)\nEND NETS} $text -> nets_text
 
 # Replace the old wires of each changed net
-# DEF escapes the brackets of flattened names, and a net's entry ends at its semicolon.
 set merged {}
-foreach entry [regexp -all -inline {\n\s*- [^;]*;} $nets_text] {
-  regexp {^\s*- (\S+)} $entry -> name
-  set name [string map {\\ {}} $name]
-  if {![regexp {\+ (ROUTED [^;]*);} $entry -> statements]} {
-    error "metal eco: the routes give no wires for $name"
-  }
+foreach {name statements} [read_net_routes $::env(METAL_ECO_ROUTES)] {
   if {[lsearch -exact $changed $name] < 0} {
     error "metal eco: the routes name $name, which the change does not touch"
   }

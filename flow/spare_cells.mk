@@ -30,7 +30,7 @@ spare-plan: $(SPARE_PLAN)
 # Spare cells placed and their tie nets routed in a scratch copy
 # At the top the stamp also holds the spare detector's views, which the later stages time the top with.
 $(STAMPS)/spares.sha: $(RELEASED_DB) $(SPARE_PLAN) $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
+	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scratch_routes.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
 
 $(BUILD)/8_spares.odb: $(STAMPS)/spares.sha
 	$(call run_stage,spares,SPARE_PLAN=$(SPARE_PLAN) SPARE_ROUTES=$(SPARE_ROUTES),$(RELEASED_DB))
@@ -39,7 +39,7 @@ spares: $(BUILD)/8_spares.odb
 
 # Tie routes merged into the placed level
 $(STAMPS)/spare_merge.sha: $(BUILD)/8_spares.odb FORCE
-	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(FLOW_DIR)/wire_encode.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/8_spares.odb $(SPARE_ROUTES) $(FLOW_COMMON) $(FLOW_DIR)/spare_merge.tcl $(FLOW_DIR)/scratch_routes.tcl $(ECO_HOOKS),$(FLOW_SETTINGS))
 
 $(BUILD)/9_eco.odb: $(STAMPS)/spare_merge.sha
 	@cp build/$(RELEASED_LEVEL)/reports/scan_chains.rpt $(REPORTS)/scan_chains.rpt

@@ -2,14 +2,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(ECO_HOOKS)
-source $::env(FLOW_DIR)/wire_encode.tcl
+source $::env(FLOW_DIR)/scratch_routes.tcl
 set reports $::env(REPORTS_DIR)
 
 # Read the tie nets' routes
-set routes [open $::env(SPARE_ROUTES)]
-set text [read $routes]
-close $routes
-foreach {match name statements} [regexp -all -inline {\n\s*- (\S+) [^;+]*(?:\+ USE \S+\s*)?\+ (ROUTED [^;]*);} $text] {
+foreach {name statements} [read_net_routes $::env(SPARE_ROUTES)] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] ne "NULL"} {
     error "spares: the routes name $name, which is no unrouted net of the placed level"

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(SPARE_PLAN)
+source $::env(FLOW_DIR)/scratch_routes.tcl
 set reports $::env(REPORTS_DIR)
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -349,81 +350,17 @@ write_db $::env(OUTPUT_DB)
 puts "spares: [llength $spare_modules] modules, [llength $tie_nets] tie nets, placed database written"
 
 # Route the tie nets in a scratch copy
-# The router may move wires that are already in the design to make way, so the copy keeps only the tie nets.
 # Every released wire near a module becomes an obstruction and its net is removed, and the tie nets' routes
 # are then read into the placed database by the merge step. Held as special wiring instead, the released
 # wires shut many spare pins in (DRT-0073).
-set window_margin [expr {20 * $dbu}]
-proc in_window {x0 y0 x1 y1} {
-  foreach window $::windows {
-    lassign $window wx0 wy0 wx1 wy1
-    if {$x0 < $wx1 + $::window_margin && $x1 > $wx0 - $::window_margin &&
-        $y0 < $wy1 + $::window_margin && $y1 > $wy0 - $::window_margin} {
-      return 1
-    }
-  }
-  return 0
-}
 set tie_lookup [dict create]
 foreach name $tie_nets {
   dict set tie_lookup $name 1
 }
-set obstructions 0
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $tie_lookup [$net getName]]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {![in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        continue
-      }
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set via_box [$via getBBox]
-        set dx [expr {[$shape xMin] - [$via_box xMin]}]
-        set dy [expr {[$shape yMin] - [$via_box yMin]}]
-        foreach box [$via getBoxes] {
-          odb::dbObstruction_create $block [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
-          incr obstructions
-        }
-      } else {
-        odb::dbObstruction_create $block [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        incr obstructions
-      }
-    }
-  }
-  odb::dbNet_destroy $net
-  incr removed
-}
+lassign [obstruct_other_nets $tie_lookup $windows [expr {20 * $dbu}]] removed obstructions
 puts "spares: scratch copy keeps [llength $tie_nets] tie nets, $removed nets removed, $obstructions obstructions"
 
-# Route the tie nets
-set_routing_layers -signal $::env(SPARE_ROUTING_LAYERS)
-global_route -verbose
-detailed_route -output_drc $reports/spare_route_drc.rpt -verbose 1
-set unrouted {}
-foreach name $tie_nets {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "spares: [llength $unrouted] tie nets without wires, first [lindex $unrouted 0]"
-}
-
-# Write the tie nets' routes alone
-write_def $reports/spare_scratch.def
-set scratch [open $reports/spare_scratch.def]
-set text [read $scratch]
-close $scratch
-set header [string range $text 0 [expr {[string first "\nDIEAREA" $text]}]]
-regexp {\nNETS [0-9]+ ;.*?\nEND NETS\n} $text nets
-set routes [open $::env(SPARE_ROUTES) w]
-puts -nonewline $routes "$header[string trimleft $nets]END DESIGN\n"
-close $routes
+# Route the tie nets and write their routes alone
+route_scratch_nets $tie_nets $::env(SPARE_ROUTING_LAYERS) $reports/spare_route_drc.rpt
+write_net_routes $reports/spare_scratch.def $::env(SPARE_ROUTES)
 puts "spares: routes of [llength $tie_nets] tie nets written"
