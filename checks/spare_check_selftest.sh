@@ -9,6 +9,7 @@ fi
 def=$1
 out=$2
 shift 3
+check_args=("$@")
 check=$(cd "$(dirname "$0")" && pwd)/spare_check.py
 mkdir -p "$out"
 rm -f "$out/spoiled.def" "$out/original.log" "$out/spoiled.log" "$out/taken.def" "$out/taken.log"
@@ -28,18 +29,22 @@ if [ ! -s "$out/spoiled.def" ]; then
   exit 1
 fi
 
-# Check the copy without that module
-echo "spare self-test: checking $out/spoiled.def, which must fail on the reach"
-python3 "$check" "$@" --def "$out/spoiled.def" --report "$out/spoiled.rpt" | tee "$out/spoiled.log"
-code=${PIPESTATUS[0]}
-if [ "$code" = 0 ]; then
-  echo "spare self-test: FAIL: the check passed the spoiled copy"
-  exit 1
-fi
-if ! grep -q '^FAIL:.* beyond the reach ' "$out/spoiled.log"; then
-  echo "spare self-test: FAIL: the check failed the spoiled copy (exit $code) but not on the reach"
-  exit 1
-fi
+# Check a spoiled copy, which must fail on the reach
+expect_reach_failure() {
+  local name=$1 what=$2
+  echo "spare self-test: checking $out/$name.def, which must fail on the reach"
+  python3 "$check" "${check_args[@]}" --def "$out/$name.def" --report "$out/$name.rpt" | tee "$out/$name.log"
+  local code=${PIPESTATUS[0]}
+  if [ "$code" = 0 ]; then
+    echo "spare self-test: FAIL: the check passed $what"
+    exit 1
+  fi
+  if ! grep -q '^FAIL:.* beyond the reach ' "$out/$name.log"; then
+    echo "spare self-test: FAIL: the check failed $what (exit $code) but not on the reach"
+    exit 1
+  fi
+}
+expect_reach_failure spoiled "the copy without the module"
 module=$(sed -n 's/.*took out module \(m[0-9]*\).*/\1/p' "$out/original.log")
 
 # Check a copy in which that module's flops carry a function
@@ -60,14 +65,5 @@ for net in nets:
 open(target, "w").write(text)
 print(f"spare self-test: renamed {', '.join(sorted(nets))}")
 PYTHON
-python3 "$check" "$@" --def "$out/taken.def" --report "$out/taken.rpt" | tee "$out/taken.log"
-code=${PIPESTATUS[0]}
-if [ "$code" = 0 ]; then
-  echo "spare self-test: FAIL: the check passed the copy whose module $module has no free flop"
-  exit 1
-fi
-if ! grep -q '^FAIL:.* beyond the reach ' "$out/taken.log"; then
-  echo "spare self-test: FAIL: the check failed the taken copy (exit $code) but not on the reach"
-  exit 1
-fi
+expect_reach_failure taken "the copy whose module $module has no free flop"
 echo "spare self-test: PASS, the check passed $def and failed the copies without module $module and with its flops taken, on the reach"
