@@ -395,3 +395,12 @@ did not produce. The records beside this file give the cause and fix.
      - -
      - -
      - -
+   * - CI at ``4b304d1``, after the shared scratch routing, passed in 1,181 s (``release_1_3``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

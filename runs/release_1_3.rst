@@ -107,6 +107,20 @@ equivalence proof and its function checks included (``checks/ci.rst``).
 ``2ee894a`` differs from ``15bf266`` in records, documents, pictures, the pending row
 of the top's mutant bar and ``runs/signoff.csv`` alone.
 
+Later mends
+-----------
+
+``2f50c84`` moves the scratch-copy routing that the spare stage and the metal
+ECO each held (obstructions from the other nets' wires, the route with its
+checks, and the writing and reading of the routes DEF) into one file,
+``flow/scratch_routes.tcl``. The spare stage now also fails on a router
+violation in its scratch copy, as the metal ECO did. Both spare levels and
+the metal ECO rebuild with the same ``final.def`` and ``final.v`` byte for
+byte, and the new check failed the first mapping with ``spare_m28_inv0`` (one
+violation) before the file was put back. ``4b304d1`` judges both copies of
+the spare self-test with one function. CI passed at ``4b304d1`` in 1,181 s
+(``checks/ci.rst``).
+
 Open
 ----
 

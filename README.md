@@ -52,7 +52,8 @@ top and spare detector byte for byte: their routed DEF and netlist equal
 those of the release 1.2 run (MD5 `400a6d0f...` and `e27ddb70...` for the
 top, 4 threads). CI (`.ci/run`) passed in a fresh clone of `2ee894a` with an empty
 `HOME`, alone on the machine, in 1,200 s, the metal ECO's flow and its
-equivalence proof included (`checks/ci.rst`). Every figure below comes from the release 1.3 run
+equivalence proof included, and again at `4b304d1`, after a refactor that
+leaves every layout byte for byte the same, in 1,181 s (`checks/ci.rst`). Every figure below comes from the release 1.3 run
 unless its row names another source.
 
 `make signoff` signs off release 1.3 by default. `make signoff RELEASE=1.2`
