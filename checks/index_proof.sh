@@ -10,7 +10,7 @@ spoil=${SPOIL:-0}
 
 if [ "$spoil" = 1 ]; then
   check_name="INDEX PROOF SELFTEST"
-  tasks="engine result"
+  tasks="engine result result_data"
 else
   check_name="INDEX PROOF"
   tasks="engine result engine_cover result_cover"
@@ -49,14 +49,16 @@ for task in $tasks; do
     sed 's/^/index proof:   /' | head -6
 
   if [ "$spoil" = 1 ]; then
-    # The spoiled copy must fail on the bound that its fault breaks, found from a real start in the base case
+    # The spoiled copy must fail on the claim that its fault breaks, and on no other, from a real start in the base case
     case $task in
-      engine) bound="assert (sine_select" file=engine_index.sv ;;
-      result) bound="assert (word" file=result_index.sv ;;
+      engine) claim="assert (sine_select" file=engine_index.sv ;;
+      result) claim="assert (word" file=result_index.sv ;;
+      result_data) claim="assert (res_data" file=result_index.sv ;;
     esac
-    line=$(grep -nF "$bound" "$file" | cut -d: -f1)
-    if [ "$result" != FAIL ] || ! grep -q "basecase.*Assert failed.*$file:$line\." "$tree/$task.log"; then
-      echo "index proof: $task did not fail on $file line $line"
+    line=$(grep -nF "$claim" "$file" | cut -d: -f1)
+    failed=$(grep -oE "basecase.*Assert failed in [^ ]+ [^ :]+:[0-9]+" "$tree/$task.log" | awk '{print $NF}' | sort -u)
+    if [ "$result" != FAIL ] || [ "$failed" != "$file:$line" ]; then
+      echo "index proof: $task did not fail on $file line $line alone (base case failed on: ${failed:-nothing})"
       status=1
     fi
   else
