@@ -192,15 +192,106 @@ as the proof flow does by default.
      - ``phase_4`` = 8 at step 1
    * - ``result``
      - After the first reset, ``word`` is in 1 to 8 whenever ``sending`` is 1
-     - Proved by k-induction, depth 16, 1 s
+     - Proved by k-induction, depth 16, 1 s for both claims of the task
      - Word 8 sent at step 10
+   * - ``result``
+     - After each send cycle that follows the first reset, with no ``clear``
+       in it and ``rst_n`` high in the next cycle, ``res_data`` equals the
+       slice of ``bits`` that the sent ``word`` names, and that ``word`` is
+       in 1 to 8
+     - Proved with the claim above
+     - Word 8 matched, with data other than 0, at step 11
 
+The data claim does not reuse the design's offset. The property module keeps
+``sending``, ``word`` and ``bits`` of each cycle and in the next cycle compares
+``res_data`` with ``sent_bits[slice * WORD_W +: WORD_W]``, where ``slice`` is
+``sent_word - 1`` cut to 3 bits. Its read therefore lies inside ``bits`` by the
+width of its index alone, and any read of the design outside ``bits``, or
+inside it at the wrong slice, fails the claim for some content of ``bits``.
 The engine's claim holds for every edge, valid or not, because ``phase_4`` is
 the sum of the best state's three bits, weighted 1, 3 and 3, and its decision
 bit. The proofs do not model x, which the four-state runs cover.
-``make check-index-proof-selftest`` runs both tasks on the spoiled copy. Both
-fail in the base case, the engine on the ``sine_select`` bound at step 1 and
-the result on the ``word`` bound at step 11.
+
+A read past the end of ``bits`` is 0 in the proof. Yosys keeps the design's
+read as a ``$shiftx`` cell, and its SMT-LIB2 output writes that cell as a
+logical right shift of the zero-extended vector, so the bits past the end are
+neither x nor free values. A separate proof of a small module outside the
+project showed that every read wholly past the end of an 8-bit vector is 0,
+and the counterexample of the self-test below shows ``res_data`` at 0.
+
+Self-test
+~~~~~~~~~
+
+``make check-index-proof-selftest`` runs the three prove tasks on spoiled
+copies, which ``checks/index_spoil.sh`` lays out. The copy in ``rtl`` carries
+the three faults of the bench's self-test. A second copy in ``rtl_data``
+carries only the change of mutant 10, in which the bit word read becomes
+``bits[({1'b1, word[2:0]} - 1'b1) * WORD_W +: WORD_W]``. Bit 3 of the
+subtraction's input is then forced to 1, and words 1 to 7 read 256 bits past
+the end. The word bound cannot see this fault, because ``word`` itself is
+unchanged, so the earlier ninth-word fault stays in its own copy. The task
+``result_data`` reads the second copy's ``msdd_result.sv``. Every task must
+fail in the base case on its own assertion line and on no other, and the
+check fails on anything else. Both cases were tried: with the second copy left
+unspoiled the check reported that ``result_data`` failed on nothing, and with
+the ninth-word fault in its place it reported line 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 26 18
+
+   * - Task
+     - Fault
+     - Failing assertion
+     - Step
+   * - ``engine``
+     - ``sine_select`` computed as 5 minus ``cosine_select``
+     - ``engine_index.sv`` line 20
+     - 1
+   * - ``result``
+     - Sending stops after word 9
+     - ``result_index.sv`` line 24
+     - 11
+   * - ``result_data``
+     - Mutant 10
+     - ``result_index.sv`` line 47
+     - 4
+
+The ``result_data`` run ends with::
+
+  summary:   failed assertion msdd_result._witness_.check_73 at result_index.sv:47.7-47.95 step 4
+  INDEX PROOF SELFTEST PASS
+
+In its counterexample the unit is reset at step 0, sends the header at step 2
+and word 1 at step 3. At step 4 ``res_data`` is 0, while bits 31 to 0 of the
+previous cycle's ``bits`` hold 1. ``make check-index-proof`` took 2.7 s for its
+four tasks and the self-test 1.9 s, each task 1 s or less. These figures
+come from commits ``55df6a1`` and ``0c38224``, which change no file under
+``rtl``, ``tb`` or ``tools``. ``make check-index-selftest`` still passed on
+the same files, with each checker's message, in 101 s with the build.
+
+This proof is the project's check behind survivor 10 of the top's mutant draw
+(*Mutants at the release bars*, section *Survivors left*). That mutant reads
+outside the result register. The data claim rules such a read out, and the
+spoiled copy shows the claim failing on it, while the main bench's simulator
+(Verilator) wraps the offset and returns the same bits.
+
+Before the data claim, the property module of ``2a96096`` was run on the
+mutant's copy as well, and its word bound was proved and its cover reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check on mutant 10
+     - Before
+     - After
+   * - Proof of the ``result`` task on the mutant's copy
+     - Proved
+     - Fails on ``result_index.sv`` line 47 at step 4
+   * - Sign-off mutant check with the main bench
+     - Survives
+     - Not run again, the bench is unchanged
 
 Equivalence
 -----------
@@ -253,8 +344,11 @@ Not checked
 -----------
 
 The checkers bind to RTL modules, so gate-level runs and the flat netlists of
-the sign-off mutants are not checked. The result checker asserts ``word``, the
-source of the offset, and not the offset itself, so a fault inside
-``word - 1`` (a mutant survivor) is not seen. The gap-free sequence of symbols that
-defines a used read is asserted in the bench but not proved. The job files in
-``tools/equiv`` are unchanged in this tree.
+the sign-off mutants are not checked. The bench's result checker asserts
+``word``, the source of the offset, and not the offset itself, so a fault
+inside ``word - 1`` is seen by the proof alone. The proof runs on the RTL, and
+its second copy restates mutant 10 in the source. The mutant itself, drawn in
+the flat netlist, was not run through the proof. The data claim covers the
+bit words and not the header word or ``res_valid``. The gap-free sequence of
+symbols that defines a used read is asserted in the bench but not proved. The
+job files in ``tools/equiv`` are unchanged in this tree.
