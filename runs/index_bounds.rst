@@ -347,8 +347,8 @@ The checkers bind to RTL modules, so gate-level runs and the flat netlists of
 the sign-off mutants are not checked. The bench's result checker asserts
 ``word``, the source of the offset, and not the offset itself, so a fault
 inside ``word - 1`` is seen by the proof alone. The proof runs on the RTL, and
-its second copy restates mutant 10 in the source. The mutant itself, drawn in
-the flat netlist, was not run through the proof. The data claim covers the
+its second copy restates mutant 10 in the source. The mutant itself, which the
+sign-off draws in its own reading of the RTL, was not run through the proof. The data claim covers the
 bit words and not the header word or ``res_valid``. The gap-free sequence of
 symbols that defines a used read is asserted in the bench but not proved. The
 job files in ``tools/equiv`` are unchanged in this tree.
