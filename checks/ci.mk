@@ -37,7 +37,7 @@ ci.make.flow-top := -k LEVEL=msdd_top all check-selftest route-check-selftest
 ci.make.flow-eco := -k LEVEL=msdd_top_eco all route-check-selftest eco-cone-selftest
 ci.make.flow-detector-spares := -k LEVEL=msdd_detector_spares all route-check-selftest check-spares check-spares-selftest
 ci.make.flow-top-spares := -k LEVEL=msdd_top_spares all route-check-selftest check-spares check-spares-selftest
-ci.make.flow-metal-eco := -k LEVEL=msdd_top_metal_eco all route-check-selftest check-spares
+ci.make.flow-metal-eco := -k LEVEL=msdd_top_metal_eco all route-check-selftest check-spares release-source
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
@@ -102,7 +102,8 @@ ci-unit-detector:
 
 # Sign-off function checks of each configuration, from the sources
 # The ECOs' configurations read the patched copies of the sources that their flows wrote. The target leaves those
-# copies alone, because in CI another lane's checks may be reading them.
+# copies alone, because in CI another lane's checks may be reading them. The newest release's top writes the copy
+# of a release that brings no level, which only this check reads.
 .PHONY: $(addprefix ci-function-,$(FUNCTION_LEVELS))
 
 ci-function:
@@ -114,6 +115,7 @@ ci-function:
 
 $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 	@mkdir -p $(CI_DIR)/signoff
+	@$(if $(filter $*,$(RELEASE_TOP)),$(MAKE) --no-print-directory release-source,true)
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log
 

@@ -55,7 +55,7 @@ detector_mw=$(python3 -c "import json; print(json.load(open('$work/msdd_detector
   || verdict FAIL
 
 # The top, with each instance at the detector's BIST power
-top_config=signoff/$top_level.toml
+top_config=${TOP_CONFIG:-signoff/$top_level.toml}
 [ -f "$top_config" ] || { echo "ir_bist: no configuration $top_config"; verdict FAIL; }
 config=$work/${top_level}_bist.toml
 cat > "$config" <<EOF

@@ -73,8 +73,10 @@ SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE)
 
 $(foreach level,$(DETECTOR_LEVELS) $(TOP_LEVELS),$(eval step.flow-$(level) = $$(SIGNOFF_MAKE) LEVEL=$(level) all))
+# The top's flow also writes the release's copy of the sources, which the top's sign-off reads
+step.flow-$(RELEASE_TOP) += release-source
 step.signoff-detector = $(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-step.signoff-top = $(SIGNOFF) run signoff/$(RELEASE_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.signoff-top = $(SIGNOFF) run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 step.spare-check = $(if $(RELEASE_SPARE_LEVELS),$(SIGNOFF_MAKE) -k check-spares-both)
 step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift
 step.xprop = $(SIGNOFF_MAKE) check-xprop
@@ -101,6 +103,15 @@ needs.layout-checks-detector := flow-$(RELEASE_DETECTOR)
 needs.layout-checks-top := flow-$(RELEASE_TOP)
 needs.views := signoff-detector signoff-top
 $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
+
+# Release's own copy of the sources
+# A release that brings no level of its own, such as a new bench on released layouts, has a copy that no flow
+# writes.
+RELEASE_SOURCE_LEVEL := $(if $(filter-out $(RELEASE_TOP_SOURCE),$(RELEASE_SOURCE)),$(RELEASE_TOP))
+
+.PHONY: release-source
+release-source:
+	@$(if $(RELEASE_SOURCE_LEVEL),$(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(RELEASE) eco-source,true)
 
 # Release that the summary judges
 SIGNOFF_SETTINGS = "release=$(RELEASE)" "top_level=$(RELEASE_TOP)" "detector=$(RELEASE_DETECTOR)" \

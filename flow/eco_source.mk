@@ -7,10 +7,11 @@ ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE) 2>/dev/null || find $(ECO_TRE
 .PHONY: eco-source
 
 # Copy the sources and apply the patches in the order listed
-$(STAMPS)/eco_source.sha: $(ECO_PATCHES) FORCE
+# Each release keeps a stamp of its own, so that writing one release's copy leaves another's alone.
+$(STAMPS)/eco_source_$(LEVEL_RELEASE).sha: $(ECO_PATCHES) FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_TREE_FILES) flow/eco_design.py,$(ECO_PATCHES))
 
-$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source_$(LEVEL_RELEASE).sha
 	@echo "== $(LEVEL) eco source"
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@tar -cf - $(ECO_TREE_FILES) | tar -xf - -C $(ECO_SOURCE)

@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.3.1
 RELEASE ?= $(lastword $(RELEASES))
 
 # Release 1.0
@@ -34,6 +34,16 @@ release.1.3.levels := msdd_detector msdd_top msdd_top_eco msdd_detector_spares m
 release.1.3.patches := eco/dropped_saturation.patch eco/access_error.patch
 release.1.3.source := build/eco_1_3/src
 release.1.3.design := build/eco_1_3/design.json
+release.1.3.config := signoff/msdd_top_metal_eco.release_1_3.toml
+
+# Release 1.3.1, release 1.3's layouts signed off with a bench that reaches the mutant survivors and the resets
+# around ACCESS_ERROR, and with patience for the mutant proofs
+release.1.3.1.detector := msdd_detector_spares
+release.1.3.1.top := msdd_top_metal_eco
+release.1.3.1.levels := $(release.1.3.levels)
+release.1.3.1.patches := eco/dropped_saturation.patch eco/access_error.patch eco/bench_reach.patch
+release.1.3.1.source := build/eco_1_3_1/src
+release.1.3.1.design := build/eco_1_3_1/design.json
 
 # Levels that each level is built from
 level.msdd_detector.from :=
@@ -62,15 +72,22 @@ RELEASE_PATCHES := $(release.$(RELEASE).patches)
 RELEASE_SOURCE := $(release.$(RELEASE).source)
 RELEASE_DESIGN := $(release.$(RELEASE).design)
 RELEASE_SPARE_LEVELS := $(filter $(SPARE_LEVELS),$(RELEASE_LEVELS))
+# The top's sign-off configuration, which an older release may keep in a file of its own
+RELEASE_CONFIG := $(or $(release.$(RELEASE).config),signoff/$(RELEASE_TOP).toml)
+
+# Copy that the release's top was built from, whose RTL the netlist checks read
+level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).detector) $(release.$(release).top)),$(release))))
+RELEASE_TOP_SOURCE := $(release.$(call level_release,$(RELEASE_TOP)).source)
 
 # Names that the shell checks read
 export TOP_LEVEL := $(RELEASE_TOP)
 export CHECK_DETECTOR := $(RELEASE_DETECTOR)
-export TOP_RTL_DIR := $(if $(RELEASE_SOURCE),$(RELEASE_SOURCE)/rtl,rtl)
+export TOP_CONFIG := $(RELEASE_CONFIG)
+export TOP_RTL_DIR := $(if $(RELEASE_TOP_SOURCE),$(RELEASE_TOP_SOURCE)/rtl,rtl)
 
 # Patched copy that a level builds from, the one of the release that brought the level in
-level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).detector) $(release.$(release).top)),$(release))))
-LEVEL_RELEASE := $(call level_release,$(LEVEL))
+# SOURCE_RELEASE names another release, for the copy of a release that brings no level of its own.
+LEVEL_RELEASE := $(or $(SOURCE_RELEASE),$(call level_release,$(LEVEL)))
 ECO_PATCHES := $(release.$(LEVEL_RELEASE).patches)
 ECO_SOURCE := $(release.$(LEVEL_RELEASE).source)
 ECO_DESIGN := $(release.$(LEVEL_RELEASE).design)

@@ -1,5 +1,11 @@
 # Drafthorse-MSDD top level: the sign-off settings that release 1.0's top and its ECO share
 
+# Time-outs of every tool, ten times the default
+# The top's mutant survivors stopped undecided at their proofs' 20 s limit, with the RAM-pin analysis still
+# adding frames at 15 to 19 s, so ten times that limit was chosen. The mutant check was seen to keep its 20 s
+# limit at patience 10 and 30 all the same (runs/mutants_release.rst), so this lengthens the other checks alone.
+patience = 10
+
 # Detector views, which an early run may point elsewhere with -D
 [vars]
 detector_views = "build/msdd_detector/abstract"
