@@ -27,9 +27,8 @@ ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check
   check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_metal_eco
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
-# The metal ECO's function checks read its patched sources, which its flow writes again whenever they change, so
-# they start once the layout lane has made its last call on the ECO.
-ci.after.ci-function-msdd_top_metal_eco := ci-equiv
+# The metal ECO's function checks read release 1.3.1's copy of the sources, which no flow writes, so they need not
+# wait for the layout lane.
 
 # Flows, and the make arguments of each step that is not a target of its own name
 ci.make.flow-detector := -k LEVEL=msdd_detector all check-selftest route-check-selftest

@@ -110,8 +110,10 @@ $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources
 RELEASE_SOURCE_LEVEL := $(if $(filter-out $(RELEASE_TOP_SOURCE),$(RELEASE_SOURCE)),$(RELEASE_TOP))
 
 .PHONY: release-source
+# Writers wait on a lock, since CI's layout and sources lanes may both ask for the copy at once.
 release-source:
-	@$(if $(RELEASE_SOURCE_LEVEL),$(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(RELEASE) eco-source,true)
+	@$(if $(RELEASE_SOURCE_LEVEL),mkdir -p build && flock build/release_source.lock \
+	  $(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(RELEASE) eco-source,true)
 
 # Release that the summary judges
 SIGNOFF_SETTINGS = "release=$(RELEASE)" "top_level=$(RELEASE_TOP)" "detector=$(RELEASE_DETECTOR)" \
