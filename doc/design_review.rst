@@ -159,7 +159,7 @@ Changes after release 1.0
 -------------------------
 
 Each change after release 1.0 is a scripted edit of the released routed
-layouts (see *ECO on the released top*, *Spare cells for metal-only
+layouts, except release 1.3.1, which changes the bench, the model and the interface document alone (see *ECO on the released top*, *Spare cells for metal-only
 fixes* and *Refused accesses by a metal-only fix* in :doc:`integration`). The run named in the last column is the
 release run of the change.
 
@@ -213,3 +213,20 @@ release run of the change.
        expected pslverr 1" and 24 more errors, in the metal ECO's sign-off
        (``bench``, ``gatesim``, ``equiv``, ``rtl``, ``frozen``, ``goals``) of
        the release 1.3 run (``runs/release_1_3.rst``)
+   * - E4
+     - Five mutant survivors of the top's sign-off draw were argued harmless
+       from reading the RTL alone, and the bench never drove the traffic that
+       the arguments lean on (a BIST start or a core reset in an instance's
+       rerun, traceback or send), so a real fault in those windows would
+       have gone unseen as well.
+     - Low
+     - Release 1.3.1, with no change to the RTL or the layouts: BIST starts
+       and core resets in every phase of an instance's work at the ports,
+       checkers inside the design for the hold, the collector's requests and
+       the result bits, and a proof that each result word is read inside the
+       result register.
+     - ``bist_traffic`` and ``bist_grant`` of the third patch of ``eco/``,
+       the extra bench's state checkers (seen failing on copies with
+       survivors 3 and 28), ``make check-index-proof`` (seen failing on
+       survivor 10) and the engine clock check (catches survivor 23), in the
+       release 1.3.1 run (``runs/release_1_3_1.rst``, ``runs/mutants_release.rst``)

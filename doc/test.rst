@@ -428,5 +428,9 @@ took 5,163 cycles from the rise of ``bist_start``, within the same bound. The
 ``bist_traffic`` run starts sessions with a burst open, one dispatching and
 four searching, over APB with every instance searching, and during reruns and
 tracebacks, and checks every count and result afterwards. Both passed in the
-whole sign-off runs of the release run. To lose no bursts, stop the sender and
+whole sign-off runs of the release run. From release 1.3.1 both runs also
+time sessions and core resets from each instance's header at the east port,
+in its search, rerun, traceback and send, down to the last word of a result,
+and a start 20 cycles or more before a header loses that result while one 6
+cycles or less before lets it through. To lose no bursts, stop the sender and
 start a session once ``STATUS`` shows ``IDLE``.

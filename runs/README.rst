@@ -11,7 +11,8 @@ did not produce. The records beside this file give the cause and fix.
 ``msdd_top_eco`` rows those of the release 1.1 run at ``398ef35``, and its
 ``msdd_top_spares`` rows those of the whole runs of both spare levels at
 ``0c2e897`` (``spare_cells``), and its ``msdd_detector_spares`` and
-``msdd_top_metal_eco`` rows those of the release 1.3 run at ``15bf266``.
+``msdd_top_metal_eco`` rows those of the release 1.3 run at ``15bf266``, which
+the release 1.3.1 run at ``a3e50dd`` recorded again unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,39 @@ did not produce. The records beside this file give the cause and fix.
      - -
      - -
      - -
+   * - Mutant check of release 1.3's top, main bench alone and with the extra bench, at ``2a96096`` (``mutants_release``)
+     - metal ECO top
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Mutant check at ``patience`` 30 and 10, main bench alone (``mutants_release``)
+     - metal ECO top
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Mutant check of release 1.3.1's bench, main bench alone (``mutants_release``)
+     - metal ECO top
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Release 1.3.1 at ``a3e50dd``, ``make signoff`` with ``--record`` and ``--release`` (``release_1_3_1``)
+     - spare detector and metal ECO top
+     - sign-off
+     - +0.471
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 0.950 and 5.906 die

@@ -156,5 +156,302 @@ nothing fails under it, stay valid. A release run of the top therefore fails
 on mutants. Changing the design or the draw to remove a survivor is not done.
 
 The reasons for survivors 3, 10, 13 and 28 were given before in the bench's
-notes, from reading the RTL; the induction for 13 is written out here. None of
-them is backed by a proof of this project.
+notes, from reading the RTL; the induction for 13 is written out here. Up to
+release 1.3 none of them was backed by a check of this project. Release 1.3.1
+backs each one with a run or a check (below).
+
+Release 1.3.1
+-------------
+
+Release 1.3's top still failed this bar in its release run, 25 of 30 with
+the same five survivors. Release 1.3.1 answers each survivor with a test, the
+sign-off's own proof or a check of this project, and changes no layout and
+no RTL. The runs below are on the metal ECO top, ``msdd_top_metal_eco``.
+
+What the mutant check decided
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs of ``signoff run CONFIG --only design,bench,mutants -j 7``, each with
+its own ``--out``, on release 1.3's sources and bench at ``2a96096``: one on
+``signoff/msdd_top_metal_eco.toml`` as it stood, with the extra bench, and
+one on a copy without the ``[[extra_bench]]`` include, which is the count that
+binds at a release. The draw is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - All
+     - Control
+     - Mutant check
+   * - Main bench alone
+     - 25 of 30, FAIL (mutant 4 proved equivalent)
+     - 18 of 20 (mutant 100 proved equivalent)
+     - 452 s
+   * - With the extra bench
+     - 26 of 30, pass (note: 83.3% by the design's own bench alone)
+     - 20 of 20
+     - 479 s
+
+For every survivor the check ran a proof that the mutant changes no output,
+a ``yosys-abc`` job under ``prlimit --cpu=20`` on a model with the SRAM
+macros cut out, and the RAM-pin analysis that sets a mutant aside, under
+``prlimit --cpu=21``. Every survivor's proof log is empty: each proof was
+stopped at its 20 s limit with no decision, so none was proved and none gave
+a counterexample. The RAM-pin analysis reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Survivor
+     - Proof of no output change
+     - RAM-pin analysis
+   * - 3
+     - Undecided at 20 s
+     - No output, stopped at 21 s
+   * - 10
+     - Undecided at 20 s
+     - Undecided, still adding frames (frame 27 at 15.5 s)
+   * - 13
+     - Undecided at 20 s
+     - No output, stopped at 21 s
+   * - 23
+     - Undecided at 20 s
+     - Undecided, frame 118 at 18.6 s
+   * - 28
+     - Undecided at 20 s
+     - Undecided, frame 25 at 16.2 s
+   * - 92
+     - Undecided at 20 s
+     - Counterexample: the mutant shows beyond the RAM's pins in frame 13,
+       so it is not set aside
+   * - 110
+     - Undecided at 20 s
+     - Undecided, frame 100 at 14.9 s
+
+No proof printed a counterexample with inputs, so there was none to turn
+into a bench case. With the extra bench, survivor 23 is caught by
+``uncontended`` with the engine clock check, and control survivors 92 and 110
+by ``bist`` with the macro guard. Survivors 3, 10, 13 and 28 survive both
+benches.
+
+Patience
+~~~~~~~~
+
+The configuration key ``patience`` multiplies every tool's time-out. It was
+tried at 30 in the run's own file and at 10 in the top's shared settings,
+each on the main bench alone, with the same command. In both runs every
+proof's command line still read ``prlimit --cpu=20``, every RAM-pin
+analysis ``--cpu=21``, and the bench runs' CPU limits (11 to 35 s, one for
+each run) were those of the run without it. The verdicts were the same seven
+survivors, and the check took about as long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Main bench alone
+     - ``patience``
+     - All
+     - Mutant check
+   * - As release 1.3
+     - not set
+     - 25 of 30
+     - 452 s
+   * - Run's own file
+     - 30
+     - 25 of 30
+     - 432 s
+   * - Top's shared settings
+     - 10
+     - 25 of 30
+     - 469 s
+
+So at this version of the command (1.6d) ``patience`` does not reach the
+mutant check's proofs, and no survivor's proof can be given more time from
+the configuration. ``signoff/msdd_top.common.toml`` sets ``patience = 10``
+all the same, ten times the proofs' 20 s, since the proofs that printed
+progress were still adding frames at 15 to 19 s, and the setting leaves the
+proofs' limits as they were. Nothing was proved or set aside in place of a
+survivor, so nothing new was drawn.
+
+Better tests
+~~~~~~~~~~~~
+
+The third patch of ``eco/`` (``eco/bench_reach.patch``) puts the traffic
+that the survivors' arguments lean on into two existing runs, since the main
+bench already has the twelve runs that the sign-off allows. Each case offers
+four bursts back to back, one to each instance, after a core reset that
+aligns the dispatch order. The run first measures each instance's header
+delay from its burst's last sample at the ports (10,811 to 10,808 cycles) and
+then starts a BIST session or a core reset at a chosen offset from the target
+instance's header, so that the main bench stays at the ports.
+
+- ``bist_traffic`` holds 57 sessions, four of them started over APB. They
+  fall in ``u_det0``'s and ``u_det2``'s search (offset -6,000), rerun
+  (-1,000 to -1,007, which meets every slot of the survivor writes), the
+  start and middle of the traceback (-290 to -277, about -150), and the
+  end of the traceback, the grant and the send with its last word (every
+  third cycle from -36 to +9, while the next instance traces back). A start
+  20 cycles or more before a header must lose that result and one 6 cycles
+  or less before must let it through, every sent header must come on its
+  cycle, and the counters must move by exactly the sent and discarded
+  bursts.
+- ``bist_grant`` holds 18 core resets of minimum length at the same
+  phases of ``u_det0`` and ``u_det2``, after each of which a result whose
+  last word left before the reset must be whole and on time, every counter
+  reads 0, and the next four bursts pass.
+- ``access_error`` adds the reset cases of the next section, and every run
+  compares ``STATUS.COMMIT_DONE`` after resets.
+
+Three checkers bound inside the design join the extra bench
+(``tb/msdd_state_checker.sv``): no survivor memory request while an
+instance is held for BIST (in every ``msdd_traceback``), never two result
+requests at the collector outside a BIST hold (``msdd_collect``), and exactly
+256 bits entering the result register between a clear or the end of a send
+and the next header (every ``msdd_result``). Each counts the events that
+show it was exercised, for example the holds that began with a survivor
+access pending (8, 18, 14 and 17 for the four instances in ``bist_traffic``).
+
+Each was run on a scratch copy of the patched sources with the mutant's
+change made in the RTL of every instance, with ``tb/run_bench.sh`` and
+``INSIDE=1 tb/run_bench.sh`` in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Copy
+     - Main bench
+     - Extra bench, first error
+   * - Survivor 3 (``& ~hold`` dropped)
+     - All 12 runs pass
+     - ``bist_traffic`` fails: "u_det0.u_traceback.traceback_hold_checker:
+       survivor memory request during a BIST hold (write 1, read 0)" at
+       cycle 162,572, a session started 1,000 cycles before ``u_det0``'s
+       header
+   * - Survivor 28 (``bit_valid`` kept on ``clear``)
+     - All 12 runs pass
+     - ``bist_traffic`` fails: "u_det0.u_result.result_bits_checker: header
+       sent after 257 bits entered the result register, expected 256" at
+       cycle 398,037, and ``u_det2`` at cycle 530,902 after a session
+       started over APB in its traceback
+   * - ``& ~res_grant`` dropped from ``res_req`` (not a survivor)
+     - All 12 runs fail (the collector hangs)
+     - All 13 runs fail: "u_collect.collect_request_checker: requests 0011
+       meet outside a BIST hold" at cycle 11,374
+
+The new traffic reaches survivors 3 and 28, and no port shows either. For 3,
+the extra access comes in the first cycle of the hold and reaches the
+memory's enable one cycle later. The memory's BIST enable rises three cycles
+after it, which leaves two quiet cycles where the macro guard needs one, the
+read data leaves with the cleared pipeline, and March C- and the next rerun
+write every word before reading it. For 28, a header follows only a new
+traceback, which shifts in all 256 bits. Mutant 13 does not change the
+requests, so the collector checker cannot fail on it: it shows, in every run,
+that the fixed priority never acts, and it was seen failing on the copy in
+the last row.
+
+The sign-off's mutant runs read the design flat, so these three checkers
+bind to nothing there and cannot raise the sign-off's figures, with or
+without the extra bench. The macro guard and the engine clock probe bind to
+kit cells and macros, which stay in place, and they catch 23, 92 and 110 in
+the extra bench.
+
+The main bench's twelve runs take 16.9 s of simulation together in
+Verilator (10.6 s before), and the extra bench's thirteen 26.1 s, on the
+sources of ``eco/bench_reach.patch`` as committed in ``a3e50dd``.
+
+The same draw on release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run CONFIG --only design,bench,mutants -j 6`` on a copy of
+release 1.3.1's ``signoff/msdd_top_metal_eco.toml`` without the extra bench,
+with ``patience = 10`` from the shared settings, gave the same verdicts as
+release 1.3: 25 of 30 over all modules (mutant 4 proved equivalent) and 18 of
+20 in control (100 proved equivalent), survivors 3, 10, 13, 23, 28, 92 and
+110. The longer bench made the bench check 246 s and the mutant check 684 s
+(452 s on release 1.3's bench). Every proof's command line again read
+``prlimit --cpu=20``.
+
+What still stands
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 35 35
+
+   * - Survivor
+     - What the command said
+     - What catches or explains it now
+     - Kind of check, and where
+   * - 3
+     - Survived both benches, proof undecided at 20 s at every
+       ``patience``
+     - No port shows it: the hold checker fails on the mutant's copy in
+       ``bist_traffic`` while every port check passes. The extra access in
+       the first cycle of a hold is overwritten before it is read.
+     - Assertion inside the design (extra bench, ``tb/msdd_state_checker.sv``),
+       seen failing on a copy with the mutant
+   * - 10
+     - Survived both benches, proof undecided at 20 s
+     - The mutant reads 256 bits past the end of the result register,
+       which Verilator wraps onto the same bits. It changes a port in a
+       four-state simulator, so no simulation of the sign-off can catch it.
+     - Proof of this project (``make check-index-proof``, task ``result``,
+       ``runs/index_bounds.rst``), seen failing on a copy with the mutant
+   * - 13
+     - Survived both benches, proof undecided at 20 s
+     - The fixed priority acts only on two requests at once, and the
+       collector checker shows in every run that none meet outside a BIST
+       hold, which discards them. The induction on the dispatch order above
+       says why.
+     - Assertion inside the design (extra bench), which cannot fail on this
+       mutant; seen failing on a copy whose results keep requesting
+   * - 23
+     - Caught by the extra bench (``uncontended``), survived the main bench,
+       proof undecided at 20 s
+     - The engine clock check: the gated clock runs while the block is idle.
+       Power only.
+     - Check inside the design (extra bench, engine clock probe), which
+       catches the mutant in the sign-off's own mutant run
+   * - 28
+     - Survived both benches, proof undecided at 20 s
+     - No port shows it: the result bit checker counts 257 bits on the
+       mutant's copy in ``bist_traffic`` while every port check passes. The
+       next traceback shifts in all 256 bits before a header leaves.
+     - Assertion inside the design (extra bench), seen failing on a copy
+       with the mutant
+   * - 92 (control)
+     - Caught by the extra bench (``bist``), survived the main bench, the
+       RAM-pin analysis found it visible beyond the RAM's pins
+     - The macro guard sees write and read enables at once on the BIST port.
+       The March still passes on the kit's model of the macro, whose handling
+       of that pin state was not looked into.
+     - Check inside the design (extra bench, macro guard), in the sign-off's
+       own mutant run
+   * - 110 (control)
+     - Caught by the extra bench (``bist``), survived the main bench, proof
+       undecided at 20 s
+     - The macro guard counts 2,560 BIST operations in ``u_det3``'s
+       sessions against 5,120. The other instances' Marches set the
+       session's length, so no port shows the short one.
+     - As 92
+
+Neither the design, the draw nor ``[[mutants.keep]]`` was changed. With the
+main bench alone the bar stays one short, 25 of 30 against 26. Four of the
+five survivors of the bar (3, 13, 23 and 28) leave every port unchanged
+under traffic that the checks of this project show reaching them, and the
+command's proof of each stayed undecided at the patience set, because
+``patience`` does not reach the mutant proofs. Survivor 10 is the only one
+that changes a port, in four-state terms, and the bar allows four survivors.
+The row ``release:msdd_top_metal_eco:mutants`` in ``signoff/pending`` therefore
+gives a ``tool:`` reason from release 1.3.1 on.
+
+In the release 1.3.1 run at ``a3e50dd`` (``runs/release_1_3_1.rst``), the
+top's ``--release`` run counted 25 of 30 and 18 of 20 with the same
+survivors, in a mutant check of 1,112 s, and its whole run with the extra
+bench 26 of 30 and 20 of 20 in 1,488 s. Every proof there also ran under
+``prlimit --cpu=20``.

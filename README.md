@@ -23,107 +23,133 @@ the one drawn.
 
 ## Status
 
-**Release 1.3 at commit `15bf266`, not signed off at the top.** Release 1.3 is release 1.2
-with one metal-only fix of the top: every APB access that the register table
-refuses (a write to a read-only register, a read of `COMMIT` or `BIST_CTRL`)
-completes with `apb_pslverr` = 1 and has no other effect, and `STATUS` bit 6
-`ACCESS_ERROR` holds the news until a `STATUS` read. The change is the patch
-`eco/access_error.patch`, applied after release 1.1's, to the RTL, the
-register model, the bench and the interface document. In the layout, a
-scripted stage (`make LEVEL=msdd_top_metal_eco`, `runs/eco_access_error.rst`)
-takes ten spare cells of module `m28` (two nand2, two nor2, an xor2, o21ai,
-a21oi, inv and mux2, and a scan flop), moves 38 pins, and routes only the
-28 changed nets on Metal2 to Metal5 in a scratch copy of the routed spare top.
-No cell is added, removed, moved or resized, and the base layers and
-TopMetal2 stay release 1.2's. The new flop is clocked by the `pclk` tree,
-reset with the APB domain and stitched into scan chain 55 (281 flops). The
-detector is release 1.2's spare detector.
+**Release 1.3.1 at commit `a3e50dd`, not signed off at the top.** Release
+1.3.1 is release 1.3's RTL and layouts, signed off with a bench that reaches
+the top's mutant survivors and the resets around `ACCESS_ERROR`. No layout,
+netlist or RTL changed. A third patch of the sources, `eco/bench_reach.patch`
+(applied after the other two, `make RELEASE=1.3.1 release-source`), changes
+the bench, the register model and the interface document:
 
-The release 1.3 run (`runs/release_1_3.rst`) rebuilt all six levels from a
-fresh clone of `15bf266` with an empty `build/` by `make signoff` with
-`--record` (MAKE SIGNOFF PASS, all 21 steps, 2,881 s at 4 threads for the
-flows and 8 cores for sign-off). Both whole sign-off runs, of the spare
-detector and of the metal ECO top, end in SIGNOFF PASS. `signoff run
---release` then gives SIGNOFF PASS for `msdd_detector_spares` (26 of 30
-mutants, 17 of 20 in control) and SIGNOFF FAIL for `msdd_top_metal_eco` on
-mutants alone, 25 of 30 against 26, the same draw and survivors as the tops
-of releases 1.0 to 1.2. In the same run `make` rebuilt release 1.2's spare
-top and spare detector byte for byte: their routed DEF and netlist equal
-those of the release 1.2 run (MD5 `400a6d0f...` and `e27ddb70...` for the
-top, 4 threads). CI (`.ci/run`) passed in a fresh clone of `2ee894a` with an empty
-`HOME`, alone on the machine, in 1,200 s, the metal ECO's flow and its
-equivalence proof included, and again at `4b304d1`, after a refactor that
-leaves every layout byte for byte the same, in 1,181 s (`checks/ci.rst`). Every figure below comes from the release 1.3 run
-unless its row names another source.
+- `bist_traffic` and `bist_grant` start 57 BIST sessions and 18 core resets
+  timed from each instance's header at the east port, in its search, rerun,
+  traceback and send, down to the last word of a result, and check every
+  result, count and pin after each.
+- `access_error` ends held `COMMIT` writes with a core reset, cuts accesses
+  with `presetn` and asserts both resets together and in both orders, and
+  every run compares `STATUS.COMMIT_DONE` after resets. The interface
+  document now says what `ACCESS_ERROR` and `COMMIT_DONE` do around resets.
+- Three checkers bound inside the design join the extra bench: no survivor
+  memory access during a BIST hold, never two result requests at the
+  collector outside a hold, and exactly 256 bits into a result register
+  before its header.
 
-`make signoff` signs off release 1.3 by default. `make signoff RELEASE=1.2`
-signs off release 1.2 alone, and `RELEASE=1.1` and `RELEASE=1.0` the older
-releases (`flow/releases.mk`, `checks/README.rst`).
+`make check-index-proof` also proves that each bit word of a result is read
+inside the result register. The top's shared sign-off settings set
+`patience = 10`, which the sign-off command's mutant proofs were seen to
+ignore (open list below).
+
+The release 1.3.1 run (`runs/release_1_3_1.rst`) rebuilt all six levels
+from a fresh clone of `a3e50dd` with an empty `build/` by `make signoff` with
+`--record` (MAKE SIGNOFF PASS, all 21 steps, 3,360 s at 4 threads for the
+flows and 8 cores for sign-off), and `make` rebuilt release 1.3's metal ECO
+top and spare detector byte for byte (`final.def` and `final.v`, MD5
+`6ac1b612...` and `7fb7094b...` for the top, `539ca6b4...` and
+`1fb8d71d...` for the detector). Both whole sign-off runs end in SIGNOFF
+PASS. `signoff run --release` then gives SIGNOFF PASS for
+`msdd_detector_spares` (26 of 30 mutants, 17 of 20 in control) and SIGNOFF
+FAIL for `msdd_top_metal_eco` on mutants alone, 25 of 30 against 26 and 18
+of 20 in control, in a mutant check of 1,112 s. CI_PARAGRAPH Every figure
+below comes from the release 1.3.1 run unless its row names another source.
+
+`make signoff` signs off release 1.3.1 by default. `make signoff RELEASE=1.3`
+signs off release 1.3 as it was released, with its own bench
+(`signoff/msdd_top_metal_eco.release_1_3.toml`) and with the shared
+settings' `patience`, which no mutant proof reads, and `RELEASE=1.2`, `1.1`
+and `1.0` the older releases (`flow/releases.mk`, `checks/README.rst`).
 
 Closed at this release:
 
-- Refused APB accesses answer `apb_pslverr` = 1 with no other effect, and
-  `ACCESS_ERROR` is set by every erring access and returned and cleared by a
-  `STATUS` read. The bench run `access_error` checks every refused register,
-  each kind of error, the flag held across legal accesses, cleared by a
-  `STATUS` read and by `presetn` and kept through a core reset. It fails on
-  release 1.2's sources with 25 errors and passes on the patched ones, and
-  the sign-off's gate-level simulation runs it on the routed netlist.
-- The fix is metal-only. The metal ECO's sign-off holds ports, pins, pin
-  order, outline, placement, base layers, clock tree, TopVia2 and TopMetal2
-  to release 1.2's (0 changes each, the new register's clock pin excepted),
-  and meets the goals set in the plan before the run: no cell added,
-  removed, resized or moved, 31 nets rerouted against at most 31, setup
-  +0.759 ns and hold +0.119 ns against release 1.2's less 10 ps. Every slack
-  of every mode and corner is release 1.2's to the picosecond.
-- The routed netlist is proved equal to a synthesis of the patched RTL
-  (`equiv`) and to the patched sources (`rtl`), and CI proves it with the
-  equivalence checker too.
-- Release 1.2's spare top and spare detector were rebuilt byte for byte in
-  the release run (routed DEF and netlist, 4 threads).
-- One make file, `flow/releases.mk`, says which levels make up each release,
-  and sign-off, the project checks and the views read it.
+- Each of the top's seven mutant survivors now rests on a run or a check of
+  this project, not on reading alone (`runs/mutants_release.rst`). Survivors
+  3 and 28 rest on checkers inside the design that fail on copies with the
+  mutant in `bist_traffic`, whose new BIST starts reach them, while every
+  port check passes. Survivor 13 rests on a checker that shows in every run
+  that no two results request the collector together outside a BIST hold.
+  Survivors 23, 92 and 110 are caught by the extra bench's engine clock
+  check and macro guard in the sign-off's own mutant run. Survivor 10 reads
+  past the result register, which `make check-index-proof` rules out and
+  fails on a copy with the mutant.
+- `ACCESS_ERROR` after a held `COMMIT` that a core reset ends, after an
+  access that `presetn` cuts and with both resets at once is in the
+  interface document, the register model and `access_error`, and
+  `COMMIT_DONE` after resets is documented and compared in every run. The
+  new checks fail on copies of the RTL that break each rule.
+- Release 1.3's metal ECO top and spare detector were rebuilt byte for byte
+  in the release run.
 
 Open, and weaknesses found by the runs:
 
-- The top's release mutant bar: the patched bench alone catches 25 of the
-  metal ECO top's 30 drawn mutants over all modules, against 26. The five
-  survivors are those of releases 1.0 to 1.2, none lies in the changed logic
-  or a spare cell, and none changes a port under the traffic that the
-  interface allows (`runs/mutants_release.rst`). The row
-  `release:msdd_top_metal_eco:mutants` in `signoff/pending` holds it, beside
-  the rows of releases 1.0 to 1.2.
-- The bench does not reach `ACCESS_ERROR` after a held `COMMIT` write that a
-  core reset ends, after an access cut short by `presetn`, or with both
-  resets at once (`runs/eco_access_error.rst`).
-- `COMMIT_DONE` reads 1 after a reset once the core has applied the
-  reset-value set, which the interface document does not say (release 1.0's
-  behaviour).
+- The top's release mutant bar: the main bench alone still catches 25 of
+  the 30 drawn mutants against 26, with the survivors of releases 1.0 to 1.3.
+  The sign-off command's `patience` does not reach its mutant proofs, which
+  keep their 20 s limit at `patience` 10 and 30 and stayed undecided for 3,
+  13, 23 and 28, four survivors that the checks above show leaving every
+  port unchanged. The row `release:msdd_top_metal_eco:mutants` in
+  `signoff/pending` therefore gives a `tool:` reason, and the project's own
+  checks named above stand in. Survivor 10 changes a port in four-state
+  terms, and the main bench's simulator wraps its read onto the same bits.
+- The new checkers bind to RTL modules, so the sign-off's mutant runs, which
+  read the design flat, do not use them. They were seen failing on copies of
+  the RTL with the mutants made by hand.
+- `COMMIT_DONE` stays 1 through a core reset, and a `COMMIT` can still be
+  held for about three `pclk` cycles after `COMMIT_DONE` reads 1, which the
+  document does not bound. Its bound of 8 `pclk` cycles after a reset
+  assumes three core cycles fit into one `pclk` cycle (19.53 of 20 ns). The
+  bench does not judge `COMMIT_DONE` inside those 8 cycles, and does not run
+  an access held through the release of `presetn` or a `BIST_CTRL` write
+  cut by `presetn`.
+- The phase cases aim at `u_det0` and `u_det2`; `u_det1` and `u_det3` reach
+  each phase only at the offsets that the four-burst pattern gives them.
+- `tb/run_bench.sh` in a patched copy takes about 10 minutes to build the
+  bench, whose largest generated C++ file grew from 6.3 to 10.5 MB.
 - Release 1.2's spare stage kept a free Metal2 track over spare input pins
-  alone; the fix found one spare output shut in, and the others were not
-  measured.
+  alone; release 1.3's fix found one spare output shut in, and the others
+  were not measured.
 - The top's free spare area is 3.73% of its standard-cell area, above the 2%
   of the plan's bar, because reaching the registers of its long strips takes
   32 modules. The top's area bar is 4%.
 - The detector's equivalence rests partly on simulation: the sign-off
-  command's RTL check leaves 229 of 11,355 compare points to its random runs
-  in this run (238 in release 1.2's). `make equiv` proves that none of them
-  can change the detector's outputs or macro pins, but no check proves any of
-  them equal to its RTL register one by one, and it treats x in the RTL as
-  don't care for the detector (`tools/README.rst`).
+  command's RTL check leaves 229 of 11,355 compare points to its random
+  runs in the release 1.3.1 run, as in release 1.3's. `make equiv` proves that none of them can change the
+  detector's outputs or macro pins, but no check proves any of them equal to
+  its RTL register one by one, and it treats x in the RTL as don't care for
+  the detector (`tools/README.rst`).
 - Density rules were not run, and the layouts carry no metal fill, which is
   left to the chip (`doc/integration.rst`). Current density on the supply
   grid was not judged.
 - The hand-off SDCs name the slow library in `set_driving_cell`, and the
-  timing models leave out `-through` and `-to` exceptions. The top's models
-  of release 1.3 were not compared with release 1.2's value by value.
+  timing models leave out `-through` and `-to` exceptions.
 - The bench never reaches the wrap of `ACCEPTED`, `SENT` and `DISCARDED`,
   and sees only the total of a word that drops two bursts.
-- CI runs the function checks of release 1.3's top in place of release 1.1's
-  (`checks/ci.rst`).
+- CI runs the function checks of release 1.3.1's top, and those of
+  releases 1.1 and 1.3 are left to `make signoff` (`checks/ci.rst`).
 - The repository's `doc/interface.rst` and `tb/` stay release 1.0's; the
-  later register rules are in the patches of `eco/`, and the hand-off views
+  later rules and cases are in the patches of `eco/`, and the hand-off views
   carry the patched document.
+
+### Release 1.3
+
+Release 1.3 at commit `15bf266`: refused APB accesses answer
+`apb_pslverr` = 1 with no other effect and `STATUS` bit 6 `ACCESS_ERROR`
+holds the news, built from ten spare cells of the top by metal and vias
+alone (`runs/eco_access_error.rst`). `make signoff` MAKE SIGNOFF PASS in
+2,881 s; whole runs SIGNOFF PASS at both levels; `signoff run --release`
+SIGNOFF PASS for `msdd_detector_spares` and SIGNOFF FAIL for
+`msdd_top_metal_eco` on mutants alone, 25 of 30 against 26
+(`runs/release_1_3.rst`). The metal-only fix held ports, pins, placement,
+base layers, clock tree, TopVia2 and TopMetal2 to release 1.2's, with no
+cell added, removed, resized or moved and 31 nets rerouted. CI passed at
+`2ee894a` in 1,200 s and at `4b304d1` in 1,181 s.
 
 ### Release 1.2
 
@@ -152,30 +178,30 @@ against 26 (`runs/release_1_0.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.471 ns detector, +0.759 ns top | sign-off, release 1.3 run at `15bf266` |
-| Hold, every corner | no violation | +0.130 ns detector, +0.119 ns top | sign-off, release 1.3 run at `15bf266` |
-| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off, release 1.3 run at `15bf266` |
-| Flat timing, Liberty 0.1.3 | no violation | setup +0.468 ns, hold +0.100 ns, every mode | `make check-flat-timing`, release 1.3 run at `15bf266` |
-| Flat timing, Liberty 0.1.4 | no violation | setup +0.220 ns, hold +0.074 ns, every mode | `make check-flat-timing-kit`, release 1.3 run at `15bf266` |
-| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off, release 1.3 run at `15bf266` |
-| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off, release 1.3 run at `15bf266` |
-| Cells, whole design | about 138,000 (placed) | 131,690 placed (4 x 29,723 + 12,798), of which 2,352 spare cells (10 of them taken by release 1.3's fix); 104,263 synthesized (4 x 24,705 + 5,443) | sign-off `placed_cells` and `synth_cells`, release 1.3 run at `15bf266` |
-| Instance utilization | 62% | 65.1% placed with spares, 64.2% without | sign-off, release 1.3 run at `15bf266` and release 1.1 run |
-| Outline | about 2:1 | 3,472.32 x 1,701.00 um, 2.04:1, unchanged since release 1.0 | sign-off goals and frozen check, release 1.3 run at `15bf266` |
-| Channels between instances | at most 40 um | 36 um | floorplan check, release 1.3 run at `15bf266` |
-| Static IR drop, functional | 1.5% per level | detector 0.070%, top 0.647% on the stripe-end feed | sign-off, release 1.3 run at `15bf266` |
-| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.081%, top 0.326% on the stripe-end feed | `make check-ir-bist`, release 1.3 run at `15bf266` |
-| TopMetal2 wide-line spacing | 5 um beside a line over 5 um wide, runs over 50 um | no line over 5 um wide | `make check-tm2-spacing`, release 1.3 run at `15bf266` |
-| Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 281 to 290; free spare flops on no chain, the taken one on chain 55 | `make check-scan-shift`, release 1.3 run at `15bf266` |
-| BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist`, release 1.3 run at `15bf266` |
-| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, release 1.3 run at `15bf266` |
-| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict`, release 1.3 run at `15bf266` |
-| Coverage | 90% lines and branches | lines 100% at both levels; branches 99.8% (498 of 499) detector, 99.8% (661 of 662) top | sign-off, release 1.3 run at `15bf266` |
-| Mutants, design's own bench | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20; metal ECO top 25 of 30 (open, one short) and 18 of 20, as the tops of releases 1.0 to 1.2 | `signoff run --release`, release 1.3 run at `15bf266` |
-| Spare reach | every register within 200 um of a spare flip-flop module | detector 179.6 um, top 184.6 um | `make check-spares`, release 1.3 run at `15bf266` |
-| Spare area | about 1 to 2% of the standard-cell area | detector 1.72% (28 modules), top 3.73% in free spares after release 1.3's fix, 3.79% placed (32 modules; open, since the reach needs them) | `make check-spares`, release 1.3 run at `15bf266` |
+| Core clock, slow corner 1.08 V 125 C | 6.51 ns | setup +0.471 ns detector, +0.759 ns top | sign-off, release 1.3.1 run at `a3e50dd` |
+| Hold, every corner | no violation | +0.130 ns detector, +0.119 ns top | sign-off, release 1.3.1 run at `a3e50dd` |
+| Modes timed | func, bist, shift | all three at slow, typical and fast corners, both levels | sign-off, release 1.3.1 run at `a3e50dd` |
+| Flat timing, Liberty 0.1.3 | no violation | setup +0.468 ns, hold +0.100 ns, every mode | `make check-flat-timing`, release 1.3.1 run at `a3e50dd` |
+| Flat timing, Liberty 0.1.4 | no violation | setup +0.220 ns, hold +0.074 ns, every mode | `make check-flat-timing-kit`, release 1.3.1 run at `a3e50dd` |
+| Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off, release 1.3.1 run at `a3e50dd` |
+| Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off, release 1.3.1 run at `a3e50dd` |
+| Cells, whole design | about 138,000 (placed) | 131,690 placed (4 x 29,723 + 12,798), of which 2,352 spare cells (10 of them taken by release 1.3's fix); 104,263 synthesized (4 x 24,705 + 5,443) | sign-off `placed_cells` and `synth_cells`, release 1.3.1 run at `a3e50dd` |
+| Instance utilization | 62% | 65.1% placed with spares, 64.2% without | sign-off, release 1.3.1 run at `a3e50dd` and release 1.1 run |
+| Outline | about 2:1 | 3,472.32 x 1,701.00 um, 2.04:1, unchanged since release 1.0 | sign-off goals and frozen check, release 1.3.1 run at `a3e50dd` |
+| Channels between instances | at most 40 um | 36 um | floorplan check, release 1.3.1 run at `a3e50dd` |
+| Static IR drop, functional | 1.5% per level | detector 0.070%, top 0.647% on the stripe-end feed | sign-off, release 1.3.1 run at `a3e50dd` |
+| Static IR drop, BIST on all 20 macros | 1.5% per level | detector 0.081%, top 0.326% on the stripe-end feed | `make check-ir-bist`, release 1.3.1 run at `a3e50dd` |
+| TopMetal2 wide-line spacing | 5 um beside a line over 5 um wide, runs over 50 um | no line over 5 um wide | `make check-tm2-spacing`, release 1.3.1 run at `a3e50dd` |
+| Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 281 to 290; free spare flops on no chain, the taken one on chain 55 | `make check-scan-shift`, release 1.3.1 run at `a3e50dd` |
+| BIST session | within 6,000 cycles | 5,145 cycles, all 20 macros pass | `make check-bist-netlist`, release 1.3.1 run at `a3e50dd` |
+| DRC, LVS | no violation | 0 and clean at both levels, instance GDS merged into the top | sign-off, release 1.3.1 run at `a3e50dd` |
+| Antennas, diode counted per layer | no violation | 0 markers on the merged top GDS | `make check-antenna-strict`, release 1.3.1 run at `a3e50dd` |
+| Coverage | 90% lines and branches | lines 100% at both levels; branches 99.8% (498 of 499) detector, 99.8% (661 of 662) top | sign-off, release 1.3.1 run at `a3e50dd` |
+| Mutants, design's own bench | 26 of 30, 14 of 20 in control | detector 26 of 30 and 17 of 20; metal ECO top 25 of 30 (open, one short, `tool:` row in `signoff/pending`) and 18 of 20, as the tops of releases 1.0 to 1.3 | `signoff run --release`, release 1.3.1 run at `a3e50dd` |
+| Spare reach | every register within 200 um of a spare flip-flop module | detector 179.6 um, top 184.6 um | `make check-spares`, release 1.3.1 run at `a3e50dd` |
+| Spare area | about 1 to 2% of the standard-cell area | detector 1.72% (28 modules), top 3.73% in free spares after release 1.3's fix, 3.79% placed (32 modules; open, since the reach needs them) | `make check-spares`, release 1.3.1 run at `a3e50dd` |
 | Spares: ports, pins, outline, placement, clock tree, logic | unchanged from the release | 0 changes each (spare flops excepted); 588 and 672 cells added, none removed, resized or moved, 168 and 192 tie nets routed | sign-off `frozen` and `goals`, release 1.2 run at `78c7d93` |
-| Metal-only fix: ports, pins, outline, placement, base layers, clock tree, TopMetal2 | unchanged from release 1.2 | 0 changes each (the new register's clock pin excepted); no cell added, removed, resized or moved, 31 nets rerouted | sign-off `frozen` and `goals`, release 1.3 run at `15bf266` |
+| Metal-only fix: ports, pins, outline, placement, base layers, clock tree, TopMetal2 | unchanged from release 1.2 | 0 changes each (the new register's clock pin excepted); no cell added, removed, resized or moved, 31 nets rerouted | sign-off `frozen` and `goals`, release 1.3.1 run at `a3e50dd` |
 
 ## Using the repository
 
@@ -190,22 +216,23 @@ run each step, their versions and their own settings are in
 | `make all LEVEL=msdd_detector` | One level from RTL to GDS and views (`make help` lists the stages); `LEVEL=msdd_top` is release 1.0's top |
 | `make all LEVEL=msdd_top_eco` | Release 1.1's top: the patched sources in `build/eco/src`, their synthesis and the ECO on release 1.0's routed top |
 | `make all LEVEL=msdd_detector_spares` | Release 1.2's detector: the spare stage on the released detector's routed layout, then GDS and views; `LEVEL=msdd_top_spares` is release 1.2's top, on release 1.1's routed top with the spare detector |
-| `make all LEVEL=msdd_top_metal_eco` | Release 1.3's top: the sources with both patches of `eco/` in `build/eco_1_3/src`, their synthesis, and the metal-only change of `flow/msdd_top_metal_eco/change.tcl` on release 1.2's routed spare top |
+| `make all LEVEL=msdd_top_metal_eco` | The top of releases 1.3 and 1.3.1: the sources with the first two patches of `eco/` in `build/eco_1_3/src`, their synthesis, and the metal-only change of `flow/msdd_top_metal_eco/change.tcl` on release 1.2's routed spare top |
+| `make release-source` | Release 1.3.1's copy of the sources, with all three patches of `eco/`, in `build/eco_1_3_1/src`, which its sign-off reads |
 | `make check-spares LEVEL=msdd_top_spares` | Reach and area of a spare level's free spare cells from its routed DEF, with the spares a fix took listed apart; `check-spares-selftest` shows it failing on a copy without one module and on one whose module has its flops taken |
-| `make signoff` | All six levels from a clean checkout to GDS, the sign-off runs of the spare detector and the metal ECO top, the spare check and every project check on release 1.3, with a summary in `build/signoff_summary.txt`; `RELEASE=1.2`, `1.1` or `1.0` signs off that release alone (`flow/releases.mk`) |
+| `make signoff` | All six levels from a clean checkout to GDS, the sign-off runs of the spare detector and the metal ECO top, the spare check and every project check on release 1.3.1, with a summary in `build/signoff_summary.txt`; `RELEASE=1.3`, `1.2`, `1.1` or `1.0` signs off that release alone (`flow/releases.mk`) |
 | `make views` | Hand-off views of the release's detector and top in `build/views`, with the spare maps (each taken spare marked with the net it drives), the interface document as of the release and a manifest (after `make signoff`) |
 | `make check-netlists` | Scan shift through every chain, four-state reset check, netlist BIST, flat timing on both Liberty revisions |
 | `make check-ir-bist` | Static IR drop of both levels in BIST mode, by the sign-off command's power and ir checks |
 | `make check-antenna-strict` | Antenna rules on the merged top GDS with a diode counted per layer (about 10 minutes) |
-| `tb/run_bench.sh` | The top-level testbench's runs in Verilator (release 1.0's bench; the patched ones are in `build/eco/src/tb` and `build/eco_1_3/src/tb`) |
-| `signoff run signoff/msdd_detector_spares.toml` | The spare detector's sign-off, then `signoff/msdd_top_metal_eco.toml` (release 1.3) or `signoff/msdd_top_spares.toml` (release 1.2); `signoff/msdd_detector.toml` with `signoff/msdd_top_eco.toml` (release 1.1) or `signoff/msdd_top.toml` (release 1.0) |
+| `tb/run_bench.sh` | The top-level testbench's runs in Verilator (release 1.0's bench; the patched ones are in `build/eco/src/tb`, `build/eco_1_3/src/tb` and `build/eco_1_3_1/src/tb`) |
+| `signoff run signoff/msdd_detector_spares.toml` | The spare detector's sign-off, then `signoff/msdd_top_metal_eco.toml` (release 1.3.1), `signoff/msdd_top_metal_eco.release_1_3.toml` (release 1.3) or `signoff/msdd_top_spares.toml` (release 1.2); `signoff/msdd_detector.toml` with `signoff/msdd_top_eco.toml` (release 1.1) or `signoff/msdd_top.toml` (release 1.0) |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, throughput, clocks, memories, power and test
-- [doc/interface.rst](doc/interface.rst): ports, streams, registers, BIST handshake and resets, as of release 1.0 (release 1.1's `DROPPED` row and release 1.3's access rules and `ACCESS_ERROR` are in the patches of `eco/`)
+- [doc/interface.rst](doc/interface.rst): ports, streams, registers, BIST handshake and resets, as of release 1.0 (release 1.1's `DROPPED` row, release 1.3's access rules and `ACCESS_ERROR`, and release 1.3.1's resets around them are in the patches of `eco/`)
 - [doc/algorithm.rst](doc/algorithm.rst): the detector's fixed-point arithmetic
 - [doc/constraints.rst](doc/constraints.rst): clocks, modes, port budgets and exceptions
 - [doc/floorplan.rst](doc/floorplan.rst): outlines, macro and pin placement, grid, spare cells
