@@ -67,7 +67,9 @@ name = "${top_level}_bist"
 macro_mw.msdd_detector = $detector_mw
 EOF
 # A top whose detector names its whole run by a variable reads this check's own run instead, since CI has no whole run.
-grep -q '\$detector_report' "$top_config" && bist+=(-D "detector_report=$work/msdd_detector/report.json")
+# The variable may stand in a file that the configuration includes.
+included=$(sed -n 's/^include = //p' "$top_config" | tr -d '[]",')
+grep -q '\$detector_report' "$top_config" $included && bist+=(-D "detector_report=$work/msdd_detector/report.json")
 echo "ir_bist: $top_level from $top_config with msdd_detector at $detector_mw mW, log in $work/$top_level.log"
 "$signoff_cmd" run "$config" --only power,ir -j "$threads" --out "$work/$top_level" "${bist[@]}" > "$work/$top_level.log" 2>&1
 judge "$top_level" "$work/$top_level/report.json" || verdict FAIL
