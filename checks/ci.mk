@@ -21,10 +21,10 @@ CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $
 endif
 ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco ci-equiv ci-early \
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
-ci.lane.detector := ci-function-msdd_detector
+ci.lane.detector := ci-function-msdd_detector ci-top-coverage
 ci.lane.top := ci-function-msdd_top
 ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check-index-proof-selftest \
-  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-function-msdd_top_metal_eco
+  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
 # The metal ECO's function checks read release 1.3.1's copy of the sources, which no flow writes, so they need not
@@ -117,6 +117,19 @@ $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 	@$(if $(filter $*,$(RELEASE_TOP)),$(MAKE) --no-print-directory release-source,true)
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log
+
+# The release top's function checks in two halves
+# Release 1.3.1's bench took the whole check past 30 minutes in one lane, so the mutants run in the sources lane
+# and the bench and coverage in the detector lane once its own check has ended.
+ci.top.mutants := design,mutants
+ci.top.coverage := lock,design,bench,coverage
+
+.PHONY: ci-top-mutants ci-top-coverage
+ci-top-mutants ci-top-coverage: ci-top-%:
+	@mkdir -p $(CI_DIR)/signoff
+	@$(MAKE) --no-print-directory release-source
+	@$(SIGNOFF) run $(RELEASE_CONFIG) --only $(ci.top.$*) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/$(RELEASE_TOP)_$* 2>&1 | tee $(CI_DIR)/signoff/$(RELEASE_TOP)_$*.log
 
 # Placed DEF for the early sign-off run
 $(BUILD)/placed.def: $(BUILD)/5_place.odb $(FLOW_DIR)/write_def.tcl
