@@ -441,3 +441,21 @@ the release 1.3.1 run at ``a3e50dd`` recorded again unchanged.
      - 0
      - 0
      - 0.950 and 5.906 die
+   * - CI at ``3a9ed9a``, failed in 1,897 s on the BIST-mode IR check (``release_1_3_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``158b70b``, after the IR check mend and the split of the top's function checks, passed in 1,444 s (``release_1_3_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

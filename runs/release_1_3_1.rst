@@ -103,6 +103,20 @@ control, as in releases 1.0 to 1.3. Every proof ran under
 and ``record`` (the top's 25 figures within 2% of ``runs/signoff.csv``), and
 the top passes ``levels`` on the spare detector's whole run of step 1.
 
+CI
+--
+
+``.ci/run`` at ``3a9ed9a``, in a fresh clone with an empty ``HOME`` and alone
+on the machine, failed in 1,897 s on ``check-ir-bist`` alone: the top's
+``$detector_report`` variable now stands in the included layout file, which
+the IR check did not read, so CI's BIST-mode run of the top asked for the
+whole-run detector report that CI never writes. The metal ECO's function
+checks took 1,727 s in one lane there. ``7ee53fd`` makes the IR check read
+the included files and ``158b70b`` splits the top's function checks into a
+mutants half and a bench and coverage half in two lanes. CI then passed at
+``158b70b`` in 1,444 s, 26 steps (``checks/ci.rst``). The release run's own
+``ir-bist`` step had passed, because ``make signoff`` writes the whole run.
+
 Tests of the new bench
 ----------------------
 

@@ -58,7 +58,12 @@ top and spare detector byte for byte (`final.def` and `final.v`, MD5
 PASS. `signoff run --release` then gives SIGNOFF PASS for
 `msdd_detector_spares` (26 of 30 mutants, 17 of 20 in control) and SIGNOFF
 FAIL for `msdd_top_metal_eco` on mutants alone, 25 of 30 against 26 and 18
-of 20 in control, in a mutant check of 1,112 s. CI_PARAGRAPH Every figure
+of 20 in control, in a mutant check of 1,112 s. CI (`.ci/run`) passed in a fresh clone of
+`158b70b` with an empty `HOME`, alone on the machine, in 1,444 s, with the
+release top's function checks split over two lanes (`checks/ci.rst`); its
+first run at `3a9ed9a` failed on the BIST-mode IR check, mended in
+`7ee53fd`. `158b70b` differs from `a3e50dd` in records, documents, the
+pending row, that mend and CI's lanes. Every figure
 below comes from the release 1.3.1 run unless its row names another source.
 
 `make signoff` signs off release 1.3.1 by default. `make signoff RELEASE=1.3`
@@ -131,8 +136,9 @@ Open, and weaknesses found by the runs:
   timing models leave out `-through` and `-to` exceptions.
 - The bench never reaches the wrap of `ACCEPTED`, `SENT` and `DISCARDED`,
   and sees only the total of a word that drops two bursts.
-- CI runs the function checks of release 1.3.1's top, and those of
-  releases 1.1 and 1.3 are left to `make signoff` (`checks/ci.rst`).
+- CI runs the function checks of release 1.3.1's top, split over two lanes,
+  and those of releases 1.1 and 1.3 are left to `make signoff`
+  (`checks/ci.rst`).
 - The repository's `doc/interface.rst` and `tb/` stay release 1.0's; the
   later rules and cases are in the patches of `eco/`, and the hand-off views
   carry the patched document.
