@@ -27,9 +27,6 @@ ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check
   check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
-# The metal ECO's function checks read release 1.3.1's copy of the sources, which no flow writes, so they need not
-# wait for the layout lane.
-
 # Flows, and the make arguments of each step that is not a target of its own name
 ci.make.flow-detector := -k LEVEL=msdd_detector all check-selftest route-check-selftest
 ci.make.flow-top := -k LEVEL=msdd_top all check-selftest route-check-selftest
@@ -101,8 +98,8 @@ ci-unit-detector:
 
 # Sign-off function checks of each configuration, from the sources
 # The ECOs' configurations read the patched copies of the sources that their flows wrote. The target leaves those
-# copies alone, because in CI another lane's checks may be reading them. The newest release's top writes the copy
-# of a release that brings no level, which only this check reads.
+# copies alone, because in CI another lane's checks may be reading them. The newest release's top asks for the copy
+# of a release that brings no level, which no flow writes.
 .PHONY: $(addprefix ci-function-,$(FUNCTION_LEVELS))
 
 ci-function:
@@ -120,7 +117,8 @@ $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 
 # The release top's function checks in two halves
 # Release 1.3.1's bench took the whole check past 30 minutes in one lane, so the mutants run in the sources lane
-# and the bench and coverage in the detector lane once its own check has ended.
+# and the bench and coverage in the detector lane once its own check has ended. Neither waits for the layout lane,
+# because release 1.3.1's copy of the sources is written by no flow.
 ci.top.mutants := design,mutants
 ci.top.coverage := lock,design,bench,coverage
 

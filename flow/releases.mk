@@ -37,7 +37,7 @@ release.1.3.design := build/eco_1_3/design.json
 release.1.3.config := signoff/msdd_top_metal_eco.release_1_3.toml
 
 # Release 1.3.1, release 1.3's layouts signed off with a bench that reaches the mutant survivors and the resets
-# around ACCESS_ERROR, and with patience for the mutant proofs
+# around ACCESS_ERROR
 release.1.3.1.detector := msdd_detector_spares
 release.1.3.1.top := msdd_top_metal_eco
 release.1.3.1.levels := $(release.1.3.levels)

@@ -3,7 +3,7 @@
 # Time-outs of every tool, ten times the default
 # The top's mutant survivors stopped undecided at their proofs' 20 s limit, with the RAM-pin analysis still
 # adding frames at 15 to 19 s, so ten times that limit was chosen. The mutant check was seen to keep its 20 s
-# limit at patience 10 and 30 all the same (runs/mutants_release.rst), so this lengthens the other checks alone.
+# limit at patience 10 and 30 all the same (runs/mutants_release.rst), so only other checks' time-outs can grow.
 patience = 10
 
 # Detector views, which an early run may point elsewhere with -D
