@@ -418,3 +418,8 @@ include checks/ci.mk
 include checks/signoff.mk
 include flow/views.mk
 include checks/index.mk
+
+# Cell area by class of a detector level
+ifneq ($(filter $(DETECTOR_LEVELS),$(LEVEL)),)
+include flow/area_table.mk
+endif
