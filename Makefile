@@ -10,6 +10,16 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/releases.mk
+
+# Settings that only some levels give
+# Cleared and exported before the level's settings, so that a call for another level never inherits them from
+# the make that called it.
+export PIN_DEF :=
+PIN_LEVEL :=
+export PLACE_KEEP_RESIZE :=
+PLACE_CORNERS :=
+TREE_CORNERS := slow fast
+
 include flow/$(LEVEL)/config.mk
 include flow/$(LEVEL)/check.mk
 
@@ -73,6 +83,10 @@ export LIB_FILES := $(STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
 export SLOW_LIB_FILES := $(LIB_FILES)
 export TYP_LIB_FILES := $(STD_TYP_LIB) $(SRAM_TYP_LIBS)
 export FAST_LIB_FILES := $(STD_FAST_LIB) $(SRAM_FAST_LIBS)
+# The kit's own standard-cell Liberty (revision 0.1.4) at the slow corner, a second slow view for a level that
+# repairs setup against both revisions (corner slow_kit)
+KIT_STD_SLOW_LIB := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_KIT_LIB_FILES := $(KIT_STD_SLOW_LIB) $(SRAM_SLOW_LIBS)
 SYNTH_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)
 SYNTH_LIBS := $(LIB_FILES)
 ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
@@ -86,7 +100,8 @@ else
 # A top exports its block's GDS to the make that builds the detector, which must not merge its own earlier GDS.
 export BLOCK_GDS :=
 endif
-TREE_CORNERS := slow fast
+# TREE_CORNERS are the corners of the stages from the clock tree on; placement times the slow corner alone unless
+# PLACE_CORNERS names more.
 export BLOCK_CLOCK_REPORT := build/$(DETECTOR_LEVEL)/reports/clock_final.rpt
 
 export NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
@@ -181,10 +196,16 @@ $(NETLIST): $(STAMPS)/synth.sha
 synth: $(NETLIST)
 
 # Floorplan
+# A level that keeps a released layout's pins names its DEF as PIN_DEF and the level that builds it as PIN_LEVEL.
+PIN_SCRIPTS := $(FLOW_DIR)/pins.tcl $(if $(PIN_DEF),$(FLOW_DIR)/pins_copy.tcl $(PIN_DEF))
+ifneq ($(PIN_LEVEL),)
+$(PIN_DEF): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(PIN_LEVEL) final
+endif
 BLOCK_VIEWS := $(filter build/%,$(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES))
 
-$(STAMPS)/floorplan.sha: $(NETLIST) $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/$(LEVEL)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
+$(STAMPS)/floorplan.sha: $(NETLIST) $(BLOCK_VIEWS) $(PIN_DEF) FORCE
+	$(call stamp,$(NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(PIN_SCRIPTS) $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS))
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,,)
@@ -202,7 +223,7 @@ scan: $(BUILD)/2_scan.odb
 
 # Power grid
 $(STAMPS)/pdn.sha: $(BUILD)/2_scan.odb FORCE
-	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(LEVEL)/grid.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(DESIGN_NAME)/grid.tcl,$(FLOW_SETTINGS))
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
 	$(call run_stage,pdn,,$(BUILD)/2_scan.odb)
@@ -210,8 +231,8 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
 pdn: $(BUILD)/3_pdn.odb
 
 # First placement and scan stitching
-$(STAMPS)/scan_stitch.sha: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/pins.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/scan_stitch.sha: $(BUILD)/3_pdn.odb $(PIN_DEF) FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan_stitch.tcl $(PIN_SCRIPTS),$(FLOW_SETTINGS))
 
 $(BUILD)/4_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call run_stage,scan_stitch,,$(BUILD)/3_pdn.odb)
@@ -223,7 +244,7 @@ $(STAMPS)/place.sha: $(BUILD)/4_stitch.odb FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/place.tcl,$(FLOW_SETTINGS))
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.sha
-	$(call run_stage,place,,$(BUILD)/4_stitch.odb)
+	$(call run_stage,place,$(if $(PLACE_CORNERS),CORNERS="$(PLACE_CORNERS)"),$(BUILD)/4_stitch.odb)
 
 place: $(BUILD)/5_place.odb
 
@@ -269,7 +290,7 @@ include flow/functional_eco.mk
 else ifeq ($(LEVEL),msdd_top_metal_eco)
 include flow/eco_source.mk
 include flow/metal_eco.mk
-else ifneq ($(filter %_spares,$(LEVEL)),)
+else ifneq ($(filter %_spares msdd_detector_lean,$(LEVEL)),)
 include flow/spare_cells.mk
 else
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
@@ -334,7 +355,7 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(if $(filter msdd_top_eco msdd_top_metal_eco %_spares,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco msdd_top_metal_eco %_spares msdd_detector_lean msdd_top_lean,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
@@ -342,6 +363,8 @@ DOC_IMAGE_RESOLUTION.msdd_detector := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_spares := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_metal_eco := 3.7
+DOC_IMAGE_RESOLUTION.msdd_detector_lean := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_lean := 3.7
 # Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
 # A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
 IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)

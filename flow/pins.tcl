@@ -1,5 +1,11 @@
 # Pin sides
 
+# A level that keeps a released layout's pins copies them instead
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+  source $::env(FLOW_DIR)/pins_copy.tcl
+  return
+}
+
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

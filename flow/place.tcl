@@ -3,7 +3,13 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # Place for timing
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# A level may keep timing-driven placement from buffering and sizing on its own rough wires (PLACE_KEEP_RESIZE 0),
+# and leave that to the repairs on the legal placement below.
+set keep_resize {}
+if {[info exists ::env(PLACE_KEEP_RESIZE)] && $::env(PLACE_KEEP_RESIZE) ne ""} {
+  set keep_resize [list -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)]
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_resize
 
 # Buffer the ports
 # Sign-off wants a buffer between every switching port and the logic behind it.

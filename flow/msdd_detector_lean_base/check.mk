@@ -1,0 +1,3 @@
+# Lean detector check settings, before its spare cells
+
+include flow/msdd_detector/check.mk
