@@ -33,3 +33,6 @@ TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 
 # Router hooks of the top's functional ECO
 export ECO_HOOKS := tools/eco_hooks.tcl
+
+# Repair hooks of the levels that recover area
+export AREA_HOOKS := tools/area_hooks.tcl
