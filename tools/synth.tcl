@@ -37,7 +37,12 @@ if {[llength $gates] > 0} {
 
 # Synthesize, keeping the inner stages
 # The equivalence check reads the stages as hints, so they must come from the run that wrote the netlist.
-synthesize -stages $out_dir/stages
+# A level may ask for another effort (SYNTH_EFFORT); high builds at medium too and keeps the better.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out_dir/stages {*}$effort
 
 # Write the netlist
 write_netlist -noattr $out_dir/$design.v
