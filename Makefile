@@ -17,6 +17,9 @@ include flow/releases.mk
 export PIN_DEF :=
 PIN_LEVEL :=
 export PLACE_KEEP_RESIZE :=
+export REPAIR_FOR_AREA :=
+export ECO_SETUP_MARGIN :=
+SYNTH_EFFORT :=
 PLACE_CORNERS :=
 TREE_CORNERS := slow fast
 
@@ -173,18 +176,18 @@ define run_stage
 	exit $$status
 endef
 
-FLOW_COMMON := $(FLOW_DIR)/load.tcl flow/$(LEVEL)/config.mk tools/tools.mk
+FLOW_COMMON := $(FLOW_DIR)/load.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(AREA_HOOKS)
 FLOW_SETTINGS = $(LEVEL) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $(THREADS)
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS) $(if $(SYNTH_EFFORT),effort $(SYNTH_EFFORT)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@echo "== $(LEVEL) synth"
 	@start=$$(date +%s); \
-	DESIGN=$(DESIGN_NAME) SYNTH_DIR=$(@D) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	DESIGN=$(DESIGN_NAME) SYNTH_DIR=$(@D) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" \
 	  SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1; \
 	status=$$?; \
@@ -443,6 +446,6 @@ include flow/views.mk
 include checks/index.mk
 
 # Cell area by class of a detector level
-ifneq ($(filter $(DETECTOR_LEVELS),$(LEVEL)),)
+ifeq ($(DESIGN_NAME),msdd_detector)
 include flow/area_table.mk
 endif

@@ -48,3 +48,9 @@ if {$from_db} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 set block [ord::get_db_block]
+
+# Repairs give setup slack past their target back to area, where the level asks for it
+if {[info exists ::env(REPAIR_FOR_AREA)] && $::env(REPAIR_FOR_AREA) eq "1"} {
+  source $::env(AREA_HOOKS)
+  repair_for_area
+}
