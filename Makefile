@@ -20,6 +20,7 @@ export PLACE_KEEP_RESIZE :=
 export REPAIR_FOR_AREA :=
 export ECO_SETUP_MARGIN :=
 SYNTH_EFFORT :=
+FINAL_EXTRA_INPUTS :=
 PLACE_CORNERS :=
 TREE_CORNERS := slow fast
 
@@ -293,6 +294,8 @@ include flow/functional_eco.mk
 else ifeq ($(LEVEL),msdd_top_metal_eco)
 include flow/eco_source.mk
 include flow/metal_eco.mk
+else ifeq ($(LEVEL),msdd_top_lean)
+include flow/top_lean.mk
 else ifneq ($(filter %_spares msdd_detector_lean,$(LEVEL)),)
 include flow/spare_cells.mk
 else
@@ -308,7 +311,7 @@ eco: $(BUILD)/9_eco.odb
 # Database, DEF, netlist and parasitics of the routed level
 FINAL_VIEWS = FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef
 
-$(STAMPS)/final.sha: $(BUILD)/9_eco.odb FORCE
+$(STAMPS)/final.sha: $(BUILD)/9_eco.odb $(FINAL_EXTRA_INPUTS) FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/slack.tcl $(FLOW_DIR)/clock_report.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
 $(BUILD)/final.odb: $(STAMPS)/final.sha
@@ -384,14 +387,14 @@ doc-image:
 CHECK_DB ?= $(BUILD)/5_place.odb
 check: $(CHECK_DB) checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 	@mkdir -p $(REPORTS)
-	@INPUT_DB=$< $(PNR_RUN) -log $(LOGS)/check.log checks/floorplan_check.tcl > /dev/null; \
+	@INPUT_DB=$< CHECK_LEVEL=$(LEVEL) $(PNR_RUN) -log $(LOGS)/check.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; tail -n 40 $(LOGS)/check.log; exit $$status
 
 # Check self-test
 # The check must fail on a spoiled copy: a turned SRAM, a cell in a halo and a broken chain.
 check-selftest: $(CHECK_DB) checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 	@mkdir -p $(LOGS)
-	@INPUT_DB=$< CHECK_SPOIL=1 $(PNR_RUN) -log $(LOGS)/check_selftest.log checks/floorplan_check.tcl > /dev/null; \
+	@INPUT_DB=$< CHECK_LEVEL=$(LEVEL) CHECK_SPOIL=1 $(PNR_RUN) -log $(LOGS)/check_selftest.log checks/floorplan_check.tcl > /dev/null; \
 	status=$$?; grep -E "^(FAIL|check: spoiled)" $(LOGS)/check_selftest.log | head -20; \
 	if [ $$status -eq 0 ]; then echo "check self-test: the spoiled layout passed"; exit 1; fi; \
 	for pattern in "faces no partner|has its pins on the" "within .* um of" "scan chain .* ends at"; do \
@@ -405,6 +408,8 @@ check-selftest: $(CHECK_DB) checks/floorplan_check.tcl flow/$(LEVEL)/check.mk
 CHECK_MODES := func bist shift
 export SLOW_CORNER_NAME := slow_1p08V_125C
 export FAST_CORNER_NAME := fast_1p32V_m40C
+# The slow corner on the kit's Liberty revision 0.1.4, in levels that time it
+export SLOW_KIT_CORNER_NAME := slow_1p08V_125C_rev0.1.4
 ROUTE_CHECK = $(call TREE_STAGE,1) INPUT_DB=$(BUILD)/final.odb REPORTS_DIR=$(REPORTS) $(PNR_RUN)
 
 route-check: $(BUILD)/final.odb $(FLOW_DIR)/route_check.tcl

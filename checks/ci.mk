@@ -5,11 +5,14 @@ CI_DIR := build/ci
 # Every level of the newest release, which holds all levels in build order
 CI_LEVELS := $(release.$(lastword $(RELEASES)).levels)
 CI_EARLY_LEVELS := $(release.1.0.levels)
-CI_EQUIV_LEVELS := $(CI_LEVELS)
+# The lean top's netlist is the metal ECO top's, byte for byte, so that level's proof covers it.
+CI_EQUIV_LEVELS := $(filter-out msdd_top_lean,$(CI_LEVELS))
 # The spare stage changes no function, so the configurations of the levels it was built on cover the spare levels.
-# Release 1.1's ECO is left to make signoff: its sources are a frozen patch, the metal ECO's copy carries that
-# patch too, and a third top's mutants would take CI past its 30 minutes.
-FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares,$(CI_LEVELS))
+# The lean detector has the detector's RTL and bench, and the lean top is the release top, whose function checks
+# run in two halves below. Release 1.1's ECO is left to make signoff: its sources are a frozen patch, the metal
+# ECO's copy carries that patch too, and a third top's mutants would take CI past its 30 minutes.
+FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares msdd_detector_lean_base msdd_detector_lean \
+  msdd_top_lean,$(CI_LEVELS))
 CI_FUNCTION_LEVELS := $(filter-out msdd_top_eco,$(FUNCTION_LEVELS))
 
 # Lanes
@@ -19,7 +22,8 @@ CI_LANES := layout detector top sources
 ifndef CI_LANE_THREADS
 CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
 endif
-ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco ci-equiv ci-early \
+ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco flow-detector-lean \
+  flow-top-lean ci-equiv ci-early \
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
 ci.lane.detector := ci-function-msdd_detector ci-top-coverage
 ci.lane.top := ci-function-msdd_top
@@ -34,6 +38,9 @@ ci.make.flow-eco := -k LEVEL=msdd_top_eco all route-check-selftest eco-cone-self
 ci.make.flow-detector-spares := -k LEVEL=msdd_detector_spares all route-check-selftest check-spares check-spares-selftest
 ci.make.flow-top-spares := -k LEVEL=msdd_top_spares all route-check-selftest check-spares check-spares-selftest
 ci.make.flow-metal-eco := -k LEVEL=msdd_top_metal_eco all route-check-selftest check-spares release-source
+ci.make.flow-detector-lean := -k LEVEL=msdd_detector_lean all route-check-selftest check-spares check-spares-selftest \
+  check-abstract check-abstract-selftest check-utilization-selftest area-table
+ci.make.flow-top-lean := -k LEVEL=msdd_top_lean all check-spares
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))

@@ -107,8 +107,28 @@ foreach inst [concat $macros $blocks] {
 set utilization [expr {($cell_area + $hard_area) / $core_area}]
 set message [format "utilization %.3f ((%.0f + %.0f) / %.0f um2), allowed %.2f to %.2f" \
   $utilization $cell_area $hard_area $core_area $::env(UTILIZATION_MIN) $::env(UTILIZATION_MAX)]
+# A bar that the level misses may stand open on the pending list (CHECK_PENDING, signoff/pending by default) under
+# floorplan:LEVEL:utilization; a row for a bar that is met fails, since it must then be removed.
+set pending_key "floorplan:$::env(CHECK_LEVEL):utilization"
+set listed 0
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)} $line -> key] && [string match $key $pending_key]} {
+      set listed 1
+    }
+  }
+  close $handle
+}
 if {$utilization < $::env(UTILIZATION_MIN) || $utilization > $::env(UTILIZATION_MAX)} {
-  fail $message
+  if {$listed} {
+    puts "open: $message, pending ($pending_key)"
+  } else {
+    fail "$message, not on the pending list ($pending_key)"
+  }
+} elseif {$listed} {
+  fail "$message, but the pending list still names $pending_key"
 } else {
   pass $message
 }

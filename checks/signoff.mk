@@ -107,13 +107,16 @@ $(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources
 # Release's own copy of the sources
 # A release that brings no level of its own, such as a new bench on released layouts, has a copy that no flow
 # writes.
-RELEASE_SOURCE_LEVEL := $(if $(filter-out $(RELEASE_TOP_SOURCE),$(RELEASE_SOURCE)),$(RELEASE_TOP))
+# A release may read another release's copy (source_from), which that release's top writes.
+SOURCE_FROM := $(or $(release.$(RELEASE).source_from),$(RELEASE))
+SOURCE_FROM_TOP := $(release.$(SOURCE_FROM).top)
+RELEASE_SOURCE_LEVEL := $(if $(filter-out $(release.$(call level_release,$(SOURCE_FROM_TOP)).source),$(release.$(SOURCE_FROM).source)),$(SOURCE_FROM_TOP))
 
 .PHONY: release-source
 # Writers wait on a lock, since CI's layout and sources lanes may both ask for the copy at once.
 release-source:
 	@$(if $(RELEASE_SOURCE_LEVEL),mkdir -p build && flock build/release_source.lock \
-	  $(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(RELEASE) eco-source,true)
+	  $(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(SOURCE_FROM) eco-source,true)
 
 # Release that the summary judges
 SIGNOFF_SETTINGS = "release=$(RELEASE)" "top_level=$(RELEASE_TOP)" "detector=$(RELEASE_DETECTOR)" \

@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2 1.3 1.3.1
+RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4
 RELEASE ?= $(lastword $(RELEASES))
 
 # Release 1.0
@@ -45,6 +45,17 @@ release.1.3.1.patches := eco/dropped_saturation.patch eco/access_error.patch eco
 release.1.3.1.source := build/eco_1_3_1/src
 release.1.3.1.design := build/eco_1_3_1/design.json
 
+# Release 1.4, the detector rerouted at its specified utilization by area recovery, a drop-in under release
+# 1.3.1's unchanged top, with release 1.3.1's sources and bench
+release.1.4.detector := msdd_detector_lean
+release.1.4.top := msdd_top_lean
+release.1.4.levels := $(release.1.3.levels) msdd_detector_lean_base msdd_detector_lean msdd_top_lean
+release.1.4.patches := $(release.1.3.1.patches)
+release.1.4.source := $(release.1.3.1.source)
+release.1.4.design := $(release.1.3.1.design)
+# Release 1.4 reads release 1.3.1's copy of the sources, which that release's writer makes.
+release.1.4.source_from := 1.3.1
+
 # Levels that each level is built from
 level.msdd_detector.from :=
 level.msdd_top.from := msdd_detector
@@ -52,11 +63,13 @@ level.msdd_top_eco.from := msdd_top
 level.msdd_detector_spares.from := msdd_detector
 level.msdd_top_spares.from := msdd_top_eco msdd_detector_spares
 level.msdd_top_metal_eco.from := msdd_top_spares msdd_detector_spares
+level.msdd_detector_lean.from := msdd_detector_spares
+level.msdd_top_lean.from := msdd_top_metal_eco msdd_detector_lean
 
 # Detectors, tops and the levels that carry spare cells
 DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
 TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)))
-SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco
+SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco msdd_detector_lean msdd_top_lean
 
 # Release that is signed off, checked and handed off
 ifeq ($(filter $(RELEASES),$(RELEASE)),)

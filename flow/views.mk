@@ -61,6 +61,8 @@ VIEW_BLOCK_STAMP.msdd_top := build/msdd_top/stamps/floorplan.sha
 VIEW_BLOCK_STAMP.msdd_top_eco := build/msdd_top/stamps/floorplan.sha
 VIEW_BLOCK_STAMP.msdd_top_spares := build/msdd_top_spares/stamps/spares.sha
 VIEW_BLOCK_STAMP.msdd_top_metal_eco := build/msdd_top_spares/stamps/spares.sha
+# The lean top is held to its own stage's stamp, which holds the lean detector's views.
+VIEW_BLOCK_STAMP.msdd_top_lean := build/msdd_top_lean/stamps/keep.sha
 VIEW_BLOCK_STAMP := $(VIEW_BLOCK_STAMP.$(RELEASE_TOP))
 VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
