@@ -21,6 +21,7 @@ export REPAIR_FOR_AREA :=
 export ECO_SETUP_MARGIN :=
 SYNTH_EFFORT :=
 FINAL_EXTRA_INPUTS :=
+export FINAL_DEF_NOTE :=
 PLACE_CORNERS :=
 TREE_CORNERS := slow fast
 
@@ -118,7 +119,10 @@ help:
 	@echo "and for LEVEL=msdd_detector_spares and LEVEL=msdd_top_spares, spare cells on the released detector and ECO top"
 	@echo "(spare-plan, spares, eco as the merge of the tie routes, then final onwards, check-spares and its self-test),"
 	@echo "and for LEVEL=msdd_top_metal_eco, the metal-only ECO of release 1.3 on the routed spare top (its patched"
-	@echo "sources and their synthesis, eco as the metal edit of build/msdd_top_spares/final.odb, then final onwards):"
+	@echo "sources and their synthesis, eco as the metal edit of build/msdd_top_spares/final.odb, then final onwards),"
+	@echo "and for LEVEL=msdd_detector_lean_base, the detector rerun from synthesis for area with release 1.3.1's pins,"
+	@echo "LEVEL=msdd_detector_lean, spare cells on it (check-abstract, check-utilization-selftest and area-table too), and"
+	@echo "LEVEL=msdd_top_lean, release 1.3.1's metal ECO top kept as it is over the lean detector (release 1.4):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -312,7 +316,7 @@ eco: $(BUILD)/9_eco.odb
 FINAL_VIEWS = FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v FINAL_SPEF=$(BUILD)/final.spef
 
 $(STAMPS)/final.sha: $(BUILD)/9_eco.odb $(FINAL_EXTRA_INPUTS) FORCE
-	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/slack.tcl $(FLOW_DIR)/clock_report.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/slack.tcl $(FLOW_DIR)/clock_report.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(FINAL_DEF_NOTE))
 
 $(BUILD)/final.odb: $(STAMPS)/final.sha
 	$(call run_stage,final,$(call TREE_STAGE,1) $(FINAL_VIEWS),$(BUILD)/9_eco.odb)

@@ -230,3 +230,19 @@ release run of the change.
        survivors 3 and 28), ``make check-index-proof`` (seen failing on
        survivor 10) and the engine clock check (catches survivor 23), in the
        release 1.3.1 run (``runs/release_1_3_1.rst``, ``runs/mutants_release.rst``)
+   * - E5
+     - The routed detector holds 65.1% of its core with its spare cells
+       (64.2% without) against the specification's 62%: setup was repaired
+       with 0.4 ns on every path for the 0.1.4 Liberty's slower multiplier
+       cones, and the cell area grew by 16,000 um2 from placement to routing.
+     - Medium
+     - Release 1.4: the detector placed and routed again from the same RTL,
+       synthesized at high effort, with setup repaired against both Liberty
+       revisions at 0.1 ns, the slack past that given back to area, hold at
+       0.05 ns, and spare cells to release 1.2's plan; the same abstract, and
+       release 1.3.1's top unchanged around it. 63.7% with spares and 62.9%
+       without: the 62% bar is still open after three attempts.
+     - ``make area-table``, the floorplan check of ``msdd_detector_lean`` (open
+       row in ``signoff/pending``), ``make check-abstract``, and the sign-off
+       of both release 1.4 levels in the release 1.4 run
+       (``runs/area_recovery.rst``, ``runs/release_1_4.rst``)

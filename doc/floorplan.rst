@@ -35,6 +35,14 @@ Outlines
      - 2.04 : 1
      - 0.752 (0.215 + 4.197 over 5.864 mm2)
 
+Release 1.4's lean detector, ``msdd_detector_lean``, keeps this outline, core,
+the macros' places and every pin, and was placed and routed again to take
+less cell area (``runs/area_recovery.rst``). Routed, it holds 0.637 with its
+spare cells (0.466 + 0.127 over 0.932 mm2) and 0.629 without, against
+release 1.3.1's 0.651 and 0.642. The floorplan check holds the lean level's
+routed layout to the specification's 62% as a ceiling, and that bar stands
+open in ``signoff/pending``.
+
 Both cores sit 4.80 um inside the die at the west and east and 3.78 um at the
 south and north, so rows and sites start on the die's own grid. Rows are
 3.78 um high and sites 0.48 um wide.
@@ -221,7 +229,7 @@ holds the routed level to its constraints, macros, supplies, wiring and slack.
      - ``msdd_detector``
      - ``msdd_top``
    * - placed utilization
-     - 0.55 to 0.72
+     - 0.55 to 0.72 (lean detector: 0.62 at most, routed, spare cells counted)
      - 0.70 to 0.86
    * - cells inside an SRAM halo
      - none
@@ -300,26 +308,32 @@ and at the top they stand only in the top's own regions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - ``msdd_detector``
      - ``msdd_top``
+     - ``msdd_detector_lean``
    * - registers
      - 3,639
      - 2,310
+     - 3,639
    * - modules (cells)
      - 28 (588)
      - 32 (672)
+     - 26 (546)
    * - tie nets
      - 168
      - 192
+     - 156
    * - spare area
      - 8,230 um2, 1.72%
      - 9,406 um2, 3.79%
+     - 7,642 um2, 1.64%
    * - farthest register from a module centre
      - 179.6 um
      - 184.6 um
+     - 185.5 um
 
 The top's registers lie in strips 3.4 mm long, in the queue column, the south
 and north strips and the collector strip. Reaching all of them takes 32
@@ -362,6 +376,11 @@ gates.
 
    The routed top with its spare modules named at their centres, drawn by
    ``make doc-image LEVEL=msdd_top_spares``.
+
+.. figure:: images/msdd_detector_lean_route.png
+
+   Release 1.4's lean detector, routed, with its 26 spare modules named at
+   their centres, drawn by ``make doc-image LEVEL=msdd_detector_lean``.
 
 ``make LEVEL=LEVEL check-spares`` measures the reach and the spare area of a
 spare level from its routed DEF (``checks/spare_check.py``) and fails past the

@@ -1142,6 +1142,28 @@ corner (``make check-flat-timing-kit`` in the release run), and its
 worst hold is the one through ``smp_*`` given in Detector instance budgets.
 See Standard-cell Liberty in :doc:`constraints` if your chip flow reads 0.1.4.
 
+The lean detector of release 1.4
+--------------------------------
+
+Release 1.4 replaces the detector inside the top with a lean one: the same
+RTL, placed and routed again so that its cells take less area
+(``runs/area_recovery.rst``), with release 1.3.1's top around it. What
+changes for you:
+
+- Abstract: the same. ``make check-abstract LEVEL=msdd_detector_lean``
+  finds the lean abstract's outline, every pin's layer, shape and place, and
+  every obstruction equal to release 1.3.1's; only the antenna figures inside
+  the pins differ, as they follow the block's own wiring.
+- Liberty and GDS: new. The timing models at the three corners and the GDS
+  come from the lean layout, so take all four from the same hand-off. The
+  clock latency to the detector's registers is 1.278 ns at the slow corner
+  and 0.560 ns at the fast one (mean of the registers), against 1.256 and
+  0.550 ns in release 1.3.1 (``reports/clock_final.rpt`` of both levels), and
+  the top's tree, which was balanced to the old figure, is unchanged.
+- Top: every cell, place, wire and via is release 1.3.1's; sign-off's frozen
+  check holds the lean top to the metal ECO top's DEF with no cell added,
+  removed, resized or moved and no net rerouted.
+
 Hand-off views
 --------------
 

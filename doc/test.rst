@@ -149,7 +149,10 @@ Instance i takes ``scan_in`` and ``scan_out`` indices 12i to 12i + 11 for its
 chains 0 to 11. The top's own chains are indices 48 to 55, and the APB flops
 form chain 55, which shifts on ``pclk``. The lengths come from the floorplan
 check of both levels in the release run's flow, and the scan shift check
-measured the same lengths.
+measured the same lengths. Release 1.4's lean detector, placed and stitched
+anew, has chains of the same lengths (303 or 304 flops, chains 3, 7 and 11
+the longer), which ``make check-scan-shift`` measured on its routed netlist
+in the release 1.4 run.
 
 .. list-table::
    :header-rows: 1

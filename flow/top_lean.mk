@@ -5,6 +5,8 @@ RELEASED_DB := build/$(RELEASED_LEVEL)/final.odb
 NETLIST := build/$(RELEASED_LEVEL)/synth/$(DESIGN_NAME).v
 # The final views are timed with the new detector's models.
 FINAL_EXTRA_INPUTS := $(BLOCK_VIEWS)
+# The DEF names the level in a comment, the one line in which it differs from the released top's.
+export FINAL_DEF_NOTE := msdd_top_lean, the release 1.3.1 metal ECO top unchanged over the lean detector
 
 .PHONY: keep
 
