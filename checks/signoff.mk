@@ -72,7 +72,9 @@ SIGNOFF_STEP_LIST := $(strip $(SIGNOFF_FLOW_STEPS) signoff-detector signoff-top 
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE)
 
-$(foreach level,$(DETECTOR_LEVELS) $(TOP_LEVELS),$(eval step.flow-$(level) = $$(SIGNOFF_MAKE) LEVEL=$(level) all))
+# Every level that a release holds has a flow step, its intermediate levels too.
+ALL_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).levels)))
+$(foreach level,$(ALL_LEVELS),$(eval step.flow-$(level) = $$(SIGNOFF_MAKE) LEVEL=$(level) all))
 # The top's flow also writes the release's copy of the sources, which the top's sign-off reads
 step.flow-$(RELEASE_TOP) += release-source
 step.signoff-detector = $(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -95,7 +97,7 @@ step.views = $(SIGNOFF_MAKE) views
 # Each flow needs the flows of the levels it is built from, and the checks need the release's detector and top.
 # A spare top's sign-off reads the spare detector's whole run.
 BOTH_FLOWS := flow-$(RELEASE_DETECTOR) flow-$(RELEASE_TOP)
-$(foreach level,$(DETECTOR_LEVELS) $(TOP_LEVELS),$(eval needs.flow-$(level) := $(addprefix flow-,$(level.$(level).from))))
+$(foreach level,$(ALL_LEVELS),$(eval needs.flow-$(level) := $(addprefix flow-,$(level.$(level).from))))
 needs.signoff-detector := flow-$(RELEASE_DETECTOR)
 needs.signoff-top := flow-$(RELEASE_TOP) $(if $(RELEASE_SPARE_LEVELS),signoff-detector)
 needs.spare-check := $(BOTH_FLOWS)

@@ -63,7 +63,8 @@ level.msdd_top_eco.from := msdd_top
 level.msdd_detector_spares.from := msdd_detector
 level.msdd_top_spares.from := msdd_top_eco msdd_detector_spares
 level.msdd_top_metal_eco.from := msdd_top_spares msdd_detector_spares
-level.msdd_detector_lean.from := msdd_detector_spares
+level.msdd_detector_lean_base.from := msdd_detector_spares
+level.msdd_detector_lean.from := msdd_detector_lean_base
 level.msdd_top_lean.from := msdd_top_metal_eco msdd_detector_lean
 
 # Detectors, tops and the levels that carry spare cells
