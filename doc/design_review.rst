@@ -240,7 +240,7 @@ release run of the change.
        synthesized at high effort, with setup repaired against both Liberty
        revisions at 0.1 ns, the slack past that given back to area, hold at
        0.05 ns, and spare cells to release 1.2's plan; the same abstract, and
-       release 1.3.1's top unchanged around it. 63.7% with spares and 62.9%
+       release 1.3.1's top unchanged around it. 63.8% with spares and 62.9%
        without: the 62% bar is still open after three attempts.
      - ``make area-table``, the floorplan check of ``msdd_detector_lean`` (open
        row in ``signoff/pending``), ``make check-abstract``, and the sign-off

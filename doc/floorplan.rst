@@ -37,8 +37,8 @@ Outlines
 
 Release 1.4's lean detector, ``msdd_detector_lean``, keeps this outline, core,
 the macros' places and every pin, and was placed and routed again to take
-less cell area (``runs/area_recovery.rst``). Routed, it holds 0.637 with its
-spare cells (0.466 + 0.127 over 0.932 mm2) and 0.629 without, against
+less cell area (``runs/area_recovery.rst``). Routed, it holds 0.638 with its
+spare cells (0.467 + 0.127 over 0.932 mm2) and 0.629 without, against
 release 1.3.1's 0.651 and 0.642. The floorplan check holds the lean level's
 routed layout to the specification's 62% as a ceiling, and that bar stands
 open in ``signoff/pending``.

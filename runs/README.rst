@@ -459,3 +459,57 @@ the release 1.3.1 run at ``a3e50dd`` recorded again unchanged.
      - -
      - -
      - -
+   * - Area table of release 1.3.1's routed spare detector, ``make area-table`` at ``9ddcc3a`` (``area_recovery``)
+     - spare detector
+     - analysis
+     - +0.527
+     - 0
+     - +0.125
+     - -
+     - -
+     - 0.606 (65.1%)
+   * - Lean detector, attempt 1: placement leaves buffering to the repairs, setup on both Liberty revisions at 0.1 ns (``area_recovery``)
+     - lean detector
+     - clock tree
+     - +0.311
+     - 0
+     - +0.100
+     - -
+     - -
+     - 0.609 (65.3%)
+   * - Lean detector, attempt 2: slack past the target to area, 0.08 ns on extracted wires (``area_recovery``)
+     - lean detector, no spares
+     - routed
+     - +0.103
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 0.592 (63.5%)
+   * - Lean detector, attempt 3 at ``d33d0b7``: as 2, synthesis at high effort, hold at 0.05 ns (``area_recovery``)
+     - lean detector, no spares
+     - routed
+     - +0.259
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 0.586 (62.9%)
+   * - Whole sign-off of the lean detector at ``cffc63e`` with spares, no ``--record`` (``area_recovery``)
+     - lean detector
+     - sign-off
+     - +0.416
+     - 0
+     - +0.092
+     - -
+     - 0
+     - 0.594 (63.7%)
+   * - Release 1.4 run at ``fe1e655``, stopped in ``make signoff``: no flow step for the lean detector's base level (``release_1_4``)
+     - all levels
+     - flows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -36,3 +36,7 @@ export HOLD_MARGIN = 0.05
 # The extracted wires read the 0.1.4 view of the multiplier cones up to 0.13 ns slower than the global routes
 # did, so the routed layout's ECO brings setup back to this margin on every slow view.
 export ECO_SETUP_MARGIN = 0.08
+# The routed layout's ECO repairs hold into the input ports 0.1 ns past the margin: the top's layout, kept as it is,
+# padded its paths into the detector for release 1.3.1's detector, whose inputs took longer to their first flops,
+# and flat timing on revision 0.1.4 read -0.026 ns from scan_in[45] into u_det3 without this (runs/release_1_4.rst).
+export ECO_PORT_HOLD_MARGIN = 0.1
