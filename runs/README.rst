@@ -12,7 +12,9 @@ did not produce. The records beside this file give the cause and fix.
 ``msdd_top_spares`` rows those of the whole runs of both spare levels at
 ``0c2e897`` (``spare_cells``), and its ``msdd_detector_spares`` and
 ``msdd_top_metal_eco`` rows those of the release 1.3 run at ``15bf266``, which
-the release 1.3.1 run at ``a3e50dd`` recorded again unchanged.
+the release 1.3.1 run at ``a3e50dd`` recorded again unchanged, and its
+``msdd_detector_lean`` and ``msdd_top_lean`` rows those of the release 1.4 run
+at ``2287eae``.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +515,30 @@ the release 1.3.1 run at ``a3e50dd`` recorded again unchanged.
      - -
      - -
      - -
+   * - Release 1.4 run at ``edd8ece``: ``make signoff`` FAIL after 3,175 s, flat timing on Liberty 0.1.4 at hold -0.026 ns (``release_1_4``)
+     - lean detector and top
+     - sign-off
+     - +0.416
+     - 0
+     - -0.026
+     - 0
+     - 0
+     - 0.594 (63.7%)
+   * - Input hold ECO on the lean detector, sign-off timing of both levels and flat timing in the working tree at ``2287eae`` (``area_recovery``)
+     - lean detector and top
+     - sign-off timing
+     - +0.193
+     - 0
+     - +0.075
+     - -
+     - -
+     - 0.594 (63.8%)
+   * - Release 1.4 at ``2287eae``, ``make signoff`` with ``--record`` and ``--release`` (``release_1_4``)
+     - lean detector and lean top
+     - sign-off
+     - +0.416
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.950 and 5.906 die; detector 0.594 (63.8%)

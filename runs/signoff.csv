@@ -20,6 +20,27 @@ msdd_detector,setup_slack_ns,0.470378
 msdd_detector,synth_cells,24705
 msdd_detector,timed_endpoints,23259
 msdd_detector,wire_length_um,1.17936e+06
+msdd_detector_lean,bench_bist_from_ns,512
+msdd_detector_lean,bench_bist_to_ns,33813
+msdd_detector_lean,bench_bursts_per_s,58336
+msdd_detector_lean,bench_cycles,75215
+msdd_detector_lean,bench_engines,1
+msdd_detector_lean,bench_latency_cycles,10819
+msdd_detector_lean,bench_traffic_from_ns,407
+msdd_detector_lean,bench_traffic_to_ns,488870
+msdd_detector_lean,cell_area_um2,466883
+msdd_detector_lean,core_area_um2,931698
+msdd_detector_lean,die_area_um2,950325
+msdd_detector_lean,excepted_endpoints,576
+msdd_detector_lean,exceptions,9
+msdd_detector_lean,hold_slack_ns,0.091691
+msdd_detector_lean,max_delays_ns,15
+msdd_detector_lean,period_ns,6.51
+msdd_detector_lean,power_mw,46.5563
+msdd_detector_lean,setup_slack_ns,0.416093
+msdd_detector_lean,synth_cells,24145
+msdd_detector_lean,timed_endpoints,23259
+msdd_detector_lean,wire_length_um,1.23661e+06
 msdd_detector_spares,bench_bist_from_ns,512
 msdd_detector_spares,bench_bist_to_ns,33813
 msdd_detector_spares,bench_bursts_per_s,58336
@@ -87,6 +108,29 @@ msdd_top_eco,setup_slack_ns,0.759323
 msdd_top_eco,synth_cells,5433
 msdd_top_eco,timed_endpoints,20140
 msdd_top_eco,wire_length_um,1.34967e+06
+msdd_top_lean,bench_bist_from_ns,512
+msdd_top_lean,bench_bist_to_ns,33813
+msdd_top_lean,bench_bursts_per_s,58336
+msdd_top_lean,bench_cycles,75215
+msdd_top_lean,bench_engines,1
+msdd_top_lean,bench_latency_cycles,10819
+msdd_top_lean,bench_traffic_from_ns,407
+msdd_top_lean,bench_traffic_to_ns,488870
+msdd_top_lean,cell_area_um2,248408
+msdd_top_lean,core_area_um2,5.86391e+06
+msdd_top_lean,die_area_um2,5.90642e+06
+msdd_top_lean,die_aspect_ratio,2.04134
+msdd_top_lean,excepted_endpoints,3258
+msdd_top_lean,exceptions,17
+msdd_top_lean,hold_slack_ns,0.119447
+msdd_top_lean,latency_margin_cycles,173
+msdd_top_lean,max_delays_ns,42
+msdd_top_lean,period_ns,6.51
+msdd_top_lean,power_mw,205.856
+msdd_top_lean,setup_slack_ns,0.460149
+msdd_top_lean,synth_cells,5443
+msdd_top_lean,timed_endpoints,20149
+msdd_top_lean,wire_length_um,1.35651e+06
 msdd_top_metal_eco,bench_bist_from_ns,512
 msdd_top_metal_eco,bench_bist_to_ns,33813
 msdd_top_metal_eco,bench_bursts_per_s,58336
