@@ -542,3 +542,12 @@ at ``2287eae``.
      - 0
      - 0
      - 0.950 and 5.906 die; detector 0.594 (63.8%)
+   * - CI at ``b3320fb`` (release 1.4), passed in 1,574 s, 28 steps (``release_1_4``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -155,3 +155,12 @@ Earlier starts
   ``--release`` steps did not run. The fix, an ECO on the routed lean
   detector that pads its input paths, is in ``runs/area_recovery.rst``
   (``2287eae``).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``b3320fb`` (this record's first commit,
+which adds records and documents to ``2287eae``) with an empty ``HOME``,
+alone on the machine: passed in 1,574 s, 28 steps in four lanes, the lean
+levels' flows, abstract and utilization self-tests and area table in the
+layout lane (``checks/ci.rst``).

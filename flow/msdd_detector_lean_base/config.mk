@@ -30,8 +30,8 @@ TREE_CORNERS := slow slow_kit fast
 # Setup is repaired on the slower revision of each path with this margin, which covers the sign-off extraction
 # (0.056 ns below the flow's on release 1.3.1) and flat timing's view of the ports.
 export SETUP_MARGIN = 0.1
-# Hold is repaired with this margin: half the released detector's, since flat timing reads hold inside the
-# instance at most 6 ps worse than the level alone and the fast corner's wires are the flow's extraction.
+# Hold is repaired with this margin, half the released detector's; with the inputs' ECO below, flat timing reads
+# hold at +0.092 ns on revision 0.1.3 and +0.075 ns on 0.1.4 (release 1.4 run).
 export HOLD_MARGIN = 0.05
 # The extracted wires read the 0.1.4 view of the multiplier cones up to 0.13 ns slower than the global routes
 # did, so the routed layout's ECO brings setup back to this margin on every slow view.

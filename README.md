@@ -90,7 +90,10 @@ detector came out byte for byte (`final.def` and `final.v`, MD5
 (`baa1ec18...`) equals the working tree's. Both whole sign-off runs end in
 SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS for
 `msdd_detector_lean` (26 of 30 mutants, 17 of 20 in control, 602 s) and
-SIGNOFF FAIL for `msdd_top_lean` on mutants alone (25 of 30 against 26, 18 of 20 in control, 1,168 s), with the survivors of releases 1.0 to 1.3.1. Two earlier starts, at `fe1e655` and
+SIGNOFF FAIL for `msdd_top_lean` on mutants alone (25 of 30 against 26, 18 of 20 in control, 1,168 s), with the survivors of releases 1.0 to 1.3.1. CI (`.ci/run`) passed in a
+fresh clone of `b3320fb` with an empty `HOME`, alone on the machine, in
+1,574 s with 28 steps (`checks/ci.rst`); `b3320fb` differs from `2287eae` in
+records and documents alone. Two earlier starts, at `fe1e655` and
 `edd8ece`, stopped on a missing flow step and on flat timing's hold on
 Liberty 0.1.4, which an ECO on the routed lean detector mended. Every figure
 below comes from the release 1.4 run unless its row names another source.
@@ -116,9 +119,10 @@ Open, and weaknesses found by the runs:
 
 - The specification's 62% instance utilization: 63.8% with spare cells and
   62.9% without after the three attempts that the plan allowed. The scan
-  flops alone take 231,358 um2 of the 466,883 um2 of cells; the fan-out
-  limit of 8 and the timing need about 23,600 um2 of buffers, the clock tree
-  9,569 um2 and the spare cells 7,642 um2. The row
+  flops alone take 231,358 um2 of the 466,883 um2 of cells; buffers of
+  setup, slew and fan-out repair take 23,611 um2 (on release 1.3.1's nets
+  the fan-out limit of 8 alone asked for at least 1,406 buffers, about
+  10,200 um2), the clock tree 9,569 um2 and the spare cells 7,642 um2. The row
   `floorplan:msdd_detector_lean:utilization` in `signoff/pending` holds it,
   and the floorplan check reports it as open.
 - Area recovery on the routed layout (`repair_timing -recover_power`)
