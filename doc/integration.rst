@@ -28,7 +28,10 @@ section Spare cells for metal-only fixes gives what they change, with the
 figures of the release 1.2 run (``runs/release_1_2.rst``). Release 1.3 makes
 the first metal-only fix with the top's spares, which the section Refused
 accesses by a metal-only fix describes, with the figures of the release 1.3
-run (``runs/release_1_3.rst``).
+run (``runs/release_1_3.rst``). Release 1.4 replaces the detector with a lean
+one of the same abstract under release 1.3.1's top, and the section The lean
+detector of release 1.4 gives what it changes for you, with the figures of
+the release 1.4 run (``runs/release_1_4.rst``).
 
 ECO on the released top
 -----------------------
@@ -1159,7 +1162,12 @@ changes for you:
   clock latency to the detector's registers is 1.278 ns at the slow corner
   and 0.560 ns at the fast one (mean of the registers), against 1.256 and
   0.550 ns in release 1.3.1 (``reports/clock_final.rpt`` of both levels), and
-  the top's tree, which was balanced to the old figure, is unchanged.
+  the top's tree, which was balanced to the old figure, is unchanged. The
+  lean detector's inputs meet their budgets with less to spare: the top's
+  sign-off reads setup +0.460 ns (+0.759 ns in release 1.3.1) from
+  ``u_cdc.cfg_doppler_base[7]`` into ``u_det3``, and flat timing reads
+  +0.300 ns on Liberty 0.1.3 and +0.193 ns on 0.1.4, hold +0.092 and
+  +0.075 ns, in the release 1.4 run.
 - Top: every cell, place, wire and via is release 1.3.1's; sign-off's frozen
   check holds the lean top to the metal ECO top's DEF with no cell added,
   removed, resized or moved and no net rerouted.
