@@ -93,7 +93,9 @@ SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS for
 SIGNOFF FAIL for `msdd_top_lean` on mutants alone (25 of 30 against 26, 18 of 20 in control, 1,168 s), with the survivors of releases 1.0 to 1.3.1. CI (`.ci/run`) passed in a
 fresh clone of `b3320fb` with an empty `HOME`, alone on the machine, in
 1,574 s with 28 steps (`checks/ci.rst`); `b3320fb` differs from `2287eae` in
-records and documents alone. Two earlier starts, at `fe1e655` and
+records, documents and the pending list; the commits after it change
+records, documents, the pending list's wording and one comment of the lean
+level's settings, and were not run through CI again. Two earlier starts, at `fe1e655` and
 `edd8ece`, stopped on a missing flow step and on flat timing's hold on
 Liberty 0.1.4, which an ECO on the routed lean detector mended. Every figure
 below comes from the release 1.4 run unless its row names another source.
