@@ -136,44 +136,50 @@ def classify(cells):
         units[name] = votes.most_common(1)[0][0] if votes else unit_of_name(name)
         return units[name]
 
+    def visit(start, neighbours):
+        """Depth-first walk from start, calling neighbours(name) once for each cell reached."""
+        seen = set()
+        stack = [start]
+        while stack:
+            current = stack.pop()
+            if current not in seen:
+                seen.add(current)
+                stack.extend(neighbours(current))
+
     # Where a hold buffer sits: follow its chain forward to the end it pads, and back to the port it may start at
     def hold_end(name):
-        seen = set()
-        frontier = [name]
         ends = set()
-        while frontier:
-            current = frontier.pop()
-            if current in seen:
-                continue
-            seen.add(current)
+
+        def forward(current):
+            chain = []
             for load in cells[current]["loads"]:
                 if load.startswith("port:"):
                     ends.add("ports")
                     continue
                 load_name = load.rsplit("/", 1)[0]
                 cls = classes.get(load_name)
-                if cls in ("hold buffers", "port buffers") and load_name not in seen:
-                    if cls == "port buffers":
-                        ends.add("ports")
-                    else:
-                        frontier.append(load_name)
+                if cls == "port buffers":
+                    ends.add("ports")
+                elif cls == "hold buffers":
+                    chain.append(load_name)
                 elif cls == "macro":
                     ends.add("SRAM inputs")
                 else:
                     ends.add("register to register")
-        back = [name]
-        seen_back = set()
-        while back:
-            current = back.pop()
-            if current in seen_back:
-                continue
-            seen_back.add(current)
+            return chain
+
+        def backward(current):
+            chain = []
             for driver in drivers.get(current, []):
                 cls = classes.get(driver)
                 if cls == "port buffers" and driver.startswith("input"):
                     ends.add("ports")
                 elif cls == "hold buffers":
-                    back.append(driver)
+                    chain.append(driver)
+            return chain
+
+        visit(name, forward)
+        visit(name, backward)
         for end in ("SRAM inputs", "ports", "register to register"):
             if end in ends:
                 return end

@@ -28,9 +28,3 @@ $(BUILD)/9_eco.odb: $(STAMPS)/keep.sha
 	$(call run_stage,keep,$(call TREE_STAGE,1),$(RELEASED_DB))
 
 keep: $(BUILD)/9_eco.odb
-
-# The copy of release 1.3.1's sources, whose bench and RTL the top's sign-off reads
-all: lean-top-source
-.PHONY: lean-top-source
-lean-top-source:
-	@$(MAKE) --no-print-directory RELEASE=1.4 release-source
