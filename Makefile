@@ -308,8 +308,10 @@ else
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
 	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/slack.tcl,$(FLOW_SETTINGS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES))
 
+# A level may repair its input ports here alone to a tighter hold budget than sign-off judges (ECO_PORT_HOLD_MARGIN),
+# which the stage's constraints read as PORT_HOLD_MARGIN.
 $(BUILD)/9_eco.odb: $(STAMPS)/eco.sha
-	$(call run_stage,eco,$(call TREE_STAGE,1),$(BUILD)/8_route.odb)
+	$(call run_stage,eco,$(call TREE_STAGE,1) $(if $(ECO_PORT_HOLD_MARGIN),PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN)),$(BUILD)/8_route.odb)
 endif
 
 eco: $(BUILD)/9_eco.odb

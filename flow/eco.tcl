@@ -4,14 +4,6 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/slack.tcl
 set reports $::env(REPORTS_DIR)
 
-# A level may repair its input ports here to a tighter hold budget than sign-off judges (ECO_PORT_HOLD_MARGIN),
-# which the constraints read from this flag.
-if {[info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) ne ""} {
-  set ::port_hold_margin $::env(ECO_PORT_HOLD_MARGIN)
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
-
 # Time the routed layout on extracted wires
 extract_for_timing $reports/eco.spef
 write_slack_table $reports/eco_before.rpt

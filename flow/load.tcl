@@ -35,7 +35,7 @@ if {!$from_db} {
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
-# A level may repair its output ports to a tighter hold budget than sign-off judges, which the SDC reads from this flag.
+# A level may repair its ports to a tighter hold budget than sign-off judges, which the SDC reads from this flag.
 if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
   set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
 }
