@@ -551,3 +551,12 @@ at ``2287eae``.
      - -
      - -
      - -
+   * - CI at ``55caaf6``, after the review mends, passed in 1,538 s, 28 steps (``release_1_4``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

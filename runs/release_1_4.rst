@@ -164,3 +164,9 @@ which adds records and documents to ``2287eae``) with an empty ``HOME``,
 alone on the machine: passed in 1,574 s, 28 steps in four lanes, the lean
 levels' flows, abstract and utilization self-tests and area table in the
 layout lane (``checks/ci.rst``).
+
+After the review mends (``414797c``, ``55caaf6``: one walk in the area
+table, no source copy in the lean top's flow, the ECO stage's input hold
+budget passed as the stage's ``PORT_HOLD_MARGIN``), every level rebuilt in
+the working tree to the same ``final.def`` and ``final.v``, and ``.ci/run``
+in a fresh clone of ``55caaf6`` with an empty ``HOME`` passed in 1,538 s.

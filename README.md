@@ -94,8 +94,10 @@ SIGNOFF FAIL for `msdd_top_lean` on mutants alone (25 of 30 against 26, 18 of 20
 fresh clone of `b3320fb` with an empty `HOME`, alone on the machine, in
 1,574 s with 28 steps (`checks/ci.rst`); `b3320fb` differs from `2287eae` in
 records, documents and the pending list; the commits after it change
-records, documents, the pending list's wording and one comment of the lean
-level's settings, and were not run through CI again. Two earlier starts, at `fe1e655` and
+records, documents, the pending list's wording, one comment of the lean
+level's settings and three review mends that rebuild every level to the same
+`final.def` and `final.v`; CI passed again at `55caaf6`, after the mends, in
+1,538 s. Two earlier starts, at `fe1e655` and
 `edd8ece`, stopped on a missing flow step and on flat timing's hold on
 Liberty 0.1.4, which an ECO on the routed lean detector mended. Every figure
 below comes from the release 1.4 run unless its row names another source.
