@@ -75,7 +75,9 @@ export FLOW_DIR := flow
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources
-RTL_FILES ?= rtl/msdd_pkg.sv $(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A level of a release before release 2.0 reads that release's copy of the sources (flow/eco_source.mk).
+RTL_DIR := $(if $(ECO_SOURCE),$(ECO_SOURCE)/rtl,rtl)
+RTL_FILES ?= $(RTL_DIR)/msdd_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 # Set here, not taken from the environment, so a call for the other level never inherits this level's constraints.
 SDC_FILE := constraints/$(or $(CONSTRAINTS_LEVEL),$(LEVEL))/func.sdc
 export SDC_FILE
@@ -292,13 +294,14 @@ ifneq ($(filter $(SPARE_LEVELS),$(LEVEL)),)
 include flow/spare_check.mk
 endif
 
+# Copies of the sources of the releases before release 2.0
+include flow/eco_source.mk
+
 # Incremental repair of the routed layout on extracted wires
 # The top's functional and metal ECOs and the spare levels start from a released routed layout instead.
 ifeq ($(LEVEL),msdd_top_eco)
-include flow/eco_source.mk
 include flow/functional_eco.mk
 else ifeq ($(LEVEL),msdd_top_metal_eco)
-include flow/eco_source.mk
 include flow/metal_eco.mk
 else ifeq ($(LEVEL),msdd_top_lean)
 include flow/top_lean.mk

@@ -71,6 +71,8 @@
       "+test=doppler",
       "+test=config",
       "+test=framing",
+      "+test=drop_saturation",
+      "+test=access_error",
       "+test=bist",
       "+test=bist_traffic",
       "+test=bist_grant",

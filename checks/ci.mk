@@ -27,7 +27,7 @@ ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
 ci.lane.detector := ci-function-msdd_detector ci-top-coverage
 ci.lane.top := ci-function-msdd_top
-ci.lane.sources := ci-model ci-unit check-index-selftest check-index-proof check-index-proof-selftest \
+ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-index-selftest check-index-proof check-index-proof-selftest \
   check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
@@ -104,9 +104,9 @@ ci-unit-detector:
 	fi
 
 # Sign-off function checks of each configuration, from the sources
-# The ECOs' configurations read the patched copies of the sources that their flows wrote. The target leaves those
-# copies alone, because in CI another lane's checks may be reading them. The newest release's top asks for the copy
-# of a release that brings no level, which no flow writes.
+# A level of a release before release 2.0 reads its release's copy of the sources, which the target asks for under
+# the copies' lock: it is written once and then found current, so another lane's checks can go on reading it. The
+# newest release's top also asks for the copy of a release that brings no level, which no flow writes.
 .PHONY: $(addprefix ci-function-,$(FUNCTION_LEVELS))
 
 ci-function:
@@ -118,6 +118,7 @@ ci-function:
 
 $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 	@mkdir -p $(CI_DIR)/signoff
+	@$(MAKE) --no-print-directory LEVEL=$* source-copy
 	@$(if $(filter $*,$(RELEASE_TOP)),$(MAKE) --no-print-directory release-source,true)
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log

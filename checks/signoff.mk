@@ -115,10 +115,11 @@ SOURCE_FROM_TOP := $(release.$(SOURCE_FROM).top)
 RELEASE_SOURCE_LEVEL := $(if $(filter-out $(release.$(call level_release,$(SOURCE_FROM_TOP)).source),$(release.$(SOURCE_FROM).source)),$(SOURCE_FROM_TOP))
 
 .PHONY: release-source
-# Writers wait on a lock, since CI's layout and sources lanes may both ask for the copy at once.
+# Writers wait on a lock (flow/eco_source.mk), since CI's lanes may ask for one copy at once.
+# Release 1.0's copy, which every older release's copies start from, is written first.
 release-source:
-	@$(if $(RELEASE_SOURCE_LEVEL),mkdir -p build && flock build/release_source.lock \
-	  $(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(SOURCE_FROM) eco-source,true)
+	@$(if $(release.$(SOURCE_FROM).source),$(MAKE) --no-print-directory LEVEL=$(release.1.0.top) source-copy,true)
+	@$(if $(RELEASE_SOURCE_LEVEL),$(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(SOURCE_FROM) source-copy,true)
 
 # Release that the summary judges
 SIGNOFF_SETTINGS = "release=$(RELEASE)" "top_level=$(RELEASE_TOP)" "detector=$(RELEASE_DETECTOR)" \

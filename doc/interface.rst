@@ -152,7 +152,8 @@ The receiver counts the words of the open burst and applies these rules:
      - Accepted and discarded without counting.
 
 A word with both ``in_first`` and ``in_last`` opens a burst and drops it at
-once (one count). A dropped burst never reaches the queue or the east port.
+once (one count). If a burst was open, it is dropped as well, so that word
+counts two. A dropped burst never reaches the queue or the east port.
 
 ``in_ready`` is 0 while the core is in reset, until the committed configuration
 has been applied after a core reset, from the start of a BIST session until the
@@ -209,7 +210,8 @@ Registers
 The APB3 slave answers on ``apb_paddr[11:0]``. Accesses take two ``pclk`` cycles
 (no wait state) except a ``COMMIT`` write during a configuration transfer, which
 is held with ``apb_pready`` = 0 (see below). Reserved bits read 0 and ignore
-writes. Writes to read-only registers are ignored without an error.
+writes. A write to a RO register or a read of a WO register is refused (see
+below the table).
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +255,8 @@ writes. Writes to read-only registers are ignored without an error.
      - RO
      - 0x0000_0000
      - Bit 0 ``IDLE``, bit 1 ``COMMIT_DONE``, bit 2 ``CORE_READY``, bit 3
-       ``BIST_BUSY``, bit 4 ``BIST_DONE``, bit 5 ``BIST_FAIL``
+       ``BIST_BUSY``, bit 4 ``BIST_DONE``, bit 5 ``BIST_FAIL``, bit 6
+       ``ACCESS_ERROR``
    * - 0x018
      - ``BIST_CTRL``
      - WO
@@ -268,25 +271,37 @@ writes. Writes to read-only registers are ignored without an error.
      - ``DROPPED``
      - RO
      - 0
-     - [15:0] malformed bursts dropped at the west port, wrapping
+     - [15:0] malformed bursts dropped at the west port. The count
+       saturates at 0xFFFF and holds there until a core reset. A word that
+       counts two at 0xFFFE also gives 0xFFFF.
    * - 0x024
      - ``DISCARDED``
      - RO
      - 0
-     - [15:0] bursts discarded by BIST starts, wrapping
+     - [15:0] bursts discarded by BIST starts, wrapping at 65,536 because
+       you take the difference of two reads
    * - 0x028
      - ``ACCEPTED``
      - RO
      - 0
-     - [15:0] complete bursts queued, wrapping
+     - [15:0] complete bursts queued, wrapping at 65,536 because you take
+       the difference of two reads
    * - 0x02C
      - ``SENT``
      - RO
      - 0
-     - [15:0] results sent east, wrapping
+     - [15:0] results sent east, wrapping at 65,536 because you take the
+       difference of two reads
 
 Any other offset completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
-``apb_prdata`` is 0 in every cycle except the access phase of a read, and
+So do the core registers while the core is in reset (see Resets), and so does
+every access that the Access column does not allow:
+
+- a write to ``ID``, ``STATUS``, ``BIST_RESULT``, ``DROPPED``, ``DISCARDED``,
+  ``ACCEPTED`` or ``SENT``, which changes no register;
+- a read of ``COMMIT`` or ``BIST_CTRL``, which returns 0 and starts nothing.
+
+Every such access also sets ``STATUS.ACCESS_ERROR``. ``apb_prdata`` is 0 in every cycle except the access phase of a read, and
 ``apb_pslverr`` is 0 except in the access phase of a failing transfer.
 
 ``STATUS`` bits:
@@ -294,15 +309,25 @@ Any other offset completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
 - ``IDLE`` is 1 when no burst is open at the west port, the queue is empty,
   every instance is idle and the collector is idle.
 - ``COMMIT_DONE`` is 0 from a ``COMMIT`` write until the core has applied that
-  set, and 1 after it.
+  set, and 1 after it. After a reset it follows the set that the reset sends
+  to the core by itself (see Resets).
 - ``CORE_READY`` is 1 when the core is out of reset and has applied the
   committed set.
 - ``BIST_BUSY`` is 1 while a session runs.
 - ``BIST_DONE`` is 0 from a ``BIST_CTRL`` start write until that session has
   ended, so a status read never shows the result of an older session as new.
 - ``BIST_FAIL`` is the OR of ``BIST_RESULT``.
+- ``ACCESS_ERROR`` is 1 from the end of any access that completed with
+  ``apb_pslverr`` = 1, whatever its cause, until a read of ``STATUS``, which
+  returns it and clears it. It is an APB register, so ``presetn`` clears it,
+  and a core reset (``rst_n``) leaves it as it is. A controller that polls
+  ``STATUS`` clears the flag with every read, so check it in each value you
+  read. A held ``COMMIT`` write that a core reset ends with ``apb_pslverr`` =
+  1 sets the flag like any other refused access. An access that ``presetn``
+  cuts short never completes and does not set it.
 
-``STATUS``, ``BIST_RESULT`` and the four counters are copies of core registers.
+``STATUS`` bits 0 to 5, ``BIST_RESULT`` and the four counters are copies of
+core registers.
 A change in the core is seen over APB within 16 ``pclk`` cycles.
 
 ``BIST_RESULT`` bit assignment:
@@ -338,7 +363,10 @@ before a commit, then wait for ``COMMIT_DONE``.
 A ``COMMIT`` write while the previous commit is still being transferred is held
 (``apb_pready`` = 0) until that transfer has finished, and then starts the next
 one with the registers' values at that time. If the core enters reset while the
-write is held, the write completes with ``apb_pslverr`` = 1.
+write is held, the write completes with ``apb_pslverr`` = 1 and sets
+``ACCESS_ERROR``. It commits nothing, so after the reset the core receives the
+set whose transfer held the write, not the values that the registers held when
+the write was refused. Commit them again with a new ``COMMIT`` write.
 
 Memory BIST
 -----------
@@ -411,13 +439,36 @@ synchronizers pass the reset port through.
        runs to its end.
    * - Both
      - Both lengths
-     - Everything returns to reset. After both are released, the core applies
-       the reset-value set before ``in_ready`` rises.
+     - Everything returns to reset. In whichever order the two are asserted
+       and released, ``ACCESS_ERROR`` no longer shows an error from before
+       them. After both are released, the core applies the reset-value set
+       before ``in_ready`` rises.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 is 0 and ``apb_pready`` is 0 in their own domain's reset, and core-domain
 registers answer with ``apb_pslverr`` as above. The first access after a reset
-ends is served normally.
+ends is served normally, except that an access which starts less than four
+``pclk`` cycles after ``presetn`` rises can wait up to three cycles while the
+slave leaves its reset.
+
+``presetn`` ends an access at once. An access whose setup or access phase it
+cuts never completes, so its ``apb_pslverr`` is lost and it does not set
+``ACCESS_ERROR``, which the reset clears in any case.
+
+After either reset the APB domain sends the committed set to the core without a
+``COMMIT`` write. After ``presetn`` this is the reset-value set. ``COMMIT_DONE``
+reads 1 once the core has applied it, in every ``STATUS`` read whose setup phase
+ends 8 ``pclk`` cycles or more after the reset is released (the later one, if
+both were asserted).
+The transfer takes at most seven of these cycles: two in the reset
+synchronizer, one to start the transfer, less than one for the core's three
+``clk`` cycles, two in the acknowledge synchronizer and one to set the bit.
+Before the core has applied the set, ``COMMIT_DONE`` reads 0 if ``presetn`` was
+asserted. After ``rst_n`` alone it keeps the value it had when the reset began,
+so it can read 1 while the core is in reset and holds no set. Use
+``CORE_READY`` to see that the core has a set. A ``COMMIT`` write after the
+release starts a transfer of its own, and ``COMMIT_DONE`` then follows that
+write.
 
 Detector instance ports
 -----------------------

@@ -3,13 +3,18 @@
 RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4
 RELEASE ?= $(lastword $(RELEASES))
 
-# Release 1.0
+# Patches that release 2.0's RTL freeze folded into the sources, in release order
+# The sources hold release 2.0's RTL, bench, model and interface document. Release 1.0's copy takes these patches
+# out again, newest first, and every older release's copy applies its own to that copy (flow/eco_source.mk).
+FOLDED_PATCHES := eco/dropped_saturation.patch eco/access_error.patch eco/bench_reach.patch
+
+# Release 1.0, on its own copy of the sources
 release.1.0.detector := msdd_detector
 release.1.0.top := msdd_top
 release.1.0.levels := msdd_detector msdd_top
 release.1.0.patches :=
-release.1.0.source :=
-release.1.0.design :=
+release.1.0.source := build/release_1_0/src
+release.1.0.design := build/release_1_0/design.json
 
 # Release 1.1, the functional ECO on release 1.0's routed top
 release.1.1.detector := msdd_detector
@@ -89,8 +94,10 @@ RELEASE_SPARE_LEVELS := $(filter $(SPARE_LEVELS),$(RELEASE_LEVELS))
 # The top's sign-off configuration, which an older release may keep in a file of its own
 RELEASE_CONFIG := $(or $(release.$(RELEASE).config),signoff/$(RELEASE_TOP).toml)
 
+# Release that brought a level in: the first whose levels hold it
+level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).levels)),$(release))))
+
 # Copy that the release's top was built from, whose RTL the netlist checks read
-level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).detector) $(release.$(release).top)),$(release))))
 RELEASE_TOP_SOURCE := $(release.$(call level_release,$(RELEASE_TOP)).source)
 
 # Names that the shell checks read

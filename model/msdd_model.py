@@ -1,7 +1,7 @@
 # MSDD detector reference model
 
 import math
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 SYMBOL_RATE = 9600
 HYPOTHESES = 32
@@ -278,6 +278,41 @@ def detect(samples, config=DEFAULT_CONFIG, descriptor=0):
     return Result(winner, rerun.total, bits, words, runs, rerun)
 
 
+# West port framing and burst counters
+
+COUNTER_MAX = 0xFFFF
+
+
+@dataclass
+class WestPort:
+    open: bool = False
+    index: int = 0
+    dropped: int = 0
+    accepted: int = 0
+
+    def count_drops(self, count):
+        # Saturate, because a faulty sender can wrap the count between two reads
+        self.dropped = min(COUNTER_MAX, self.dropped + count)
+
+    def transfer(self, first, last):
+        drops = 0
+        if first:
+            drops = int(self.open) + int(last)
+            self.open = not last
+            self.index = 1
+        elif self.open:
+            if self.index == SYMBOLS - 1 and last:
+                self.open = False
+                self.accepted = (self.accepted + 1) & COUNTER_MAX
+            elif self.index == SYMBOLS - 1 or last:
+                self.open = False
+                drops = 1
+            else:
+                self.index += 1
+        self.count_drops(drops)
+        return drops
+
+
 # Sample words
 
 def pack_sample(sample):
@@ -314,3 +349,172 @@ def make_burst(rng, doppler_hz, amplitude, sigma, bits=None):
         q = amplitude * math.sin(angle) + rng.gauss(0, sigma)
         samples.append((clip16(i), clip16(q)))
     return samples, bits
+
+
+# APB register access rules and the ACCESS_ERROR flag
+
+BLOCK_ID = 0x4D53_4444
+COMMIT_DONE = 1 << 1
+ACCESS_ERROR = 1 << 6
+
+
+@dataclass(frozen=True)
+class Register:
+    name: str
+    access: str
+    core: bool
+
+
+# Core registers answer with an error while the core is in reset: the core side of COMMIT and BIST_CTRL
+# and the copies of BIST_RESULT and the counters. STATUS stays readable and shows CORE_READY = 0.
+REGISTERS = {
+    0x000: Register("ID", "RO", False),
+    0x004: Register("DOPPLER_BASE", "RW", False),
+    0x008: Register("DOPPLER_DELTA", "RW", False),
+    0x00C: Register("FORGET", "RW", False),
+    0x010: Register("COMMIT", "WO", True),
+    0x014: Register("STATUS", "RO", False),
+    0x018: Register("BIST_CTRL", "WO", True),
+    0x01C: Register("BIST_RESULT", "RO", True),
+    0x020: Register("DROPPED", "RO", True),
+    0x024: Register("DISCARDED", "RO", True),
+    0x028: Register("ACCEPTED", "RO", True),
+    0x02C: Register("SENT", "RO", True),
+}
+
+OFFSETS = {register.name: offset for offset, register in REGISTERS.items()}
+FIELD_MASKS = {"DOPPLER_BASE": 0xFFFF_FFFF, "DOPPLER_DELTA": 0xFFFF_FFFF, "FORGET": 0xFF}
+
+
+def configuration_values(config=DEFAULT_CONFIG):
+    return {"DOPPLER_BASE": config.base, "DOPPLER_DELTA": config.delta, "FORGET": config.forget}
+
+
+@dataclass
+class RegisterFile:
+    core_alive: bool = True
+    access_error: bool = False
+    commit_done: bool = False
+    values: dict = field(default_factory=configuration_values)
+    committed: dict = field(default_factory=configuration_values)
+    core_set: dict = field(default_factory=configuration_values)
+    core_ready: bool = False
+    sending: dict = None
+    resend: bool = True
+    held: bool = False
+    answer: tuple = None
+    commits: int = 0
+    bist_starts: int = 0
+
+    def refused(self, offset, write):
+        register = REGISTERS.get(offset)
+        if register is None:
+            return True
+        if register.access == ("RO" if write else "WO"):
+            return True
+        return register.core and not self.core_alive
+
+    # STATUS reads show COMMIT_DONE and ACCESS_ERROR alone, because the other bits are copies of core registers.
+    def read_value(self, name):
+        if name == "ID":
+            return BLOCK_ID
+        if name == "STATUS":
+            return (COMMIT_DONE if self.commit_done else 0) | (ACCESS_ERROR if self.access_error else 0)
+        return self.values.get(name, 0)
+
+    def commit(self):
+        self.committed = dict(self.values)
+        self.sending = dict(self.values)
+        self.resend = False
+        self.commit_done = False
+        self.commits += 1
+
+    # Setup phase: the slave answers at its end, except a COMMIT write while a set is crossing, which is held
+    def setup(self, offset, write, data=0):
+        register = REGISTERS.get(offset)
+        if (write and register is not None and register.name == "COMMIT" and data & 1 and self.sending is not None
+                and self.core_alive):
+            self.held = True
+            return
+        self.serve(offset, write, data)
+
+    def serve(self, offset, write, data):
+        if self.refused(offset, write):
+            self.answer = (True, 0)
+            return
+        name = REGISTERS[offset].name
+        value = 0
+        if write:
+            if name in FIELD_MASKS:
+                self.values[name] = data & FIELD_MASKS[name]
+            elif name == "COMMIT" and data & 1:
+                self.commit()
+            elif name == "BIST_CTRL" and data & 1:
+                self.bist_starts += 1
+        else:
+            value = self.read_value(name)
+            if name == "STATUS":
+                self.access_error = False
+        self.answer = (False, value)
+
+    # The edge that ends the access phase sets the flag on an error. None while held or after presetn.
+    def finish(self):
+        if self.held or self.answer is None:
+            return None
+        answer = self.answer
+        self.answer = None
+        if answer[0]:
+            self.access_error = True
+        return answer
+
+    # Return pslverr and the read data
+    def access(self, offset, write, data=0):
+        self.setup(offset, write, data)
+        return self.finish()
+
+    def read(self, offset):
+        return self.access(offset, False)
+
+    def write(self, offset, data):
+        return self.access(offset, True, data)[0]
+
+    # The core applies the set in flight, which after a reset is the committed set sent again
+    def apply(self):
+        if not self.core_alive:
+            return
+        if self.sending is None and self.resend:
+            self.sending = dict(self.committed)
+            self.resend = False
+        if self.sending is None:
+            return
+        self.core_set = self.sending
+        self.core_ready = True
+        self.sending = None
+        self.commit_done = True
+        if self.held:
+            self.held = False
+            self.commit()
+            self.answer = (False, 0)
+
+    # presetn: an access in progress is lost, and the committed set returns to its reset values
+    def apb_reset(self):
+        self.access_error = False
+        self.commit_done = False
+        self.values = configuration_values()
+        self.committed = configuration_values()
+        self.sending = None
+        self.resend = True
+        self.held = False
+        self.answer = None
+
+    # rst_n: a held COMMIT write ends with an error, and COMMIT_DONE keeps its value
+    def core_reset(self, asserted):
+        self.core_alive = not asserted
+        if asserted:
+            self.core_set = configuration_values()
+            self.core_ready = False
+            self.sending = None
+            self.resend = True
+            if self.held:
+                self.held = False
+                self.answer = (True, 0)

@@ -167,6 +167,7 @@ module msdd_top
     .read_data         (reg_read_data),
     .error             (reg_error),
     .wait_request      (reg_wait),
+    .response_error    (apb_pslverr),
     .doppler_base      (doppler_base),
     .doppler_delta     (doppler_delta),
     .forget            (forget),

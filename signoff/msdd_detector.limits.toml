@@ -28,7 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 
-# Outline, fixed at RTL freeze: 668.64 x 1,421.28 um, which places the instance at 62% utilization
+# Outline, fixed at each RTL freeze: release 1.0's 668.64 x 1,421.28 um (950,335 um2) was sized for 62% as
+# placed; release 1.4 routes it at 63.8% with spare cells. Release 2.0's is sized for 62% as routed, within this ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 950400
+max = 1020000

@@ -1,5 +1,6 @@
-include = ["signoff/msdd_detector.limits.toml", "signoff/msdd_detector.common.toml"]
-design = "designs/msdd_detector.json"
+include = ["signoff/msdd_detector.limits.toml", "signoff/msdd_detector.common.toml", "signoff/msdd_detector.release_1_0_bench.toml"]
+# Release 1.0's copy of the sources, whose detector RTL and top bench the release was signed off with
+design = "build/release_1_0/msdd_detector.json"
 
 # The lean detector: the same RTL synthesized at high effort, placed, routed and given spare cells anew
 [files]

@@ -82,10 +82,11 @@ figure = "latency_margin_cycles"
 value = "8192 / bench_engines + 2800 - bench_latency_cycles"
 min = 0
 
-# Outline, fixed at RTL freeze: 3,472.32 x 1,701.00 um, about twice as wide (west to east) as it is tall
+# Outline, fixed at each RTL freeze, about twice as wide (west to east) as it is tall: release 1.0's
+# 3,472.32 x 1,701.00 um (5,906,416 um2); release 2.0's grows with its taller detector, within this ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 5906500
+max = 6300000
 
 [[goal]]
 figure = "die_aspect_ratio"

@@ -1,5 +1,6 @@
 include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top.sources.toml", "signoff/msdd_top.common.toml"]
-design = "design.json"
+# Release 1.0's copy of the sources (flow/eco_source.mk): its RTL, bench and model are the top's.
+design = "build/release_1_0/design.json"
 
 [files]
 synth = "build/msdd_top/synth/msdd_top.v"
@@ -17,6 +18,6 @@ lib = { slow = "$detector_views/msdd_detector_slow.lib", typical = "$detector_vi
 # the array index bounds of every engine and result unit, in every run of the main bench
 [[extra_bench]]
 top = "msdd_tb"
-files = ["tb/msdd_tb_pkg.sv", "tb/msdd_macro_guard.sv", "tb/msdd_detector_probe.sv", "tb/msdd_index_checker.sv", "tb/msdd_tb.sv"]
-inc = ["tb"]
+files = ["build/release_1_0/src/tb/msdd_tb_pkg.sv", "build/release_1_0/src/tb/msdd_macro_guard.sv", "build/release_1_0/src/tb/msdd_detector_probe.sv", "build/release_1_0/src/tb/msdd_index_checker.sv", "build/release_1_0/src/tb/msdd_tb.sv"]
+inc = ["build/release_1_0/src/tb"]
 plusargs = ["+test=workload +inside", "+test=uncontended +inside", "+test=doppler +inside", "+test=config +inside", "+test=framing +inside", "+test=bist +inside", "+test=bist_traffic +inside", "+test=bist_grant +inside", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+11", "+test=resets_commit +inside +verilator+rand+reset+2 +verilator+seed+23", "+test=resets +inside +verilator+rand+reset+2 +verilator+seed+5"]

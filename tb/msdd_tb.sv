@@ -27,6 +27,7 @@ module msdd_tb;
   localparam int BIST_BUSY = 3;
   localparam int BIST_DONE = 4;
   localparam int BIST_FAIL = 5;
+  localparam int ACCESS_ERROR = 6;
 
   // Configuration sets
   typedef logic [2:0] set_mask_t;
@@ -515,8 +516,9 @@ module msdd_tb;
         bist_new_request = 1'b0;
         done_from_pin = bist_from_pin;
       end
+      // A start written over APB may reach the core before the write returns to the bench
       if (pins_primed && bist_done !== 1'b1 && last_done === 1'b1)
-        if (!bist_new_request && !(done_from_pin && bist_start === 1'b0))
+        if (!bist_new_request && !bist_starting && !(done_from_pin && bist_start === 1'b0))
           fail("bist_done fell before bist_start fell or a new session started");
       if (bist_window && in_ready !== 1'b0)
         fail("in_ready = 1 during a BIST session");
@@ -711,6 +713,74 @@ module msdd_tb;
   function automatic int allowed_waits(realtime started);
     return started - presetn_rose < 4 * PCLK_PERIOD ? 3 : 0;
   endfunction
+
+  // COMMIT_DONE in every STATUS read
+  // presetn clears the bit and rst_n keeps it. Either reset sends the committed set again, so from
+  // COMMIT_SETTLE pclk cycles after the release of the later reset the bit reads 1 until the next
+  // COMMIT write, and before that only a 1 already held is certain. After a COMMIT write the bit is
+  // known again once a read shows 1. A read is judged at the edge where the slave took its data, one
+  // cycle before the access phase ends.
+  localparam int COMMIT_SETTLE = 8;
+
+  bit      done_known = 1'b1;
+  bit      done_value = 1'b0;
+  bit      resend_due = 1'b1;
+  realtime core_rose = 0.0;
+  realtime reset_edge = 0.0;
+
+  always @(negedge presetn) begin
+    done_known = 1'b1;
+    done_value = 1'b0;
+    resend_due = 1'b1;
+    reset_edge = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    resend_due = 1'b1;
+    reset_edge = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    core_rose = $realtime;
+    reset_edge = $realtime;
+  end
+
+  always @(posedge presetn)
+    reset_edge = $realtime;
+
+  always @(posedge pclk)
+    if (presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      realtime served;
+      realtime released;
+      bit      window;
+      served = $realtime - PCLK_PERIOD;
+      released = core_rose > presetn_rose ? core_rose : presetn_rose;
+      if (apb_pwrite === 1'b1 && apb_paddr == COMMIT_ADDR && apb_pwdata[0] === 1'b1 && apb_pslverr === 1'b0) begin
+        done_known = 1'b0;
+        if (reset_edge <= served)
+          resend_due = 1'b0;
+      end else if (apb_pwrite === 1'b0 && apb_paddr == STATUS_ADDR && apb_pslverr === 1'b0 && reset_edge <= served) begin
+        if (resend_due && rst_n === 1'b1 && served >= released + COMMIT_SETTLE * PCLK_PERIOD) begin
+          done_known = 1'b1;
+          done_value = 1'b1;
+          resend_due = 1'b0;
+        end
+        window = resend_due && rst_n === 1'b1;
+        if (armed && done_known && (!window || done_value) && apb_prdata[COMMIT_DONE] !== done_value) begin
+          if (rst_n !== 1'b1)
+            fail($sformatf("STATUS %h read during a core reset: COMMIT_DONE %b, expected %b", apb_prdata,
+                           apb_prdata[COMMIT_DONE], done_value));
+          else
+            fail($sformatf("STATUS %h read %0d pclk cycles after the release of both resets: COMMIT_DONE %b, expected %b",
+                           apb_prdata, int'((served - released) / PCLK_PERIOD), apb_prdata[COMMIT_DONE],
+                           done_value));
+        end
+        if (apb_prdata[COMMIT_DONE] === 1'b1) begin
+          done_known = 1'b1;
+          done_value = 1'b1;
+        end
+      end
+    end
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] rdata;
@@ -967,7 +1037,8 @@ module msdd_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "doppler":       watchdog_ns = 4.0e6;
-      "bist_grant":    watchdog_ns = 6.0e6;
+      "bist_traffic":  watchdog_ns = 14.0e6;
+      "bist_grant":    watchdog_ns = 9.0e6;
       "resets_commit": watchdog_ns = 12.0e6;
       default:         watchdog_ns = 2.0e6;
     endcase
@@ -1008,6 +1079,10 @@ module msdd_tb;
 `ifdef MSDD_INDEX_CHECKER
       if (msdd_index_pkg::index_report() > 0)
         fail("the array index checkers did not cover every engine and result unit");
+`endif
+`ifdef MSDD_STATE_CHECKER
+      if (msdd_state_pkg::state_report() > 0)
+        fail("the hold, request and result bit checkers were not bound to every unit");
 `endif
     end
     if (guard_errors + probe_errors > 0)

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 inside=${INSIDE:-0}
 if [ "$inside" = 1 ]; then
   build_dir=${BUILD_DIR:-build/tb/inside}
-  bound="tb/msdd_macro_guard.sv tb/msdd_detector_probe.sv tb/msdd_index_checker.sv"
+  bound="tb/msdd_macro_guard.sv tb/msdd_detector_probe.sv tb/msdd_index_checker.sv tb/msdd_state_checker.sv"
   run_list=tb/runs_inside.txt
 else
   build_dir=${BUILD_DIR:-build/tb/verilator}

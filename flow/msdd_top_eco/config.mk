@@ -4,8 +4,7 @@
 include flow/msdd_top/config.mk
 
 # Sources
-# The patches of eco/ are applied to a copy of the sources, which synthesis and the bench read.
-RTL_FILES := $(ECO_SOURCE)/rtl/msdd_pkg.sv $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# Release 1.1's copy of the sources (release 1.0's with the first patch of eco/), which synthesis and the bench read
 CONSTRAINTS_LEVEL := msdd_top
 
 # Start
