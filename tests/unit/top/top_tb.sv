@@ -324,16 +324,16 @@ module top_tb;
     expect_read(DELTA, 32'h8765_4321);
     expect_read(FORGET, 32'h0000_003C);
 
-    // Writes to read-only registers are ignored without an error
-    expect_write(ID, 32'hFFFF_FFFF);
-    expect_write(STATUS, 32'hFFFF_FFFF);
-    expect_write(SENT, 32'hFFFF_FFFF);
+    // Writes to read-only registers are refused: they answer with an error and change nothing
+    expect_write(ID, 32'hFFFF_FFFF, 1'b1);
+    expect_write(STATUS, 32'hFFFF_FFFF, 1'b1);
+    expect_write(SENT, 32'hFFFF_FFFF, 1'b1);
     expect_read(ID, 32'h4D53_4444);
     expect_read(SENT, 32'd0);
 
-    // Write-only registers read 0
-    expect_read(COMMIT, 32'd0);
-    expect_read(BIST_CTRL, 32'd0);
+    // Reads of write-only registers are refused: they answer with an error and read 0
+    expect_read(COMMIT, 32'd0, 1'b1);
+    expect_read(BIST_CTRL, 32'd0, 1'b1);
 
     // Unknown offsets
     expect_read(12'h030, 32'd0, 1'b1);
