@@ -69,6 +69,67 @@ wires that run north and south past the SRAM stack, so the column grew to
 600 um and the SRAM stack moved 15 um off the west core edge. The ratio moved
 from 2.00 to 2.04, which is within the 5% that the specification allows.
 
+Release 2.0's outline
+---------------------
+
+Release 1.0's outline was sized at its RTL freeze for 62.4% as placed, before
+scan replacement, and left no room for what the flow adds after that: scan
+flops, the clock tree, repair buffers and spare cells. Release 1.4 recovered
+what area it could inside it and still routes the detector at 63.8% with its
+spare cells and 62.9% without (``runs/area_recovery.rst``). Release 2.0 sizes
+the detector for the specification's 62% as routed, with spare cells counted,
+from release 1.4's measured routed area. The detector's RTL does not change at
+release 2.0, so these figures stand for the new level too. This section was
+written before the first layout run on the new outline.
+
+.. list-table:: Release 1.4's lean detector, the basis of the derivation
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - um2
+   * - synthesized standard cells (at high effort)
+     - 373,363
+   * - routed standard cells with spare cells
+     - 466,883 (x 1.250 of synthesis)
+   * - routed standard cells without spare cells
+     - 459,241 (x 1.230)
+   * - SRAMs
+     - 127,104
+
+The width stays at release 1.x's 668.64 um (core 659.04 um, 1,373 sites), so
+that the SRAM stack, the lane east of it, the south pins that face the bus
+stages and the top's columns keep their places. Only the height changes:
+
+- At 62.0%, the core needs (466,883 + 127,104) / 0.620 = 958,044 um2 at
+  least, which is 1,453.7 um of core height: 385 rows of 3.78 um.
+- The plan takes a margin of one point, and aims at 61.0% with spare cells:
+  593,987 / 0.610 = 973,749 um2, 1,477.5 um, so 391 rows (1,477.98 um). The
+  margin covers the spread between release 1.4's routed attempts (its second
+  and third differed by 5,993 um2, 0.6 points at this core), the spare
+  modules that a taller core may need to keep every register within reach
+  (294 um2 each), and repair buffers on the longer wires of a larger core.
+- Core: 659.04 x 1,477.98 um = 974,047 um2, predicted at 61.0% with spare
+  cells and 60.2% without, from release 1.4's routed cell area.
+- Die: 668.64 x 1,485.54 um = 993,292 um2, against the ceiling of 1,020,000.
+
+The top keeps release 1.x's width of 3,472.32 um, its queue column, its 36 um
+channels and collector strip, and its south and north strips of 120 and
+151.2 um. It grows by the detector's 64.26 um of extra height:
+
+- Die: 3,472.32 x 1,765.26 um = 6,129,505 um2, against the ceiling of
+  6,300,000, at a ratio of 1.967 : 1 (1.9 to 2.1 allowed).
+- Core: x 4.80 to 3,467.52, y 3.78 to 1,761.48 um; the instance row runs from
+  y = 124.74 to 1,610.28 um and the north strip above it to 1,761.48 um.
+- The edges keep their ports and spans (section Top): the west pins below
+  the queue SRAMs, the east outputs along the whole edge, APB and test pins on
+  the north edge.
+
+The detector is first routed on this outline as ``msdd_detector_r2`` before
+the RTL freeze, and the outline is fixed from that run
+(``runs/release_2_0.rst``). If 62% is missed on the routed layout after three
+attempts, the best figure stays in ``signoff/pending`` with what limits it.
+
 Detector
 --------
 
