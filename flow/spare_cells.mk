@@ -30,7 +30,7 @@ spare-plan: $(SPARE_PLAN)
 # Spare cells placed and their tie nets routed in a scratch copy
 # At the top the stamp also holds the spare detector's views, which the later stages time the top with.
 $(STAMPS)/spares.sha: $(RELEASED_DB) $(SPARE_PLAN) $(BLOCK_VIEWS) FORCE
-	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scratch_routes.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS))
+	$(call stamp,$(RELEASED_DB) $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scratch_routes.tcl $(BLOCK_VIEWS),$(FLOW_SETTINGS) $(SPARE_ROUTING_LAYERS) $(SPARE_VIA_ROOM))
 
 $(BUILD)/8_spares.odb: $(STAMPS)/spares.sha
 	$(call run_stage,spares,SPARE_PLAN=$(SPARE_PLAN) SPARE_ROUTES=$(SPARE_ROUTES),$(RELEASED_DB))

@@ -84,7 +84,13 @@ foreach area $spare_keepout {
 # Keep the new cells clear of released Metal1 wiring, so that no released wire has to move
 set clearance [expr {round(0.3 * $dbu)}]
 # Metal2 is grown by half a via's landing and the Metal2 spacing, so that a via may stand wherever a pin stays clear.
-set via_room [expr {round(0.35 * $dbu)}]
+# A level may grow it further (SPARE_VIA_ROOM, um), so that a pin's free track also stands clear of the wires
+# beside it.
+set via_room_um 0.35
+if {[info exists ::env(SPARE_VIA_ROOM)] && $::env(SPARE_VIA_ROOM) ne ""} {
+  set via_room_um $::env(SPARE_VIA_ROOM)
+}
+set via_room [expr {round($via_room_um * $dbu)}]
 set metal1 [[$db getTech] findLayer Metal1]
 set metal2 [[$db getTech] findLayer Metal2]
 foreach entry $rows {
