@@ -24,6 +24,7 @@ export PORT_HOLD_MARGIN :=
 SYNTH_EFFORT :=
 FINAL_EXTRA_INPUTS :=
 export FINAL_DEF_NOTE :=
+export SPARE_VIA_ROOM :=
 PLACE_CORNERS :=
 TREE_CORNERS := slow fast
 
@@ -305,7 +306,7 @@ else ifeq ($(LEVEL),msdd_top_metal_eco)
 include flow/metal_eco.mk
 else ifeq ($(LEVEL),msdd_top_lean)
 include flow/top_lean.mk
-else ifneq ($(filter %_spares msdd_detector_lean,$(LEVEL)),)
+else ifneq ($(filter $(SPARE_STAGE_LEVELS),$(LEVEL)),)
 include flow/spare_cells.mk
 else
 $(STAMPS)/eco.sha: $(BUILD)/8_route.odb FORCE
@@ -372,7 +373,7 @@ $(BUILD)/images/route.png: $(BUILD)/final.odb $(FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	DEF_FILE=$(BUILD)/final.def IMAGE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(VIEWER_RUN) -log $(LOGS)/image_route.log $(FLOW_DIR)/image.tcl > /dev/null
 
-image: $(if $(filter msdd_top_eco msdd_top_metal_eco %_spares msdd_detector_lean msdd_top_lean,$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
+image: $(if $(filter msdd_top_eco msdd_top_metal_eco msdd_top_lean $(SPARE_STAGE_LEVELS),$(LEVEL)),,$(BUILD)/images/place.png) $(BUILD)/images/route.png
 
 # The documents' picture of the routed level, drawn from the layout already built, at a scale that fits a page
 DOC_IMAGE_RESOLUTION.msdd_top := 3.7
@@ -382,6 +383,8 @@ DOC_IMAGE_RESOLUTION.msdd_detector_spares := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_metal_eco := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_lean := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_lean := 3.7
+DOC_IMAGE_RESOLUTION.msdd_detector_r2 := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_r2 := 3.7
 # Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
 # A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
 IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)

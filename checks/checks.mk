@@ -70,34 +70,36 @@ check-netlists:
 	exit $$status
 
 # Supply feed points of the top, for the sign-off command's IR check
-# The committed file must match the routed top's TopMetal2 stripes. Every later top keeps release 1.0's grid, so
-# all tops share the one committed file.
+# The committed file of the release's outline must match the routed top's TopMetal2 stripes. Releases 1.0 to 1.4
+# keep release 1.0's grid and share signoff/msdd_top.sources.toml; release 2.0's taller top has its own list.
 .PHONY: power-sources check-power-sources check-power-sources-selftest
 POWER_DEF ?= build/$(RELEASE_TOP)/final.def
 
 power-sources:
-	python3 flow/power_sources.py build/$(RELEASE_TOP)/final.def signoff/msdd_top.sources.toml
+	python3 flow/power_sources.py build/$(RELEASE_TOP)/final.def $(RELEASE_POWER_SOURCES)
 
 check-power-sources:
 	@mkdir -p build/checks
-	@echo "power sources: $(POWER_DEF) against signoff/msdd_top.sources.toml"
-	@python3 flow/power_sources.py $(POWER_DEF) build/checks/msdd_top.sources.toml && \
-	if cmp -s build/checks/msdd_top.sources.toml signoff/msdd_top.sources.toml; then \
+	@echo "power sources: $(POWER_DEF) against $(RELEASE_POWER_SOURCES)"
+	@python3 flow/power_sources.py $(POWER_DEF) build/checks/$(notdir $(RELEASE_POWER_SOURCES)) && \
+	if cmp -s build/checks/$(notdir $(RELEASE_POWER_SOURCES)) $(RELEASE_POWER_SOURCES); then \
 	  echo "POWER SOURCES PASS"; \
 	else \
-	  diff signoff/msdd_top.sources.toml build/checks/msdd_top.sources.toml | head -10; \
-	  echo "POWER SOURCES FAIL: signoff/msdd_top.sources.toml differs from $(POWER_DEF), run make power-sources"; exit 1; \
+	  diff $(RELEASE_POWER_SOURCES) build/checks/$(notdir $(RELEASE_POWER_SOURCES)) | head -10; \
+	  echo "POWER SOURCES FAIL: $(RELEASE_POWER_SOURCES) differs from $(POWER_DEF), run make power-sources"; exit 1; \
 	fi
 
-# It must fail on a routed top that has lost one VDD stripe.
+# It must fail on a routed top that has lost one VDD stripe, with one stripe fewer than the committed list holds.
 check-power-sources-selftest:
 	@mkdir -p build/checks
 	@test -f build/$(RELEASE_TOP)/final.def || { echo "power sources self-test: no build/$(RELEASE_TOP)/final.def"; exit 1; }
 	@awk '/TopMetal2 5000 \+ SHAPE STRIPE/ && !done && net == "VDD" { done = 1; next } /^ *- VDD/ { net = "VDD" } { print }' \
 	  build/$(RELEASE_TOP)/final.def > build/checks/power_sources_bad.def
-	@if $(MAKE) --no-print-directory check-power-sources POWER_DEF=build/checks/power_sources_bad.def \
+	@stripes=$$(awk '/^sources.VDD/ { on = 1; next } /^\]/ { on = 0 } on && /TopMetal2/ { n++ } END { print n / 2 - 1 }' \
+	  $(RELEASE_POWER_SOURCES)); \
+	if $(MAKE) --no-print-directory check-power-sources POWER_DEF=build/checks/power_sources_bad.def \
 	  > build/checks/power_sources_selftest.log 2>&1; then \
 	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: passed on a missing stripe"; exit 1; \
-	elif ! grep -q "VDD, 41 stripes" build/checks/power_sources_selftest.log; then \
-	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: failed, but not on the missing stripe"; exit 1; \
+	elif ! grep -q "VDD, $$stripes stripes" build/checks/power_sources_selftest.log; then \
+	  cat build/checks/power_sources_selftest.log; echo "power sources self-test: failed, but not on the missing stripe ($$stripes VDD stripes expected)"; exit 1; \
 	else echo "power sources self-test: failed on the missing stripe, as it must"; fi

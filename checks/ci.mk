@@ -2,17 +2,18 @@
 
 SIGNOFF := signoff
 CI_DIR := build/ci
-# Every level of the newest release, which holds all levels in build order
-CI_LEVELS := $(release.$(lastword $(RELEASES)).levels)
+# Every level of releases 1.0 to 1.4, which release 1.4 holds in build order, then release 2.0's
+CI_LEVELS := $(release.1.4.levels) $(release.2.0.levels)
 CI_EARLY_LEVELS := $(release.1.0.levels)
 # The lean top's netlist is the metal ECO top's, byte for byte, so that level's proof covers it.
 CI_EQUIV_LEVELS := $(filter-out msdd_top_lean,$(CI_LEVELS))
 # The spare stage changes no function, so the configurations of the levels it was built on cover the spare levels.
-# The lean detector has the detector's RTL and bench, and the lean top is the release top, whose function checks
-# run in two halves below. Release 1.1's ECO is left to make signoff: its sources are a frozen patch, the metal
-# ECO's copy carries that patch too, and a third top's mutants would take CI past its 30 minutes.
+# The function checks of release 2.0's detector and top run in halves below. Release 1.0's detector and top,
+# release 1.1's ECO and release 1.3.1's bench are left to make signoff with RELEASE set: their sources are
+# release 1.0's and frozen patches on it, and with release 2.0's longer bench their checks would take CI past its
+# 30 minutes (checks/ci.rst).
 FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares msdd_detector_lean_base msdd_detector_lean \
-  msdd_top_lean,$(CI_LEVELS))
+  msdd_top_lean msdd_detector_r2_base msdd_top_r2_base,$(CI_LEVELS))
 CI_FUNCTION_LEVELS := $(filter-out msdd_top_eco,$(FUNCTION_LEVELS))
 
 # Lanes
@@ -23,12 +24,13 @@ ifndef CI_LANE_THREADS
 CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
 endif
 ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco flow-detector-lean \
-  flow-top-lean ci-equiv ci-early \
+  flow-top-lean flow-detector-r2-base flow-detector-r2 flow-top-r2-base flow-top-r2 ci-equiv ci-early \
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
-ci.lane.detector := ci-function-msdd_detector ci-top-coverage
-ci.lane.top := ci-function-msdd_top
-ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-index-selftest check-index-proof check-index-proof-selftest \
-  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
+ci.lane.detector := ci-detector-mutants
+ci.lane.top := ci-top-coverage ci-detector-coverage
+ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-index-selftest check-index-proof \
+  check-index-proof-selftest check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest \
+  ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
 # Flows, and the make arguments of each step that is not a target of its own name
@@ -41,6 +43,11 @@ ci.make.flow-metal-eco := -k LEVEL=msdd_top_metal_eco all route-check-selftest c
 ci.make.flow-detector-lean := -k LEVEL=msdd_detector_lean all route-check-selftest check-spares check-spares-selftest \
   check-abstract check-abstract-selftest check-utilization-selftest area-table
 ci.make.flow-top-lean := -k LEVEL=msdd_top_lean all check-spares
+ci.make.flow-detector-r2-base := -k LEVEL=msdd_detector_r2_base all check-selftest route-check-selftest
+ci.make.flow-detector-r2 := -k LEVEL=msdd_detector_r2 all route-check-selftest check-spares check-spares-selftest \
+  area-table
+ci.make.flow-top-r2-base := -k LEVEL=msdd_top_r2_base all check-selftest route-check-selftest
+ci.make.flow-top-r2 := -k LEVEL=msdd_top_r2 all route-check-selftest check-spares check-spares-selftest
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
@@ -123,19 +130,24 @@ $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$* 2>&1 | tee $(CI_DIR)/signoff/$*.log
 
-# The release top's function checks in two halves
-# Release 1.3.1's bench took the whole check past 30 minutes in one lane, so the mutants run in the sources lane
-# and the bench and coverage in the detector lane once its own check has ended. Neither waits for the layout lane,
-# because release 1.3.1's copy of the sources is written by no flow.
-ci.top.mutants := design,mutants
-ci.top.coverage := lock,design,bench,coverage
+# The release's function checks in halves
+# Release 2.0's bench roughly doubles release 1.0's, so each level's check runs as its mutants and as its bench and
+# coverage, in different lanes. Neither waits for the layout lane: the sources are the repository's.
+ci.half.mutants := design,mutants
+ci.half.coverage := lock,design,bench,coverage
 
-.PHONY: ci-top-mutants ci-top-coverage
+.PHONY: ci-top-mutants ci-top-coverage ci-detector-mutants ci-detector-coverage
 ci-top-mutants ci-top-coverage: ci-top-%:
 	@mkdir -p $(CI_DIR)/signoff
 	@$(MAKE) --no-print-directory release-source
-	@$(SIGNOFF) run $(RELEASE_CONFIG) --only $(ci.top.$*) -j $(THREADS) \
+	@$(SIGNOFF) run $(RELEASE_CONFIG) --only $(ci.half.$*) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$(RELEASE_TOP)_$* 2>&1 | tee $(CI_DIR)/signoff/$(RELEASE_TOP)_$*.log
+
+ci-detector-mutants ci-detector-coverage: ci-detector-%:
+	@mkdir -p $(CI_DIR)/signoff
+	@$(MAKE) --no-print-directory release-source
+	@$(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml --only $(ci.half.$*) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/$(RELEASE_DETECTOR)_$* 2>&1 | tee $(CI_DIR)/signoff/$(RELEASE_DETECTOR)_$*.log
 
 # Placed DEF for the early sign-off run
 $(BUILD)/placed.def: $(BUILD)/5_place.odb $(FLOW_DIR)/write_def.tcl

@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4
+RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0
 RELEASE ?= $(lastword $(RELEASES))
 
 # Patches that release 2.0's RTL freeze folded into the sources, in release order
@@ -61,6 +61,17 @@ release.1.4.design := $(release.1.3.1.design)
 # Release 1.4 reads release 1.3.1's copy of the sources, which that release's writer makes.
 release.1.4.source_from := 1.3.1
 
+# Release 2.0, a derivative at a new RTL freeze: the sources with the released patches folded in, on a taller
+# outline that sizes the detector for 62% as routed (doc/floorplan.rst, section Release 2.0's outline)
+release.2.0.detector := msdd_detector_r2
+release.2.0.top := msdd_top_r2
+release.2.0.levels := msdd_detector_r2_base msdd_detector_r2 msdd_top_r2_base msdd_top_r2
+release.2.0.patches :=
+release.2.0.source :=
+release.2.0.design :=
+# Supply feed points of release 2.0's taller top; the older tops share release 1.0's grid and list
+release.2.0.power_sources := signoff/msdd_top_r2.sources.toml
+
 # Levels that each level is built from
 level.msdd_detector.from :=
 level.msdd_top.from := msdd_detector
@@ -71,11 +82,19 @@ level.msdd_top_metal_eco.from := msdd_top_spares msdd_detector_spares
 level.msdd_detector_lean_base.from := msdd_detector_spares
 level.msdd_detector_lean.from := msdd_detector_lean_base
 level.msdd_top_lean.from := msdd_top_metal_eco msdd_detector_lean
+level.msdd_detector_r2_base.from :=
+level.msdd_detector_r2.from := msdd_detector_r2_base
+level.msdd_top_r2_base.from := msdd_detector_r2
+level.msdd_top_r2.from := msdd_top_r2_base msdd_detector_r2
 
 # Detectors, tops and the levels that carry spare cells
 DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
-TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)))
-SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco msdd_detector_lean msdd_top_lean
+# Release 2.0's top before its spare cells is a top too: it is laid out around the detector's views.
+TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)) msdd_top_r2_base)
+SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco msdd_detector_lean msdd_top_lean msdd_detector_r2 \
+  msdd_top_r2
+# Levels whose stage after routing adds spare cells to a routed level below them
+SPARE_STAGE_LEVELS := msdd_detector_spares msdd_top_spares msdd_detector_lean msdd_detector_r2 msdd_top_r2
 
 # Release that is signed off, checked and handed off
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
@@ -93,6 +112,8 @@ RELEASE_DESIGN := $(release.$(RELEASE).design)
 RELEASE_SPARE_LEVELS := $(filter $(SPARE_LEVELS),$(RELEASE_LEVELS))
 # The top's sign-off configuration, which an older release may keep in a file of its own
 RELEASE_CONFIG := $(or $(release.$(RELEASE).config),signoff/$(RELEASE_TOP).toml)
+# The top's supply feed points, one list for each outline
+RELEASE_POWER_SOURCES := $(or $(release.$(RELEASE).power_sources),signoff/msdd_top.sources.toml)
 
 # Release that brought a level in: the first whose levels hold it
 level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).levels)),$(release))))

@@ -5,7 +5,7 @@ VIEW_LEVELS := msdd_detector msdd_top
 view_source = $(if $(filter msdd_top,$(1)),$(RELEASE_TOP),$(RELEASE_DETECTOR))
 # A release with spare levels also hands off a map of the spare cells of each level.
 VIEW_SPARES := $(if $(RELEASE_SPARE_LEVELS),yes)
-# The interface document as of the release: the repository's for release 1.0, the release's patched copy after it.
+# The interface document as of the release: the release's copy of the sources before release 2.0, the repository's from it.
 VIEW_INTERFACE := $(if $(RELEASE_SOURCE),$(RELEASE_SOURCE)/doc/interface.rst,doc/interface.rst)
 VIEWS := build/views
 VIEWS_WORK := build/views_work
@@ -63,6 +63,8 @@ VIEW_BLOCK_STAMP.msdd_top_spares := build/msdd_top_spares/stamps/spares.sha
 VIEW_BLOCK_STAMP.msdd_top_metal_eco := build/msdd_top_spares/stamps/spares.sha
 # The lean top is held to its own stage's stamp, which holds the lean detector's views.
 VIEW_BLOCK_STAMP.msdd_top_lean := build/msdd_top_lean/stamps/keep.sha
+# Release 2.0's top is held to its spare stage's stamp, which holds release 2.0's detector views.
+VIEW_BLOCK_STAMP.msdd_top_r2 := build/msdd_top_r2/stamps/spares.sha
 VIEW_BLOCK_STAMP := $(VIEW_BLOCK_STAMP.$(RELEASE_TOP))
 VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \
