@@ -26,11 +26,10 @@ endif
 ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-spares flow-metal-eco flow-detector-lean \
   flow-top-lean flow-detector-r2-base flow-detector-r2 flow-top-r2-base flow-top-r2 ci-equiv ci-early \
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
-ci.lane.detector := ci-detector-mutants
+ci.lane.detector := ci-detector-mutants check-index-selftest check-index-proof check-index-proof-selftest
 ci.lane.top := ci-top-coverage ci-detector-coverage
-ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-index-selftest check-index-proof \
-  check-index-proof-selftest check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest \
-  ci-top-mutants
+ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-signoff-summary-selftest \
+  check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
 # Flows, and the make arguments of each step that is not a target of its own name
