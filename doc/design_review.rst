@@ -159,7 +159,7 @@ Changes after release 1.0
 -------------------------
 
 Each change after release 1.0 is a scripted edit of the released routed
-layouts, except release 1.3.1, which changes the bench, the model and the interface document alone (see *ECO on the released top*, *Spare cells for metal-only
+layouts, except release 1.3.1, which changes the bench, the model and the interface document alone, and release 2.0, which lays both levels out afresh (see *ECO on the released top*, *Spare cells for metal-only
 fixes* and *Refused accesses by a metal-only fix* in :doc:`integration`). The run named in the last column is the
 release run of the change.
 
@@ -246,3 +246,29 @@ release run of the change.
        row in ``signoff/pending``), ``make check-abstract``, and the sign-off
        of both release 1.4 levels in the release 1.4 run
        (``runs/area_recovery.rst``, ``runs/release_1_4.rst``)
+   * - E6
+     - The detector still holds 63.8% of release 1.0's outline with its spare
+       cells: the outline was sized for 62.4% as placed, before scan, the
+       tree, repair and spare cells. And the repository's RTL, bench, model
+       and interface document are release 1.0's, with the function that
+       ships only in the patches of ``eco/``.
+     - Medium
+     - Release 2.0, a derivative at a new RTL freeze: the three patches folded
+       into the sources, release 1.0's sources kept as a copy generated from
+       them and held to release 1.0's sums, and a taller outline sized from
+       release 1.4's routed area for 61% (``doc/floorplan.rst``), on which
+       the detector and the top are laid out afresh.
+     - Review cases of the plan, each with what covers it: (1) the fold
+       lands only with the older releases' sources, since a folded ``rtl/``
+       fails release 1.0's forward patch and ``msdd_top`` would synthesize
+       the folded top: CI at the fold's state and ``make signoff
+       RELEASE=1.4`` with release 1.4's layouts byte for byte, on the fold's
+       state and again in the release 2.0 run; (2) CI time grows with the
+       folded bench: CI's timing on the fold's state and on the release
+       (``checks/ci.rst``); (3) the top's spare area cannot meet 1 to 2% at
+       a 200 um reach: the spare check's reach and the stated area, 3.92%
+       for 33 modules; (4) a missed 62% needs a way out: the trial route
+       before the freeze met it on the first run (61.1%); (5) one supply
+       feed list cannot serve two top outlines: ``make check-power-sources``
+       and IR at both releases, each against its own list
+       (``runs/release_2_0.rst``)

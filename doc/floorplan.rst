@@ -34,6 +34,16 @@ Outlines
      - 3462.72 x 1693.44
      - 2.04 : 1
      - 0.752 (0.215 + 4.197 over 5.864 mm2)
+   * - ``msdd_detector_r2`` (release 2.0)
+     - 668.64 x 1485.54
+     - 659.04 x 1477.98
+     - 1 : 2.22
+     - 0.611 routed, spare cells counted (0.468 + 0.127 over 0.974 mm2)
+   * - ``msdd_top_r2`` (release 2.0)
+     - 3472.32 x 1765.26
+     - 3462.72 x 1757.70
+     - 1.97 : 1
+     - 0.759 routed (0.248 + 4.369 over 6.086 mm2)
 
 Release 1.4's lean detector, ``msdd_detector_lean``, keeps this outline, core,
 the macros' places and every pin, and was placed and routed again to take
@@ -129,6 +139,15 @@ The detector is first routed on this outline as ``msdd_detector_r2`` before
 the RTL freeze, and the outline is fixed from that run
 (``runs/release_2_0.rst``). If 62% is missed on the routed layout after three
 attempts, the best figure stays in ``signoff/pending`` with what limits it.
+
+The first route at commit ``37e6b29`` met the bar, and the outline was fixed
+from it: the floorplan check reads 61.1% with spare cells ((467,738 +
+127,104) / 974,048 um2) on the routed ``msdd_detector_r2``, and 60.1% without
+its 31 spare modules (9,112 um2). Synthesis gave 373,093 um2 of cells, and
+routing grew them by a factor of 1.254 with spare cells, against 1.250 in
+release 1.4; the spare plan took five modules more than release 1.4's 26 to
+reach every register of the taller core. ``make area-table
+LEVEL=msdd_detector_r2`` gives the area by class.
 
 Detector
 --------
@@ -290,7 +309,8 @@ holds the routed level to its constraints, macros, supplies, wiring and slack.
      - ``msdd_detector``
      - ``msdd_top``
    * - placed utilization
-     - 0.55 to 0.72 (lean detector: 0.62 at most, routed, spare cells counted)
+     - 0.55 to 0.72 (lean detector and release 2.0's: 0.62 at most, routed,
+       spare cells counted)
      - 0.70 to 0.86
    * - cells inside an SRAM halo
      - none
@@ -369,37 +389,58 @@ and at the top they stand only in the top's own regions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 24 16 16 16 14 14
 
    * - Figure
      - ``msdd_detector``
      - ``msdd_top``
      - ``msdd_detector_lean``
+     - ``msdd_detector_r2``
+     - ``msdd_top_r2``
    * - registers
      - 3,639
      - 2,310
      - 3,639
+     - 3,639
+     - 2,311
    * - modules (cells)
      - 28 (588)
      - 32 (672)
      - 26 (546)
+     - 31 (651)
+     - 33 (693)
    * - tie nets
      - 168
      - 192
      - 156
+     - 186
+     - 198
    * - spare area
      - 8,230 um2, 1.72%
      - 9,406 um2, 3.79%
      - 7,642 um2, 1.64%
+     - 9,112 um2, 1.95%
+     - 9,699 um2, 3.92%
    * - farthest register from a module centre
      - 179.6 um
      - 184.6 um
      - 185.5 um
+     - 184.1 um
+     - 188.2 um
 
 The top's registers lie in strips 3.4 mm long, in the queue column, the south
 and north strips and the collector strip. Reaching all of them takes 32
 modules, which is 4,438 um2 (1.79 points) more than 2% of the top's
 standard-cell area, so the reach stands and the top's area bar is 4%.
+Release 2.0's top, 64 um taller, takes 33 modules (3.92% of its 247,682 um2
+of cells) for the same reach; that is the least that the plan's 175 um
+reach allows, and the area bar stays at 4%.
+
+Release 2.0's spare stage keeps each spare input pin's free Metal2 track
+0.6 um clear of the released wires beside it, where releases 1.2 to 1.4 kept
+0.35 um (``SPARE_VIA_ROOM``): at 0.35 um the router took a released wire's
+track into two spare pins of the detector and one of the top, and left
+shorts in the tie routes (``runs/release_2_0.rst``).
 
 Spare instances are named ``spare_<module>_<cell>``, for example
 ``spare_m07_flop0``, ``spare_m07_nand2_0`` and ``spare_m07_tie3``, and their tie

@@ -1172,6 +1172,43 @@ changes for you:
   check holds the lean top to the metal ECO top's DEF with no cell added,
   removed, resized or moved and no net rerouted.
 
+Release 2.0: a new abstract and outline
+---------------------------------------
+
+Release 2.0 is a derivative: the released fixes are folded into the RTL, the
+detector is laid out afresh on a taller outline that holds it at the
+specification's 62% as routed, and the top is synthesized and laid out
+afresh around four of them (Release 2.0's outline in :doc:`floorplan`). The
+function is release 1.3.1's: ``DROPPED`` saturates, and a refused APB access
+answers ``apb_pslverr`` with the sticky ``ACCESS_ERROR`` (:doc:`interface`).
+What you change from release 1.x:
+
+- Top outline: 3472.32 x 1765.26 um (was 3472.32 x 1701.00), 6.130 mm2, at
+  1.97 : 1. The width, the edges, the pins' spans and layers stay; the
+  north edge moves 64.26 um up, so the north pins move with it. Reserve the
+  taller footprint in your floorplan.
+- Top pins: every port keeps its edge and span, but the pin placer placed
+  each pin anew, so take every position from release 2.0's LEF. On the
+  routed layout ``clk`` is centred at y = 62.16 um on the west edge (33.18
+  in release 1.x), and the east pins lie between y = 78.54 and 137.76 um
+  (84.84 to 146.58).
+- Supply: the top's TopMetal2 straps keep their pitch, and the taller core
+  holds 44 straps of each supply where release 1.x held 42 of VDD and 43 of
+  VSS. Feed every strap at both ends: the feed points that sign-off's IR
+  analysis assumed are ``signoff/msdd_top_r2.sources.toml`` (88 of each).
+- Detector abstract (inside the top, for your own checks only): 668.64 x
+  1485.54 um (was 668.64 x 1421.28). Its pins keep release 1.x's scheme,
+  the south pins between 440 and 650 um and the north pins along the whole
+  north edge, at positions that the pin placer chose anew.
+- Liberty, LEF, GDS and netlists: all new, for both levels. Take every view
+  from release 2.0's hand-off (``make views``); no view of release 1.x fits.
+- Clock: the detector's registers see a mean clock latency of 1.284 ns at
+  the slow corner and 0.555 ns at the fast one (``reports/clock_final.rpt``),
+  with 0.114 and 0.054 ns between the earliest and latest register, against
+  1.278 and 0.560 ns in release 1.4; the top's tree is built to the new
+  views.
+- Registers: no change to the map or to any reset value from release 1.3.1.
+
 Hand-off views
 --------------
 

@@ -92,3 +92,107 @@ File                                   MD5
 =====================================  ================================
 
 These are release 1.4's, byte for byte.
+
+CI on the fold's state
+----------------------
+
+``.ci/run`` in a fresh clone of ``63a3dfe`` (the fold, the top unit bench's
+mend at ``edfc80c`` and the packages of ``.ci/run``), with an empty
+``HOME``: passed, 29 steps, ``make ci`` 1,809 s, at release 1.4 (the default
+there). It did not run alone: ``make signoff RELEASE=1.4`` of the next
+section and the first layout runs of release 2.0's detector and top shared
+the machine, so the times run long; the longest lane was the sources lane
+(``check-index-selftest`` 644 s, of which 643 s built the folded bench,
+then ``ci-top-mutants`` 1,079 s). The folded bench's build makes the index
+self-test six times longer than release 1.4's 104 s, and release 2.0's lanes
+move it beside the detector's mutants (``checks/ci.mk``).
+
+The trial route of the detector on the new outline
+--------------------------------------------------
+
+``doc/floorplan.rst`` (section Release 2.0's outline) was written and
+committed at ``62973b0`` before any layout run on the new outline.
+``make LEVEL=msdd_detector_r2 all`` at 4 threads then ran the base level
+from synthesis and the spare stage on it:
+
+- The base level (``msdd_detector_r2_base``) routed with the flow's own
+  timing at setup +0.346 ns on Liberty 0.1.3, +0.119 ns on 0.1.4 and hold
+  +0.082 ns (``reports/stage_times.txt``: synthesis 30 s, every later stage
+  under 10 s).
+- The spare stage stopped: the plan placed 31 modules, and the router left
+  two shorts in the scratch copy of the tie routes, ``spare_m09_low2`` and
+  ``spare_m04_low2`` on Metal2 against released wires. A probe of the placed
+  database (every wire shape and cell in a window round each short) found
+  both shorts on a released Metal2 wire that runs over an input pin of a
+  ``sg13g2_xor2_1`` (``spare_m09_xor2``, ``spare_m04_xor2``), with a second
+  released Metal2 wire 0.48 um beside it. The stage counts a pin as
+  reachable when one Metal2 track over it lies 0.35 um clear of every
+  released Metal2 wire; the router found no legal way in all the same.
+- Mended at ``8e4814d``: a level may keep the free track further from the
+  wires beside it (``SPARE_VIA_ROOM``); release 2.0's levels keep 0.6 um,
+  the older levels 0.35 um as before (their spare levels rebuilt byte for
+  byte). The spare stage then routed all 186 tie nets clean.
+
+The routed ``msdd_detector_r2`` at ``37e6b29``: the floorplan check reads
+61.1% with spare cells ((467,738 + 127,104) / 974,048 um2), 60.1% without;
+the spare check passes (31 modules, 1.948%, farthest register 184.05 um);
+the route check passes in all three modes. The 62% bar was met on the first
+route, so the outline was fixed from this run and no further attempt ran.
+The top, ``msdd_top_r2``, met the same shorts in one spare pin
+(``spare_m14_low2``) and routed clean with the same setting: 33 modules,
+3.916%, farthest register 188.19 um, utilization 0.759.
+
+Mutants of release 2.0's top
+----------------------------
+
+``signoff run signoff/msdd_top_r2.toml --only design,mutants -j 3`` at
+``37e6b29`` (1,231 s, its own ``--out``) drew the same 30 mutants and 20
+controls as release 1.3.1's top, whose RTL and bench release 2.0's are: the
+design's own bench catches 25 of 30 (83.3%) and 18 of 20 in control (90%),
+mutant 4 is proved equivalent, and the survivors are 3, 10, 13, 23 and 28,
+23 caught only by the extra bench (``msdd_tb.test=uncontended,inside``).
+Every proof of the mutant check ran under ``prlimit --cpu=20`` (its
+``proofs/*.log.cmd``) at the configuration's ``patience = 10``, so the
+``tool:`` reason of release 1.3.1 still holds in this command.
+
+Release 1.3.1 gave each of these survivors a project check that was seen to
+fail on a hand-made copy (``runs/mutants_release.rst``), and those checks are
+now in the sources: the state checkers of ``tb/msdd_state_checker.sv`` for 3
+and 28 (and 13's collector checker), ``make check-index-proof`` for 10, and
+the engine clock check for 23. The copies were made again on the folded
+sources of ``37e6b29`` (``git archive`` of ``rtl``, ``tb`` and ``tests``, one
+edit each, ``INSIDE=1 tb/run_bench.sh`` in Verilator):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Copy
+     - Run
+     - First errors
+   * - Survivor 3: ``& ~hold`` dropped from ``mem_request`` in
+       ``msdd_traceback``
+     - ``bist_traffic``, FAIL
+     - "u_det2.u_traceback.traceback_hold_checker: survivor memory request
+       during a BIST hold (write 1, read 0)" at cycle 37,478, then
+       ``u_det3`` at 53,599
+   * - Survivor 28: the clear branch of ``msdd_traceback`` sets
+       ``bit_valid`` as the branch after it does (the mutant's condition
+       stuck at 0 for that register alone)
+     - ``bist_traffic``, FAIL
+     - "u_det2.u_result.result_bits_checker: header sent after 257 bits
+       entered the result register, expected 256" at cycle 119,306, then
+       ``u_det0`` at 398,037 and 513,696
+   * - ``& ~res_grant`` dropped from ``res_req`` in ``msdd_result`` (the
+       collector checker's copy, for 13)
+     - ``uncontended``, FAIL
+     - "u_collect.collect_request_checker: requests 0011 meet outside a BIST
+       hold" at cycle 14,283
+
+Each edit is made in the module, so in every instance. The survivor 28
+copy gives release 1.3.1's first ``u_det0`` error at the same cycle; the
+survivor 3 copy fails first in ``u_det2``, 125,000 cycles before the
+``u_det0`` error that release 1.3.1 records. A first copy for survivor 28
+that left ``bit_valid`` as it was on a clear failed too ("5388 bits"),
+and is not the mutant. The main bench was not run on these copies. ``make check-index-proof`` and
+its self-test, which hold survivor 10's claim, run in CI.
