@@ -152,7 +152,12 @@ check of both levels in the release run's flow, and the scan shift check
 measured the same lengths. Release 1.4's lean detector, placed and stitched
 anew, has chains of the same lengths (303 or 304 flops, chains 3, 7 and 11
 the longer), which ``make check-scan-shift`` measured on its routed netlist
-in the release 1.4 run.
+in the release 1.4 run. Release 2.0's detector and top, placed and stitched
+anew on the new outline, have the chain lengths of the table too: 303 or
+304 flops in each instance's 12 chains (3, 7 and 11 the longer), 290 in each
+of the top's chains 48 to 54 and 281 in chain 55, where the ``ACCESS_ERROR``
+register of the folded RTL sits among the APB flops (release 2.0 run,
+``runs/release_2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +291,12 @@ tree, reset with the APB domain and stitched into chain 55 between
 of ``u_cdc.copy[43]``, and its output feeds the scan input of
 ``u_apb.apb_prdata[19]``. Chain 55 thus holds 281 flops, and every other
 chain keeps its order. The top holds 63 free spare flops from release 1.3.
+
+Release 2.0's levels carry spare cells to the same plan on the new outline:
+62 spare flops in each instance (``spare_m00_flop0`` to
+``spare_m30_flop1``), 248 in the four, and 66 in the top
+(``spare_m00_flop0`` to ``spare_m32_flop1``), all free. ``ACCESS_ERROR`` is
+a register of the RTL there, on chain 55.
 
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~

@@ -93,6 +93,22 @@ File                                   MD5
 
 These are release 1.4's, byte for byte.
 
+``make signoff RELEASE=1.4 SIGNOFF_JOBS=4`` then ran in a fresh clone of
+``63a3dfe`` with an empty ``build/``: MAKE SIGNOFF PASS, all 24 steps, from
+06:06 to 07:42 (the CI run of the next section and release 2.0's first runs
+shared the machine). The whole runs gave release 1.4's figures: the lean
+detector SIGNOFF PASS, setup +0.416 ns, hold +0.092 ns (1,647 s), the lean
+top SIGNOFF PASS, setup +0.460 ns, hold +0.119 ns (2,683 s); flat timing
++0.300 / +0.092 ns on Liberty 0.1.3 and +0.193 / +0.075 ns on 0.1.4; BIST
+IR 0.0742% and 0.3265%; BIST 5,145 cycles; the feed check against release
+1.0's list (42 VDD and 43 VSS stripes); the strict antenna check 0 markers
+(560 s). The layouts came out byte for byte again: ``final.def`` of the lean
+detector ``baa1ec18...``, the metal ECO top ``6ac1b612...`` and
+``7fb7094b...`` (``final.v``), the spare detector ``539ca6b4...`` and
+``1fb8d71d...``. The clone held no lock files beside it, so the sign-off
+runs marked their ``lock`` item not applicable; ``signoff lock`` in the
+working tree passed at the fold.
+
 CI on the fold's state
 ----------------------
 
