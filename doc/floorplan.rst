@@ -127,7 +127,7 @@ The top keeps release 1.x's width of 3,472.32 um, its queue column, its 36 um
 channels and collector strip, and its south and north strips of 120 and
 151.2 um. It grows by the detector's 64.26 um of extra height:
 
-- Die: 3,472.32 x 1,765.26 um = 6,129,505 um2, against the ceiling of
+- Die: 3,472.32 x 1,765.26 um = 6,129,548 um2, against the ceiling of
   6,300,000, at a ratio of 1.967 : 1 (1.9 to 2.1 allowed).
 - Core: x 4.80 to 3,467.52, y 3.78 to 1,761.48 um; the instance row runs from
   y = 124.74 to 1,610.28 um and the north strip above it to 1,761.48 um.
@@ -143,9 +143,10 @@ attempts, the best figure stays in ``signoff/pending`` with what limits it.
 The first route at commit ``37e6b29`` met the bar, and the outline was fixed
 from it: the floorplan check reads 61.1% with spare cells ((467,738 +
 127,104) / 974,048 um2) on the routed ``msdd_detector_r2``, and 60.1% without
-its 31 spare modules (9,112 um2). Synthesis gave 373,093 um2 of cells, and
-routing grew them by a factor of 1.254 with spare cells, against 1.250 in
-release 1.4; the spare plan took five modules more than release 1.4's 26 to
+its 31 spare modules (9,112 um2). Synthesis gave 373,440 um2 of cells, the
+same netlist as release 1.4's, and routing grew them by a factor of 1.253
+with spare cells, against 1.250 in release 1.4 (both from ``make
+area-table``); the spare plan took five modules more than release 1.4's 26 to
 reach every register of the taller core. ``make area-table
 LEVEL=msdd_detector_r2`` gives the area by class.
 

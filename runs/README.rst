@@ -560,3 +560,66 @@ at ``2287eae``.
      - -
      - -
      - -
+   * - Fold at ``7c8d23b``: release 1.4's levels rebuilt in the working build, ``final.def`` and ``final.v`` byte for byte (``release_2_0``)
+     - release 1.4's levels
+     - flows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``63a3dfe`` (the fold's state, release 1.4), passed in 1,809 s, 29 steps, not alone on the machine (``release_2_0``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make signoff RELEASE=1.4`` at ``63a3dfe``, MAKE SIGNOFF PASS, 24 steps, layouts byte for byte (``release_2_0``)
+     - lean detector and lean top
+     - sign-off
+     - +0.416
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 0.950 and 5.906 die; detector 0.594 (63.8%)
+   * - Trial route of ``msdd_detector_r2`` on release 2.0's outline, the spare stage stopped on two tie-route shorts (``release_2_0``)
+     - release 2.0's detector
+     - spares
+     - -
+     - -
+     - -
+     - -
+     - 2 shorts
+     - -
+   * - ``msdd_detector_r2`` with ``SPARE_VIA_ROOM`` 0.6 at ``37e6b29``, the flow's own timing (``release_2_0``)
+     - release 2.0's detector
+     - routed
+     - +0.117 (0.1.4)
+     - 0
+     - +0.082
+     - -
+     - 0
+     - 0.595 (61.1%)
+   * - Whole sign-off of ``msdd_detector_r2``, configuration of ``37e6b29``: FAIL on mutants (the state checker's count with no mutant on) and record (``release_2_0``)
+     - release 2.0's detector
+     - sign-off
+     - +0.315
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 0.595 (61.1%)
+   * - Whole sign-off of ``msdd_top_r2`` with ``--record``, configuration of ``37e6b29``: FAIL on levels alone (the detector's failed run above) (``release_2_0``)
+     - release 2.0's top
+     - sign-off
+     - +0.298
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 6.130 die

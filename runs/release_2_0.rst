@@ -212,3 +212,38 @@ survivor 3 copy fails first in ``u_det2``, 125,000 cycles before the
 that left ``bit_valid`` as it was on a clear failed too ("5388 bits"),
 and is not the mutant. The main bench was not run on these copies. ``make check-index-proof`` and
 its self-test, which hold survivor 10's claim, run in CI.
+
+Whole sign-off runs in the working build
+----------------------------------------
+
+With the configurations of ``37e6b29``, one whole run at a time, beside
+other work:
+
+- ``signoff run signoff/msdd_detector_r2.toml -j 6``: SIGNOFF FAIL on two
+  items, 29 passed (1,791 s). ``record``: ``runs/signoff.csv`` had no row
+  for the level yet, which the release run's ``--record`` writes.
+  ``mutants``: with no mutant on, ``test=workload,inside`` failed with
+  "0 traceback state checkers bound, expected 4". The mutant runs read the
+  detector flat and the top's RTL around it, so the collector's state
+  checker bound and the tracebacks' and results' had nothing to bind to.
+  The detector's extra bench now leaves ``tb/msdd_state_checker.sv`` to the
+  top's, which runs the same bench on the same RTL with every checker bound
+  (``8f5b16d``). ``--only design,mutants`` then passed (722 s): 26 of 30 by
+  the design's own bench (86.7%), 17 of 20 in control (85%), six mutants
+  set aside by rule and redrawn, survivors 4, 18 and 21 (and 93 in control).
+  Setup +0.315 ns, hold +0.069 ns, power 45.77 mW, IR 0.070%, coverage 100%
+  of lines and 99.8% of branches.
+- ``signoff run signoff/msdd_top_r2.toml -j 8 --record``: SIGNOFF FAIL on
+  ``levels`` alone (the detector's run above said FAIL), 30 passed
+  (1,670 s for its mutant check): setup +0.298 ns, hold +0.110 ns, power
+  202.78 mW, IR 0.627% on the 88 + 88 feed points of its own list, latency
+  margin 173 cycles, ratio 1.967. The rows that ``--record`` wrote were not
+  kept; the release run writes its own.
+- Flat timing on those sign-off outputs (``make check-flat-timing`` and
+  ``check-flat-timing-kit``): Liberty 0.1.3 setup +0.299 ns (``rst_n`` into
+  ``u_det3``'s reset synchronizer), hold +0.069 ns; Liberty 0.1.4 setup
+  +0.076 ns, inside ``u_det2``'s derotator (``sine_1[3]`` to
+  ``out_im[9]``), hold +0.058 ns; the worst path across a detector's edge
+  +0.277 ns on 0.1.4 (``u_cdc.cfg_doppler_delta[23]`` into ``u_det3``).
+- ``make check-ir-bist``: IR BIST PASS, detector 0.069%, top 0.319%.
+- ``make equiv`` and ``equiv-selftest`` at all four levels: EQUIV PASS.
