@@ -41,6 +41,27 @@ msdd_detector_lean,setup_slack_ns,0.416093
 msdd_detector_lean,synth_cells,24145
 msdd_detector_lean,timed_endpoints,23259
 msdd_detector_lean,wire_length_um,1.23661e+06
+msdd_detector_r2,bench_bist_from_ns,512
+msdd_detector_r2,bench_bist_to_ns,33813
+msdd_detector_r2,bench_bursts_per_s,58336
+msdd_detector_r2,bench_cycles,75215
+msdd_detector_r2,bench_engines,1
+msdd_detector_r2,bench_latency_cycles,10819
+msdd_detector_r2,bench_traffic_from_ns,407
+msdd_detector_r2,bench_traffic_to_ns,488870
+msdd_detector_r2,cell_area_um2,467738
+msdd_detector_r2,core_area_um2,974048
+msdd_detector_r2,die_area_um2,993291
+msdd_detector_r2,excepted_endpoints,576
+msdd_detector_r2,exceptions,9
+msdd_detector_r2,hold_slack_ns,0.069459
+msdd_detector_r2,max_delays_ns,15
+msdd_detector_r2,period_ns,6.51
+msdd_detector_r2,power_mw,45.7657
+msdd_detector_r2,setup_slack_ns,0.315192
+msdd_detector_r2,synth_cells,24145
+msdd_detector_r2,timed_endpoints,23259
+msdd_detector_r2,wire_length_um,1.14752e+06
 msdd_detector_spares,bench_bist_from_ns,512
 msdd_detector_spares,bench_bist_to_ns,33813
 msdd_detector_spares,bench_bursts_per_s,58336
@@ -154,6 +175,29 @@ msdd_top_metal_eco,setup_slack_ns,0.759247
 msdd_top_metal_eco,synth_cells,5443
 msdd_top_metal_eco,timed_endpoints,20149
 msdd_top_metal_eco,wire_length_um,1.35651e+06
+msdd_top_r2,bench_bist_from_ns,512
+msdd_top_r2,bench_bist_to_ns,33813
+msdd_top_r2,bench_bursts_per_s,58336
+msdd_top_r2,bench_cycles,75215
+msdd_top_r2,bench_engines,1
+msdd_top_r2,bench_latency_cycles,10819
+msdd_top_r2,bench_traffic_from_ns,407
+msdd_top_r2,bench_traffic_to_ns,488870
+msdd_top_r2,cell_area_um2,247682
+msdd_top_r2,core_area_um2,6.08642e+06
+msdd_top_r2,die_area_um2,6.12955e+06
+msdd_top_r2,die_aspect_ratio,1.96703
+msdd_top_r2,excepted_endpoints,3258
+msdd_top_r2,exceptions,17
+msdd_top_r2,hold_slack_ns,0.110128
+msdd_top_r2,latency_margin_cycles,173
+msdd_top_r2,max_delays_ns,42
+msdd_top_r2,period_ns,6.51
+msdd_top_r2,power_mw,202.783
+msdd_top_r2,setup_slack_ns,0.29844
+msdd_top_r2,synth_cells,5443
+msdd_top_r2,timed_endpoints,20149
+msdd_top_r2,wire_length_um,1.34667e+06
 msdd_top_spares,bench_bist_from_ns,512
 msdd_top_spares,bench_bist_to_ns,33813
 msdd_top_spares,bench_bursts_per_s,58336
