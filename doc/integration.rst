@@ -1196,6 +1196,10 @@ What you change from release 1.x:
   holds 44 straps of each supply where release 1.x held 42 of VDD and 43 of
   VSS. Feed every strap at both ends: the feed points that sign-off's IR
   analysis assumed are ``signoff/msdd_top_r2.sources.toml`` (88 of each).
+  On that feed the top's static drop is 0.627% in functional use and
+  0.319% in BIST mode with all 20 macros active, and the top's typical
+  functional power is 202.8 mW (205.9 mW in release 1.4), in the release
+  2.0 run.
 - Detector abstract (inside the top, for your own checks only): 668.64 x
   1485.54 um (was 668.64 x 1421.28). Its pins keep release 1.x's scheme,
   the south pins between 440 and 650 um and the north pins along the whole
@@ -1206,7 +1210,11 @@ What you change from release 1.x:
   the slow corner and 0.555 ns at the fast one (``reports/clock_final.rpt``),
   with 0.114 and 0.054 ns between the earliest and latest register, against
   1.278 and 0.560 ns in release 1.4; the top's tree is built to the new
-  views.
+  views. The top's sign-off reads setup +0.298 ns and hold +0.110 ns, and
+  flat timing across both levels reads setup +0.299 ns and hold +0.069 ns
+  on Liberty 0.1.3, +0.076 and +0.058 ns on 0.1.4, in every mode (release
+  2.0 run). The setup margin on 0.1.4 lies inside a detector's derotator;
+  paths across the detector's edge keep +0.277 ns there.
 - Registers: no change to the map or to any reset value from release 1.3.1.
 
 Hand-off views
