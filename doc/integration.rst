@@ -1297,7 +1297,8 @@ The sign-off command's whole runs of the detector and of the top in the
 release run at ``1da6201`` end in SIGNOFF PASS, in the ``func``, ``bist`` and ``shift`` modes at the three
 corners, and so do those of the detector and of the ECO top in the release 1.1
 run at ``398ef35`` and those of the spare detector and the spare top in the
-release 1.2 run at ``78c7d93``. They cover timing, DRC and LVS with the instance GDS merged into the
+release 1.2 run at ``78c7d93``, and those of release 2.0's detector and top
+in the release 2.0 run at ``588e407``. They cover timing, DRC and LVS with the instance GDS merged into the
 top, antennas, the supply grid, functional IR drop on the stripe-end feed, the
 testbench on the RTL and on both netlists with coverage and mutants, and the
 equivalence of the routed netlist with synthesis. The project's own checks
@@ -1314,7 +1315,8 @@ Open points and weaknesses; the first is a miss at the release bars:
   one check: by the design's own bench alone the top catches 25 of its 30
   drawn mutants (83.3%) against a bar of 85% at a release, in release 1.0
   and, with the same draw, in release 1.1's ECO top and release 1.2's spare
-  top. The detector catches 26
+  top, and release 2.0's top, whose RTL and bench are release 1.3.1's, draws
+  release 1.3.1's mutants with the same result. The detector catches 26
   (86.7%) and passes its release run. The top's five survivors change no
   port (``runs/mutants_release.rst``), so this is a limit of the tests, not
   a known fault of the block.

@@ -1,10 +1,20 @@
 Release 2.0
 ===========
 
-Release 2.0 is a derivative at a new RTL freeze: the three released patches
-of ``eco/`` folded into the sources, and a new outline that sizes the
-detector for the specification's 62% as routed (``doc/floorplan.rst``,
-section Release 2.0's outline). This record grows with the release.
+Decided: release 2.0 stands at commit ``588e407``, with its RTL frozen at
+the fold, ``7c8d23b``, and its outline fixed at ``37e6b29`` from the trial
+route. It is a derivative: the three released patches of ``eco/`` folded
+into the sources, and a new outline that sizes the detector for the
+specification's 62% as routed (``doc/floorplan.rst``, section Release 2.0's
+outline), on which the detector (``msdd_detector_r2``) and the top
+(``msdd_top_r2``) are laid out afresh. ``make signoff`` passes all 19 steps, both whole sign-off runs pass,
+and release 2.0's detector passes its release run (26 of 30 mutants, 17 of
+20 in control). The top fails its release run on the mutant bar alone, 25
+of 30 against 26, with release 1.3.1's draw and survivors, so release 2.0 is
+not signed off at the top; the ``tool:`` reason still holds
+(``release:msdd_top_r2:mutants`` in ``signoff/pending``). The detector's
+utilization is 61.1% with its spare cells and 60.1% without, under the
+specification's 62%.
 
 The fold
 --------
@@ -247,3 +257,72 @@ other work:
   +0.277 ns on 0.1.4 (``u_cdc.cfg_doppler_delta[23]`` into ``u_det3``).
 - ``make check-ir-bist``: IR BIST PASS, detector 0.069%, top 0.319%.
 - ``make equiv`` and ``equiv-selftest`` at all four levels: EQUIV PASS.
+
+The release run
+---------------
+
+On this machine (15 cores, 47 GB), alone, in a fresh clone of ``588e407``
+whose ``build`` is a link to an empty folder, with the lock files beside
+the clone:
+
+1. ``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``: release 2.0's
+   four levels from RTL to GDS at 4 threads, the whole sign-off runs of
+   ``msdd_detector_r2`` and ``msdd_top_r2`` with ``--record`` on 12 cores,
+   the spare check, every project check and the hand-off views.
+2. ``signoff run signoff/msdd_detector_r2.toml --release -j 12``, then
+   ``signoff run signoff/msdd_top_r2.toml --release -j 12``, on the outputs
+   of step 1.
+3. ``make signoff RELEASE=1.4 SIGNOFF_JOBS=12`` in the same clone: release
+   1.4's nine levels, its whole runs and checks, on release 1.3.1's copy of
+   the sources.
+
+``make signoff`` summary (``build/signoff_summary.txt``; the uncommitted
+change is the rows that ``--record`` added to ``runs/signoff.csv``, now
+committed at ``f60b8b9``)::
+
+   Sign-off summary of commit 588e407 with uncommitted changes, release 2.0, top msdd_top_r2 with detector msdd_detector_r2, 4 threads, 2026-12-26 09:43
+   Sign-off runs with --record
+
+   step                        verdict  seconds  figure
+   flow-msdd_detector_r2_base  PASS          74  final.gds written, flow's own timing setup +0.346 ns, hold +0.082 ns
+   flow-msdd_detector_r2       PASS          28  final.gds written, flow's own timing setup +0.344 ns, hold +0.082 ns
+   flow-msdd_top_r2_base       PASS          40  final.gds written, flow's own timing setup +0.367 ns, hold +0.127 ns
+   flow-msdd_top_r2            PASS          24  final.gds written, flow's own timing setup +0.366 ns, hold +0.127 ns
+   signoff-detector            PASS        1193  SIGNOFF PASS, setup +0.315 ns, hold +0.069 ns
+   signoff-top                 PASS        1158  SIGNOFF PASS, setup +0.298 ns, hold +0.110 ns
+   spare-check                 PASS           6  detector 31 modules, 1.948 %, reach 184.05 um, top 33 modules, 3.916 %, reach 188.19 um
+   scan-shift                  PASS           2  detector 12 chains of 3639 flops, top 56 chains with 2311 own flops
+   xprop                       PASS           2  RTL known from cycle 1, netlist known from cycle 1 (limit 16)
+   bist-netlist                PASS           4  bist_done after 5145 cycles (limit 6000), bist_fail 0, stuck copy bist_fail 1
+   flat                        PASS           7  setup +0.299 ns (func slow), hold +0.069 ns (func fast), Liberty 0.1.3
+   flat-kit                    PASS           8  setup +0.076 ns (func slow), hold +0.058 ns (func fast), Liberty 0.1.4
+   ir-bist                     PASS         717  worst drop detector 0.0690 % (0.828 mV), top 0.3186 % (3.823 mV) (msdd_top_r2)
+   power-sources               PASS           0  feed at both ends of 44 VDD and 44 VSS TopMetal2 stripes
+   antenna                     PASS         615  0 markers on the merged top
+   tm2                         PASS           4  top 0 violations (wide-line spacing: none, no line is wider than 5.0 um), detector 0 violations (no TopMetal2)
+   layout-checks-detector      PASS          10  floorplan and scan check passed, route check passed in func, bist and shift mode
+   layout-checks-top           PASS           8  floorplan and scan check passed, route check passed in func, bist and shift mode
+   views                       PASS          29  29 views of commit 588e4076666ff14f2fe83189891a684190faddb3-dirty, read-back check passed at msdd_detector and msdd_top
+
+   19 steps: 19 passed, 0 failed, 0 not run
+   MAKE SIGNOFF PASS
+
+The routed layouts equal the working build's of the trial and whole runs:
+``final.def`` of ``msdd_detector_r2`` ``12c4987b...``, of ``msdd_top_r2``
+``8a730492...``, ``final.v`` ``3ae95fbf...`` and ``ebb0fb71...``; the
+committed pictures were drawn from them.
+
+``signoff run --release``:
+
+- ``msdd_detector_r2``: SIGNOFF PASS, 31 passed (966 s). Mutants: 26 of 30
+  caught by the design's own bench, 2 proved equivalent and 1 set aside by
+  rule, survivors 4, 11, 18 and 21; control 17 of 20, survivors 93 and 103.
+- ``msdd_top_r2``: SIGNOFF FAIL on ``mutants`` alone, 31 passed (1,078 s):
+  "83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)",
+  survivors 3, 10, 13, 23 and 28, control 18 of 20 (92 and 110 survive), the
+  draw of release 1.3.1's top. Of the 63 proof and spread command lines in
+  ``mutants/proofs``, 52 run ``prlimit --cpu=20`` and 11 ``prlimit
+  --cpu=21``, at ``patience = 10``, so the ``tool:`` reason still holds.
+
+``make signoff RELEASE=1.4`` in the same clone: @R14RUN@
+
