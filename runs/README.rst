@@ -624,3 +624,21 @@ the release 2.0 run at ``588e407``.
      - 0
      - 0
      - 6.130 die
+   * - Release 2.0 at ``588e407``, ``make signoff`` with ``--record`` (MAKE SIGNOFF PASS, 19 steps, 3,929 s), ``--release`` (detector PASS, top FAIL on mutants alone) and ``make signoff RELEASE=1.4`` (MAKE SIGNOFF PASS, 24 steps, byte for byte) (``release_2_0``)
+     - release 2.0's detector and top
+     - sign-off
+     - +0.298
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 0.993 and 6.130 die; detector 0.595 (61.1%)
+   * - CI at ``b7d1fc9`` (release 2.0), passed in 2,048 s, 33 steps, beside the release run's last checks for 14 minutes (``release_2_0``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -324,5 +324,39 @@ committed pictures were drawn from them.
   ``mutants/proofs``, 52 run ``prlimit --cpu=20`` and 11 ``prlimit
   --cpu=21``, at ``patience = 10``, so the ``tool:`` reason still holds.
 
-``make signoff RELEASE=1.4`` in the same clone: @R14RUN@
+``make signoff RELEASE=1.4`` in the same clone: MAKE SIGNOFF PASS, all 24
+steps, 3,560 s, with release 1.4's figures (lean detector setup +0.416 ns,
+hold +0.092 ns, 739 s; lean top setup +0.460 ns, hold +0.119 ns, 1,252 s;
+flat timing +0.300 / +0.092 ns on Liberty 0.1.3 and +0.193 / +0.075 ns on
+0.1.4; BIST IR 0.0742% and 0.3265%; the feed check against release 1.0's
+list; 0 strict antenna markers; views read back), and release 1.4's layouts
+byte for byte:
 
+=====================================  ================================
+File                                   MD5
+=====================================  ================================
+``msdd_detector_lean/final.def``       ``baa1ec188aaa0ccac78b78105106573d``
+``msdd_top_metal_eco/final.def``       ``6ac1b612781f2047dad3a1f757dc399d``
+``msdd_top_metal_eco/final.v``         ``7fb7094b41894d3bc9722098fdf9df9e``
+``msdd_detector_spares/final.def``     ``539ca6b4cc4eb21f06b40f0b8795ef52``
+``msdd_detector_spares/final.v``       ``1fb8d71d88d6ff54d15d1b726b5e04e0``
+=====================================  ================================
+
+The clone's ``git status`` showed ``runs/signoff.csv`` alone changed, by the
+rows of step 1. The release run ran from 08:38 to 11:17, alone on the
+machine until 11:03, when CI started beside its last checks (BIST-mode IR,
+the strict antenna check and the views of step 3).
+
+
+CI on the release
+-----------------
+
+``.ci/run`` in a fresh clone of ``b7d1fc9`` (``588e407`` with records and
+documents), with an empty ``HOME``: passed, 33 steps, ``make ci`` 2,047 s,
+248 s over the 30 minutes that CI aims at. It started at 11:03, while the
+release run's ``make signoff RELEASE=1.4`` ran its last checks until 11:17.
+The detector lane (the detector's mutants 1,417 s, the index self-test
+624 s) and the layout lane (``check-ir-bist`` 837 s and its self-test 354 s,
+against 539 and 165 s alone in release 1.4's CI) ended last. Step times are
+in ``checks/ci.rst``. No CI run of release 2.0 was made alone on the
+machine, so CI within 30 minutes stays open.
