@@ -113,8 +113,8 @@ s, not alone on the machine) and `make signoff RELEASE=1.4` passed all 24
 steps with the same layouts. CI (`.ci/run`) passed in a fresh clone of
 `b7d1fc9` with an empty `HOME` in 2,048 s with 33 steps, over its
 30-minute aim, and not alone for its first 14 minutes (`checks/ci.rst`);
-`b7d1fc9` differs from `588e407` in records and documents, and the commits
-after it in records, documents and the pending list. Every figure below comes from the release
+`b7d1fc9` differs from `588e407` in records, documents and the pending
+list, and the commits after it in records and documents. Every figure below comes from the release
 2.0 run unless its row names another source.
 
 `make signoff` signs off release 2.0 by default, and `RELEASE=1.4`,
