@@ -76,7 +76,8 @@ export FLOW_DIR := flow
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources
-# A level of a release before release 2.0 reads that release's copy of the sources (flow/eco_source.mk).
+# A level reads the copy of the sources of the release that brought it in, or the tracked sources where that
+# release has no copy (flow/eco_source.mk).
 RTL_DIR := $(if $(ECO_SOURCE),$(ECO_SOURCE)/rtl,rtl)
 RTL_FILES ?= $(RTL_DIR)/msdd_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(filter-out rtl/msdd_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 # Set here, not taken from the environment, so a call for the other level never inherits this level's constraints.
@@ -297,7 +298,7 @@ ifneq ($(filter $(SPARE_LEVELS),$(LEVEL)),)
 include flow/spare_check.mk
 endif
 
-# Copies of the sources of the releases before release 2.0
+# Copies of the released sources
 include flow/eco_source.mk
 
 # Incremental repair of the routed layout on extracted wires

@@ -4,9 +4,14 @@ RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0
 RELEASE ?= $(lastword $(RELEASES))
 
 # Patches that release 2.0's RTL freeze folded into the sources, in release order
-# The sources hold release 2.0's RTL, bench, model and interface document. Release 1.0's copy takes these patches
-# out again, newest first, and every older release's copy applies its own to that copy (flow/eco_source.mk).
+# Release 1.0's copy takes these patches out of release 2.0's copy again, newest first, and every older release's
+# copy applies its own to release 1.0's (flow/eco_source.mk).
 FOLDED_PATCHES := eco/dropped_saturation.patch eco/access_error.patch eco/bench_reach.patch
+
+# RTL changes of the releases after release 2.0, in release order
+# The tracked RTL holds them, and release 2.0's copy takes them out again, newest first. Each patch is written
+# from git by its release's script (flow/release_2_1_patch.sh).
+PATCHES_AFTER_2_0 := eco/release_2_1.patch
 
 # Release 1.0, on its own copy of the sources
 release.1.0.detector := msdd_detector
@@ -15,6 +20,7 @@ release.1.0.levels := msdd_detector msdd_top
 release.1.0.patches :=
 release.1.0.source := build/release_1_0/src
 release.1.0.design := build/release_1_0/design.json
+release.1.0.sums := eco/release_1_0.sha256
 
 # Release 1.1, the functional ECO on release 1.0's routed top
 release.1.1.detector := msdd_detector
@@ -63,12 +69,14 @@ release.1.4.source_from := 1.3.1
 
 # Release 2.0, a derivative at a new RTL freeze: the sources with the released patches folded in, on a taller
 # outline that sizes the detector for 62% as routed (doc/floorplan.rst, section Release 2.0's outline)
+# It reads its own copy of the sources, the tracked files with the later releases' RTL changes taken out.
 release.2.0.detector := msdd_detector_r2
 release.2.0.top := msdd_top_r2
 release.2.0.levels := msdd_detector_r2_base msdd_detector_r2 msdd_top_r2_base msdd_top_r2
 release.2.0.patches :=
-release.2.0.source :=
-release.2.0.design :=
+release.2.0.source := build/release_2_0/src
+release.2.0.design := build/release_2_0/design.json
+release.2.0.sums := eco/release_2_0.sha256
 # Supply feed points of release 2.0's taller top; the older tops share release 1.0's grid and list
 release.2.0.power_sources := signoff/msdd_top_r2.sources.toml
 
@@ -119,6 +127,7 @@ RELEASE_POWER_SOURCES := $(or $(release.$(RELEASE).power_sources),signoff/msdd_t
 level_release = $(firstword $(foreach release,$(RELEASES),$(if $(filter $(1),$(release.$(release).levels)),$(release))))
 
 # Copy that the release's top was built from, whose RTL the netlist checks read
+# A release without a copy of its own reads the tracked sources, here and in every setting below.
 RELEASE_TOP_SOURCE := $(release.$(call level_release,$(RELEASE_TOP)).source)
 
 # Names that the shell checks read
@@ -127,7 +136,7 @@ export CHECK_DETECTOR := $(RELEASE_DETECTOR)
 export TOP_CONFIG := $(RELEASE_CONFIG)
 export TOP_RTL_DIR := $(if $(RELEASE_TOP_SOURCE),$(RELEASE_TOP_SOURCE)/rtl,rtl)
 
-# Patched copy that a level builds from, the one of the release that brought the level in
+# Copy that a level builds from, the one of the release that brought the level in
 # SOURCE_RELEASE names another release, for the copy of a release that brings no level of its own.
 LEVEL_RELEASE := $(or $(SOURCE_RELEASE),$(call level_release,$(LEVEL)))
 ECO_PATCHES := $(release.$(LEVEL_RELEASE).patches)
