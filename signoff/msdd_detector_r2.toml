@@ -1,6 +1,6 @@
-include = ["signoff/msdd_detector.limits.toml", "signoff/msdd_detector.common.toml", "signoff/msdd_detector_r2.bench.toml"]
-# Release 2.0's sources: the detector's RTL, and the top's RTL and bench around it
-design = "designs/msdd_detector_r2.json"
+include = ["signoff/msdd_detector.limits.toml", "signoff/msdd_detector.common.toml", "signoff/msdd_detector.release_2_0_bench.toml"]
+# Release 2.0's copy of the sources (flow/eco_source.mk): the detector's RTL, and the top's RTL and bench around it
+design = "build/release_2_0/msdd_detector_r2.json"
 
 # Release 2.0's detector: the RTL laid out from synthesis on release 2.0's outline, then given spare cells
 [files]

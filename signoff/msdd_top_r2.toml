@@ -1,6 +1,6 @@
-include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top_r2.sources.toml", "signoff/msdd_top.common.toml", "signoff/msdd_top.bench.toml"]
-# Release 2.0's sources, with the released patches folded in
-design = "design.json"
+include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top_r2.sources.toml", "signoff/msdd_top.common.toml", "signoff/msdd_top.release_2_0_bench.toml"]
+# Release 2.0's copy of the sources, with the released patches folded in (flow/eco_source.mk)
+design = "build/release_2_0/design.json"
 
 # Release 2.0's top: the folded RTL synthesized and laid out on release 2.0's outline, then given spare cells
 [files]
