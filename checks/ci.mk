@@ -28,8 +28,8 @@ ci.lane.layout := flow-detector flow-top flow-eco flow-detector-spares flow-top-
   check-netlists check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist check-ir-bist-selftest
 ci.lane.detector := ci-detector-mutants check-index-selftest check-index-proof check-index-proof-selftest
 ci.lane.top := ci-top-coverage ci-detector-coverage
-ci.lane.sources := ci-model ci-unit release-1.0-check-selftest check-signoff-summary-selftest \
-  check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
+ci.lane.sources := ci-model ci-unit release-1.0-check-selftest release-2.0-check-selftest \
+  check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
 
 # Flows, and the make arguments of each step that is not a target of its own name
@@ -109,10 +109,10 @@ ci-unit-detector:
 	  echo "detector unit bench failed, see $(DETECTOR_UNIT)/run.log"; exit 1; \
 	fi
 
-# Sign-off function checks of each configuration, from the sources
-# A level of a release before release 2.0 reads its release's copy of the sources, which the target asks for under
-# the copies' lock: it is written once and then found current, so another lane's checks can go on reading it. The
-# newest release's top also asks for the copy of a release that brings no level, which no flow writes.
+# Sign-off function checks of each configuration, from its release's sources
+# The target asks for the level's copy under the copies' lock: it is written once and then found current, so
+# another lane's checks can go on reading it. The newest release's top also asks for the copy of a release that
+# brings no level, which no flow writes.
 .PHONY: $(addprefix ci-function-,$(FUNCTION_LEVELS))
 
 ci-function:
@@ -131,7 +131,8 @@ $(addprefix ci-function-,$(FUNCTION_LEVELS)): ci-function-%:
 
 # The release's function checks in halves
 # Release 2.0's bench roughly doubles release 1.0's, so each level's check runs as its mutants and as its bench and
-# coverage, in different lanes. Neither waits for the layout lane: the sources are the repository's.
+# coverage, in different lanes. Neither waits for the layout lane: each asks for the release's copy of the sources
+# under the copies' lock.
 ci.half.mutants := design,mutants
 ci.half.coverage := lock,design,bench,coverage
 

@@ -116,7 +116,8 @@ RELEASE_SOURCE_LEVEL := $(if $(filter-out $(release.$(call level_release,$(SOURC
 
 .PHONY: release-source
 # Writers wait on a lock (flow/eco_source.mk), since CI's lanes may ask for one copy at once.
-# Release 1.0's copy, which every older release's copies start from, is written first.
+# Release 1.0's copy, which every release between 1.0 and 2.0 starts from, is written first, and release 2.0's
+# copy, which it starts from, with it.
 release-source:
 	@$(if $(release.$(SOURCE_FROM).source),$(MAKE) --no-print-directory LEVEL=$(release.1.0.top) source-copy,true)
 	@$(if $(RELEASE_SOURCE_LEVEL),$(MAKE) --no-print-directory LEVEL=$(RELEASE_SOURCE_LEVEL) SOURCE_RELEASE=$(SOURCE_FROM) source-copy,true)

@@ -5,7 +5,8 @@ VIEW_LEVELS := msdd_detector msdd_top
 view_source = $(if $(filter msdd_top,$(1)),$(RELEASE_TOP),$(RELEASE_DETECTOR))
 # A release with spare levels also hands off a map of the spare cells of each level.
 VIEW_SPARES := $(if $(RELEASE_SPARE_LEVELS),yes)
-# The interface document as of the release: the release's copy of the sources before release 2.0, the repository's from it.
+# The interface document as of the release: the release's copy of the sources, or the tracked one for a release
+# without a copy.
 VIEW_INTERFACE := $(if $(RELEASE_SOURCE),$(RELEASE_SOURCE)/doc/interface.rst,doc/interface.rst)
 VIEWS := build/views
 VIEWS_WORK := build/views_work

@@ -523,7 +523,7 @@ run each step, their versions and their own settings are in
 | `make all LEVEL=msdd_top_eco` | Release 1.1's top: the patched sources in `build/eco/src`, their synthesis and the ECO on release 1.0's routed top |
 | `make all LEVEL=msdd_detector_spares` | Release 1.2's detector: the spare stage on the released detector's routed layout, then GDS and views; `LEVEL=msdd_top_spares` is release 1.2's top, on release 1.1's routed top with the spare detector |
 | `make all LEVEL=msdd_top_metal_eco` | The top of releases 1.3 and 1.3.1: the sources with the first two patches of `eco/` in `build/eco_1_3/src`, their synthesis, and the metal-only change of `flow/msdd_top_metal_eco/change.tcl` on release 1.2's routed spare top |
-| `make release-source RELEASE=1.4` | The copies of the sources that an older release's sign-off reads: release 1.0's in `build/release_1_0/src` (the sources with the patches of `eco/` taken out, held to `eco/release_1_0.sha256`), and the release's own, for example release 1.3.1's in `build/eco_1_3_1/src`; `make release-1.0-check-selftest` shows the sums check failing on spoiled copies |
+| `make release-source RELEASE=1.4` | The copies of the sources that a release's sign-off reads: release 2.0's in `build/release_2_0/src` (the tracked sources with the later releases' RTL changes of `eco/release_2_1.patch` taken out, held to `eco/release_2_0.sha256`), release 1.0's in `build/release_1_0/src` (release 2.0's copy with the folded patches of `eco/` taken out, held to `eco/release_1_0.sha256`), and the release's own, for example release 1.3.1's in `build/eco_1_3_1/src`; `make release-1.0-check-selftest` and `make release-2.0-check-selftest` show the sums check failing on spoiled copies |
 | `make all LEVEL=msdd_detector_lean` | Release 1.4's detector: `msdd_detector_lean_base` (the detector from synthesis again, at high effort, with release 1.3.1's pins, setup on both Liberty revisions and the input hold ECO), then spare cells, GDS and views; `check-abstract`, `check-abstract-selftest` and `check-utilization-selftest` at that level |
 | `make all LEVEL=msdd_top_lean` | Release 1.4's top: release 1.3.1's metal ECO top kept as it is, read with the lean detector's views and merged with its GDS |
 | `make area-table LEVEL=msdd_detector_r2` | Cell area by class against the level's synthesis, and the area on paths by setup slack on both Liberty revisions, in `build/LEVEL/reports/area_table.rst` (any detector level) |
