@@ -466,6 +466,7 @@ include checks/ci.mk
 include checks/signoff.mk
 include flow/views.mk
 include checks/index.mk
+include checks/unit_equiv.mk
 include checks/power.mk
 
 # Cell area by class of a detector level

@@ -60,9 +60,12 @@ module msdd_best
     end
   end
 
+  // Load the candidate only with a round's totals, since it is read only while candidate_valid is high
   always_ff @(posedge clk) begin
-    candidate_total <= round_total;
-    candidate_hypothesis <= round_hypothesis;
+    if (total_valid) begin
+      candidate_total <= round_total;
+      candidate_hypothesis <= round_hypothesis;
+    end
   end
 
   // Keep the first of equal totals

@@ -97,9 +97,13 @@ module msdd_bus_stage
     end
   end
 
+  // Hold the sample word while no lane from here east is valid
+  // Only the sample bus holds: the result bus merges the instances' words with an OR and must fall to zero.
   always_ff @(posedge clk) begin
-    smp_data_east <= smp_data_west;
-    smp_desc_east <= smp_desc_west;
+    if (|smp_valid_west[DETECTORS-1:INDEX]) begin
+      smp_data_east <= smp_data_west;
+      smp_desc_east <= smp_desc_west;
+    end
   end
 
   // Present this instance's words

@@ -49,12 +49,18 @@ module msdd_sram_256x16 (
     end
   end
 
-  // Launch address and data
+  // Launch address and data on a request
+  // The macro reads them only with its memory enable high, which the same request sets, so between requests they
+  // hold and synthesis gates their clock.
   always_ff @(posedge clk) begin
-    addr_pin <= addr;
-    din_pin <= wdata;
-    bist_addr_pin <= bist_addr;
-    bist_din_pin <= bist_wdata;
+    if (req) begin
+      addr_pin <= addr;
+      din_pin <= wdata;
+    end
+    if (bist_req) begin
+      bist_addr_pin <= bist_addr;
+      bist_din_pin <= bist_wdata;
+    end
   end
 
   // Macro

@@ -1,0 +1,163 @@
+#!/usr/bin/env bash
+# Unit proofs of release 2.1's RTL against release 2.0's
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=$(mkdir -p "${UNIT_EQUIV_WORK:-build/unit_equiv}" && readlink -f "${UNIT_EQUIV_WORK:-build/unit_equiv}")
+limit=${PROOF_TIMEOUT:-300}
+spoil=${SPOIL:-0}
+release_2_0=build/release_2_0/src
+units=tests/formal/units
+
+if [ "$spoil" = 1 ]; then
+  check_name="UNIT EQUIV SELFTEST"
+  tree=$work/spoiled
+else
+  check_name="UNIT EQUIV"
+  tree=$work/proof
+fi
+source checks/verdict.sh
+
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout perl; do
+  command -v "$tool" > /dev/null || { echo "unit equiv: $tool is not installed"; verdict FAIL; }
+done
+[ -f "$units/units.sby" ] || { echo "unit equiv: no $units/units.sby"; verdict FAIL; }
+
+# Start a fresh tree
+rm -rf "$tree"
+mkdir -p "$tree"
+
+# Take release 2.0's copy as it is while it matches release 2.0's sums, else write it again
+if ! flow/release_check.sh 2.0 "$release_2_0" eco/release_2_0.sha256 > "$tree/release_check.log" 2>&1; then
+  echo "unit equiv: writing release 2.0's copy"
+  make --no-print-directory LEVEL=msdd_detector_r2_base source-copy > "$tree/source_copy.log" 2>&1 || {
+    tail -5 "$tree/source_copy.log" | sed 's/^/unit equiv:   /'
+    echo "unit equiv: release 2.0's copy could not be written"
+    verdict FAIL
+  }
+  flow/release_check.sh 2.0 "$release_2_0" eco/release_2_0.sha256 > "$tree/release_check.log" 2>&1 || {
+    tail -3 "$tree/release_check.log" | sed 's/^/unit equiv:   /'
+    verdict FAIL
+  }
+fi
+echo "unit equiv: $(tail -1 "$tree/release_check.log")"
+
+# Lay out both releases, with every module and package of release 2.0 renamed to NAME_r20
+mkdir -p "$tree/r20" "$tree/r21"
+names=$(grep -hoE '^\s*(module|package|interface)\s+\w+' "$release_2_0"/rtl/*.sv | awk '{print $2}' | paste -sd'|')
+[ -n "$names" ] || { echo "unit equiv: no modules in $release_2_0/rtl"; verdict FAIL; }
+for file in "$release_2_0"/rtl/*.sv; do
+  NAMES=$names perl -pe 's/\b($ENV{NAMES})\b/${1}_r20/g' "$file" > "$tree/r20/$(basename "$file" .sv)_r20.sv"
+done
+cp rtl/*.sv "$tree/r21/"
+cp -r "$units" "$tree/units"
+
+# Replace a run of whole lines of a copied release 2.1 file, which must be there exactly once
+spoil() {
+  local file=$tree/r21/$1 from=$2 to=$3 count
+  count=$(FROM=$from perl -0ne 'my $count = () = /^\Q$ENV{FROM}\E$/mg; print $count' "$file")
+  if [ "$count" != 1 ]; then
+    echo "unit equiv: the lines to spoil are in $1 $count times, not once"
+    verdict FAIL
+  fi
+  FROM=$from TO=$to perl -0pi -e 's/^\Q$ENV{FROM}\E$/$ENV{TO}/m' "$file"
+  echo "unit equiv: spoiled $1:"
+  echo "$to" | sed 's/^/unit equiv:   /'
+}
+
+# Spoil three units, and keep the 256x16 wrapper as it is
+if [ "$spoil" = 1 ]; then
+  spoil msdd_sram_256x32.sv $'    if (req) begin\n      addr_pin <= addr;' \
+    $'    if (!req) begin\n      addr_pin <= addr;\n    end\n    if (req) begin'
+  spoil msdd_bus_stage.sv "          smp_valid_east[i] <= smp_valid_west[i];" \
+    "          smp_valid_east[i] <= smp_valid_west[i] | (i == INDEX && smp_valid_east[i]);"
+  spoil msdd_best.sv $'    if (total_valid) begin\n      candidate_total <= round_total;' \
+    $'    if (!total_valid) begin\n      candidate_total <= round_total;'
+  spoiled="sram_256x32 best bus_stage_0 bus_stage_1 bus_stage_2 bus_stage_3"
+fi
+
+# Strip comments and blank lines, so that only a change of the code counts
+stripped() {
+  perl -0pe 's{/\*.*?\*/}{}gs; s{//[^\n]*}{}g; s{[ \t]+\n}{\n}g; s{\n+}{\n}g' "$1"
+}
+
+# Name every unit whose code differs from release 2.0's
+changed=""
+for file in "$tree"/r21/*.sv; do
+  name=$(basename "$file" .sv)
+  if [ ! -f "$release_2_0/rtl/$name.sv" ] || ! cmp -s <(stripped "$file") <(stripped "$release_2_0/rtl/$name.sv"); then
+    changed="$changed ${name#msdd_}"
+  fi
+done
+for file in "$release_2_0"/rtl/*.sv; do
+  [ -f "$tree/r21/$(basename "$file")" ] || changed="$changed $(basename "$file" .sv | sed 's/^msdd_//')"
+done
+echo "unit equiv: changed units:${changed:- none}"
+
+tasks=$(cd "$tree/units" && sby --dumptasks units.sby 2>/dev/null)
+[ -n "$tasks" ] || { echo "unit equiv: no tasks in units.sby"; verdict FAIL; }
+
+# Each changed unit needs a task named after it, or tasks NAME_INDEX
+status=0
+for unit in $changed; do
+  if ! echo "$tasks" | grep -qE "^$unit(_[0-9]+)?$"; then
+    echo "unit equiv: msdd_$unit changed and has no proof"
+    status=1
+  fi
+done
+for task in ${spoiled:-}; do
+  echo "$tasks" | grep -qx "$task" || { echo "unit equiv: no task $task for a spoiled unit"; status=1; }
+done
+
+# Run every proof within the time limit
+cd "$tree/units"
+for task in $tasks; do
+  unit=msdd_$task
+  index=""
+  if [[ $task =~ ^(.+)_([0-9]+)$ ]]; then
+    unit=msdd_${BASH_REMATCH[1]}
+    index=" INDEX ${BASH_REMATCH[2]}"
+  fi
+  start=$(date +%s.%N)
+  timeout "$limit" sby -f --prefix "$tree/run/units" units.sby "$task" > "$tree/$task.log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) $start" | awk '{printf "%.1f", $1 - $2}')
+  result=$(cut -d' ' -f1 "$tree/run/units_$task/status" 2>/dev/null)
+  [ $code -eq 124 ] && result=TIMEOUT
+  result=${result:-ERROR}
+  depth=$(grep -m1 -E '^depth ' "$tree/run/units_$task/config.sby" 2>/dev/null | awk '{print $2}')
+  step=$(grep -B1 "Temporal induction successful" "$tree/run/units_$task/engine_0/logfile_induction.txt" 2>/dev/null | \
+    grep -oE "induction in step [0-9]+" | awk '{print $NF}')
+  detail="depth ${depth:-unknown}"
+  [ -n "$step" ] && [ -n "$depth" ] && detail="$detail, induction length $((depth - step))"
+  echo "unit equiv: $unit$index $result in $seconds s, $detail"
+
+  # Show where a proof failed, with the assertion's line
+  failed=$(grep -oE "basecase: ##.*Assert failed in [^ ]+ [^ :]+:[0-9]+" "$tree/$task.log" | awk '{print $NF}' | sort -u)
+  for place in $failed; do
+    echo "unit equiv:   base case fails at $place: $(sed -n "${place#*:}p" "${place%%:*}" | sed 's/^ *//')"
+  done
+  case $result in
+    PASS | FAIL) ;;
+    *) grep -vE "^\s*$" "$tree/$task.log" | tail -3 | cut -c -200 | sed 's/^/unit equiv:   /' ;;
+  esac
+
+  if [ "$spoil" = 1 ] && [[ " $spoiled " == *" $task "* ]]; then
+    # A spoiled unit must fail from reset with a real trace, never by an error or a time-out
+    if [ "$result" != FAIL ] || [ -z "$failed" ]; then
+      echo "unit equiv: $unit$index was spoiled and did not fail in the base case"
+      status=1
+    fi
+  elif [ "$result" != PASS ] || [ $code -ne 0 ]; then
+    status=1
+  fi
+done
+cd - > /dev/null
+
+# List what the proofs leave open
+grep -H "// Gap: " "$units"/*.sv | while IFS= read -r line; do
+  echo "unit equiv: gap in msdd_$(basename "${line%%:*}" .sv): ${line#*// Gap: }"
+done
+
+[ $status -eq 0 ] && verdict PASS || verdict FAIL
