@@ -25,14 +25,25 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read constraints
-read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
+# Read constraints, which may source files from the folders of SDC_DIR
+set sdc_options {}
+foreach dir $::env(SDC_DIR) {
+  lappend sdc_options -read_dir $dir
+}
+read_sdc {*}$sdc_options $::env(SDC_FILE)
 
 # Keep the instantiated clock gates
 # A gate whose enable is constant would otherwise be dissolved.
 set gates [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
 if {[llength $gates] > 0} {
   set_dont_touch $gates
+}
+
+# Infer clock gates on the enables of the registers that a level names
+# Each gate takes the library's gate cell and at least 8 register bits; its test pin is tied low here and joined
+# to the scan enable after the floorplan.
+if {[info exists ::env(CLOCK_GATING)] && [llength $::env(CLOCK_GATING)] > 0} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 8 $::env(CLOCK_GATING)
 }
 
 # Synthesize, keeping the inner stages
