@@ -22,6 +22,7 @@ export ECO_SETUP_MARGIN :=
 export ECO_PORT_HOLD_MARGIN :=
 export PORT_HOLD_MARGIN :=
 SYNTH_EFFORT :=
+CLOCK_GATING :=
 FINAL_EXTRA_INPUTS :=
 export FINAL_DEF_NOTE :=
 export SPARE_VIA_ROOM :=
@@ -84,6 +85,8 @@ RTL_FILES ?= $(RTL_DIR)/msdd_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(filter-out r
 SDC_FILE := constraints/$(or $(CONSTRAINTS_LEVEL),$(LEVEL))/func.sdc
 export SDC_FILE
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
+# A level that infers clock gates synthesizes from its own constraints (constraints/synthesis)
+SYNTH_SDC_FILE := $(if $(CLOCK_GATING),constraints/synthesis/$(DESIGN_NAME).sdc,$(SDC_FILE))
 
 # Views per level
 # The top reads the detector as a block: its abstract, GDS and a timing model for each corner from the routed instance.
@@ -130,7 +133,9 @@ help:
 	@echo "LEVEL=msdd_detector_lean, spare cells on it (check-abstract, check-utilization-selftest and area-table too), and"
 	@echo "LEVEL=msdd_top_lean, release 1.3.1's metal ECO top kept as it is over the lean detector (release 1.4),"
 	@echo "and LEVEL=msdd_detector_r2_base and LEVEL=msdd_top_r2_base, release 2.0's detector and top from synthesis on"
-	@echo "release 2.0's outline, with LEVEL=msdd_detector_r2 and LEVEL=msdd_top_r2, spare cells on them (release 2.0):"
+	@echo "release 2.0's outline, with LEVEL=msdd_detector_r2 and LEVEL=msdd_top_r2, spare cells on them (release 2.0),"
+	@echo "and LEVEL=msdd_detector_r21_base, LEVEL=msdd_top_r21_base, LEVEL=msdd_detector_r21 and LEVEL=msdd_top_r21, the"
+	@echo "same with clock gates inferred on the registers that hold most cycles (release 2.1):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -194,16 +199,20 @@ FLOW_SETTINGS = $(LEVEL) $(TECH_LEF) $(SC_LEF) $(LIB_FILES) $(ADDITIONAL_LEFS) $
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS) $(if $(SYNTH_EFFORT),effort $(SYNTH_EFFORT)))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) $(filter-out $(SDC_FILES),$(SYNTH_SDC_FILE)) $(SYNTH_SCRIPT) tools/tools.mk flow/cell_counts.py $(SYNTH_LIBS) $(SYNTH_LEFS),$(RTL_FILES) $(SYNTH_BLACKBOXES) $(THREADS) $(if $(SYNTH_EFFORT),effort $(SYNTH_EFFORT)) $(if $(CLOCK_GATING),gating $(CLOCK_GATING)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
 	@echo "== $(LEVEL) synth"
 	@start=$$(date +%s); \
 	DESIGN=$(DESIGN_NAME) SYNTH_DIR=$(@D) THREADS=$(THREADS) BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  CLOCK_GATING="$(CLOCK_GATING)" $(if $(CLOCK_GATING),SDC_FILE=$(SYNTH_SDC_FILE)) \
 	  RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" LEF_FILES="$(SYNTH_LEFS)" \
-	  SDC_DIR=$(SIGNOFF_SDC_DIR) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1; \
+	  SDC_DIR="$(SIGNOFF_SDC_DIR) $(if $(CLOCK_GATING),$(CURDIR)/$(dir $(SDC_FILE)))" $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1; \
 	status=$$?; \
+	if [ -n "$(CLOCK_GATING)" ] && grep -q "couldn't read" $(LOGS)/synth.log; then \
+	  echo "synth: a constraints file could not be read, so enables would stay untimed"; status=1; \
+	fi; \
 	echo "synth $$(( $$(date +%s) - start )) s, $(THREADS) threads, exit $$status" | tee -a $(REPORTS)/stage_times.txt; \
 	grep -iE "^(error|warning)" $(LOGS)/synth.log | head -20; \
 	exit $$status
@@ -228,12 +237,13 @@ $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 
 floorplan: $(BUILD)/1_floorplan.odb
 
-# Scan flops
+# Scan flops, and the test pins of the clock gates that synthesis inferred
 $(STAMPS)/scan_replace.sha: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/scan_replace.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$^ $(FLOW_COMMON) $(FLOW_DIR)/scan_replace.tcl $(if $(CLOCK_GATING),$(FLOW_DIR)/scan_gates.tcl),$(FLOW_SETTINGS))
 
 $(BUILD)/2_scan.odb: $(STAMPS)/scan_replace.sha
 	$(call run_stage,scan_replace,,$(BUILD)/1_floorplan.odb)
+	$(if $(CLOCK_GATING),$(call run_stage,scan_gates,,$@))
 
 scan: $(BUILD)/2_scan.odb
 
@@ -388,6 +398,8 @@ DOC_IMAGE_RESOLUTION.msdd_detector_lean := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_lean := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_r2 := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_r2 := 3.7
+DOC_IMAGE_RESOLUTION.msdd_detector_r21 := 1.8
+DOC_IMAGE_RESOLUTION.msdd_top_r21 := 3.7
 # Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
 # A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
 IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)

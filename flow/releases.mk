@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0
+RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0 2.1
 RELEASE ?= $(lastword $(RELEASES))
 
 # Patches that release 2.0's RTL freeze folded into the sources, in release order
@@ -80,6 +80,16 @@ release.2.0.sums := eco/release_2_0.sha256
 # Supply feed points of release 2.0's taller top; the older tops share release 1.0's grid and list
 release.2.0.power_sources := signoff/msdd_top_r2.sources.toml
 
+# Release 2.1, power recovery on release 2.0's outlines, pins and supply feed list, the same function cycle for
+# cycle (runs/power_recovery.rst)
+release.2.1.detector := msdd_detector_r21
+release.2.1.top := msdd_top_r21
+release.2.1.levels := msdd_detector_r21_base msdd_detector_r21 msdd_top_r21_base msdd_top_r21
+release.2.1.patches :=
+release.2.1.source :=
+release.2.1.design :=
+release.2.1.power_sources := signoff/msdd_top_r2.sources.toml
+
 # Levels that each level is built from
 level.msdd_detector.from :=
 level.msdd_top.from := msdd_detector
@@ -94,15 +104,20 @@ level.msdd_detector_r2_base.from :=
 level.msdd_detector_r2.from := msdd_detector_r2_base
 level.msdd_top_r2_base.from := msdd_detector_r2
 level.msdd_top_r2.from := msdd_top_r2_base msdd_detector_r2
+level.msdd_detector_r21_base.from := msdd_detector_r2
+level.msdd_detector_r21.from := msdd_detector_r21_base
+level.msdd_top_r21_base.from := msdd_detector_r21
+level.msdd_top_r21.from := msdd_top_r21_base msdd_detector_r21
 
 # Detectors, tops and the levels that carry spare cells
 DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
-# Release 2.0's top before its spare cells is a top too: it is laid out around the detector's views.
-TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)) msdd_top_r2_base)
+# The tops of releases 2.0 and 2.1 before their spare cells are tops too: they are laid out around the detector's views.
+TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)) msdd_top_r2_base msdd_top_r21_base)
 SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco msdd_detector_lean msdd_top_lean msdd_detector_r2 \
-  msdd_top_r2
+  msdd_top_r2 msdd_detector_r21 msdd_top_r21
 # Levels whose stage after routing adds spare cells to a routed level below them
-SPARE_STAGE_LEVELS := msdd_detector_spares msdd_top_spares msdd_detector_lean msdd_detector_r2 msdd_top_r2
+SPARE_STAGE_LEVELS := msdd_detector_spares msdd_top_spares msdd_detector_lean msdd_detector_r2 msdd_top_r2 \
+  msdd_detector_r21 msdd_top_r21
 
 # Release that is signed off, checked and handed off
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
