@@ -17,9 +17,11 @@ mkdir -p "$work"
 cp -r tb "$work/tb"
 checks/index_spoil.sh "$work" || verdict FAIL
 
-# Run the copy's extra bench
+# Run the copy's extra bench, compiled without optimization
+# The run takes a few seconds of simulation, and an optimized build of the whole bench took ten minutes of CI.
 echo "index selftest: $run on the spoiled copy in $work"
-INSIDE=1 BUILD_DIR=bench "$work/tb/run_bench.sh" "$run +cases=$root/tests/cases" > "$work/bench.txt" 2>&1
+EXTRA_FLAGS="${EXTRA_FLAGS:--MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0}" \
+  INSIDE=1 BUILD_DIR=bench "$work/tb/run_bench.sh" "$run +cases=$root/tests/cases" > "$work/bench.txt" 2>&1
 code=$?
 sed 's/^/index selftest: /' "$work/bench.txt" | grep -v "^index selftest: *$" | tail -4
 log=$(ls "$work"/bench/test=*.log 2>/dev/null | head -1)

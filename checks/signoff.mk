@@ -68,7 +68,8 @@ check-signoff-summary-selftest:
 # One flow step for each level of the release, in build order, so every top runs the flows below it.
 SIGNOFF_FLOW_STEPS := $(addprefix flow-,$(RELEASE_LEVELS))
 SIGNOFF_STEP_LIST := $(strip $(SIGNOFF_FLOW_STEPS) signoff-detector signoff-top $(if $(RELEASE_SPARE_LEVELS),spare-check) \
-  scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2 layout-checks-detector layout-checks-top views)
+  scan-shift xprop bist-netlist flat flat-kit ir-bist $(if $(release.$(RELEASE).power_windows),power) power-sources antenna tm2 \
+  layout-checks-detector layout-checks-top views)
 SIGNOFF_STEPS ?= $(SIGNOFF_STEP_LIST)
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) RELEASE=$(RELEASE)
 
@@ -86,6 +87,7 @@ step.bist-netlist = $(SIGNOFF_MAKE) check-bist-netlist
 step.flat = $(SIGNOFF_MAKE) check-flat-timing
 step.flat-kit = $(SIGNOFF_MAKE) check-flat-timing-kit
 step.ir-bist = $(SIGNOFF_MAKE) check-ir-bist
+step.power = $(SIGNOFF_MAKE) power check-power-idle
 step.power-sources = $(SIGNOFF_MAKE) check-power-sources
 step.antenna = $(SIGNOFF_MAKE) check-antenna-strict
 step.tm2 = $(SIGNOFF_MAKE) check-tm2-spacing
@@ -104,7 +106,7 @@ needs.spare-check := $(BOTH_FLOWS)
 needs.layout-checks-detector := flow-$(RELEASE_DETECTOR)
 needs.layout-checks-top := flow-$(RELEASE_TOP)
 needs.views := signoff-detector signoff-top
-$(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
+$(foreach step,scan-shift xprop bist-netlist flat flat-kit ir-bist power power-sources antenna tm2,$(eval needs.$(step) := $(BOTH_FLOWS)))
 
 # Release's own copy of the sources
 # A release that brings no level of its own, such as a new bench on released layouts, has a copy that no flow

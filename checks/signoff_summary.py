@@ -215,6 +215,17 @@ def judge_layout_checks(log, start, code):
     return True, "floorplan and scan check passed, route check passed in func, bist and shift mode"
 
 
+def judge_power(log, start, code):
+    found = re.findall(r"^power idle: (detector|top): ([\d.]+) mW against ([\d.]+) mW, ([\d.]+)% \(at most \d+%\) "
+                       r"(PASS|FAIL)$", log, re.MULTILINE)
+    levels = {level: (measured, reference, share, verdict) for level, measured, reference, share, verdict in found}
+    if set(levels) != {"detector", "top"}:
+        raise Unparsed(f"idle power of {' and '.join(sorted(levels)) or 'neither level'} only")
+    passed = code == 0 and all(verdict == "PASS" for *_, verdict in levels.values())
+    return passed, ", ".join(f"{level} idle {measured} mW, {share}% of {reference} mW"
+                             for level, (measured, reference, share, verdict) in sorted(levels.items()))
+
+
 # Judges of the steps, for the release that the run signed off
 # The settings name the release's detector, top and levels, and there is one flow step for each level.
 def judges(release):
@@ -237,6 +248,7 @@ def judges(release):
     })
     if release["spare_levels"]:
         found["spare-check"] = judge_spare_check
+    found["power"] = judge_power
     return found
 
 

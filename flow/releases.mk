@@ -89,6 +89,8 @@ release.2.1.patches :=
 release.2.1.source :=
 release.2.1.design :=
 release.2.1.power_sources := signoff/msdd_top_r2.sources.toml
+# Its power in the workload and idle windows, with the idle figure against release 2.0's (make power, check-power-idle)
+release.2.1.power_windows := yes
 
 # Levels that each level is built from
 level.msdd_detector.from :=
