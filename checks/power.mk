@@ -72,3 +72,20 @@ check-power-idle-selftest:
 	  else sed 's/^/    /' $(POWER_DIR)/selftest/log; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "power idle self-test: all three spoiled inputs failed, as they must"; exit $$status
+
+# Clock gates of the release's detector and top: count, registers behind them, arrival and the worst gating checks
+.PHONY: clock-gates
+clock-gates:
+	@status=0; \
+	for level in $(RELEASE_DETECTOR) $(RELEASE_TOP); do \
+	  for mode in func bist shift; do \
+	    $(MAKE) --no-print-directory LEVEL=$$level CHECK_MODE=$$mode clock-gates-level || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: clock-gates-level
+clock-gates-level: $(BUILD)/final.odb
+	@$(call TREE_STAGE,1) INPUT_DB=$(BUILD)/final.odb REPORTS_DIR=$(REPORTS) $(PNR_RUN) -log $(LOGS)/clock_gates_$(CHECK_MODE).log \
+	  $(FLOW_DIR)/clock_gates.tcl > /dev/null; \
+	status=$$?; grep "^clock gates:" $(LOGS)/clock_gates_$(CHECK_MODE).log | sed 's/^/$(LEVEL): /'; exit $$status
