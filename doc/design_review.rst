@@ -272,3 +272,34 @@ release run of the change.
        feed list cannot serve two top outlines: ``make check-power-sources``
        and IR at both releases, each against its own list
        (``runs/release_2_0.rst``)
+   * - E7
+     - Release 2.0 signs off at 202.8 mW at the top and 45.8 mW in each
+       detector in the workload, and at 60.5 and 10.1 mW with no burst in
+       flight: registers that hold their value most cycles still load on
+       every clock, through a multiplexer.
+     - Medium
+     - Release 2.1: the same function cycle for cycle on release 2.0's
+       outlines and pins, with register enables that synthesis turns into
+       clock gates (99 in each instance, 124 in the top), SRAM launch
+       registers that load only on a request, and a sample bus that holds
+       while no lane is valid (``runs/power_recovery.rst``).
+     - Review cases of the plan, each with what covers it: (P1) holding the
+       result bus would corrupt the merged results: only the sample bus
+       holds, and the ``workload`` and ``bist_grant`` runs of the locked
+       bench pass at both levels, on the RTL and on both netlists; (P2) a
+       gate on the result would miss the edge that ends a send: the send
+       control and the ``res_*`` registers stay ungated, only the header and
+       bit registers are gated, and ``workload``, ``bist_grant`` and the
+       command's gate-level runs of both netlists pass; (P3) an instance gate
+       keyed to a held burst would lose the first sample, the send, the
+       flush and the survivor SRAM's BIST capture: no unit gate was built,
+       every SRAM wrapper's enables and capture registers stay on the
+       ungated clock, and ``uncontended``, ``bist``, ``bist_traffic``, the
+       netlist BIST check and gate simulation pass; (P4) a new gate cell in
+       the RTL would fail the engine clock check: the RTL keeps its engine
+       gates alone, and the command's ``bench`` and ``mutants`` runs with no
+       mutant on pass at both levels; (P5) the idle figure needs the
+       command's own runs with no traffic: the idle runs of releases 2.0 and
+       2.1 at both levels, detector first (``make power``,
+       ``make check-power-idle``), in the release 2.1 run
+       (``runs/release_2_1.rst``)

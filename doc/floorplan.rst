@@ -150,6 +150,15 @@ area-table``); the spare plan took five modules more than release 1.4's 26 to
 reach every register of the taller core. ``make area-table
 LEVEL=msdd_detector_r2`` gives the area by class.
 
+Release 2.1 keeps release 2.0's outlines, macro places, supply grids and feed
+list, and copies every signal pin from release 2.0's routed layouts, so nothing
+that the floorplan fixes moves. The clock gates that synthesis infers are
+placed by the placer beside their registers, each driving 8 registers or
+fewer without a tree of its own. Synthesis drops the enables' multiplexers:
+the routed detector holds (460,527 + 127,104) / 974,048 um2, 60.3% with its
+spare cells, against release 2.0's 61.1% (``make area-table
+LEVEL=msdd_detector_r21``, and ``runs/power_recovery.rst``).
+
 Detector
 --------
 

@@ -136,6 +136,21 @@ crossing. Each SRAM's read data goes straight to its capture register, which
 is on a chain, so treat the SRAM outputs as unknown in your patterns. Engine
 clock gates follow their functional enables during capture.
 
+Release 2.1 adds clock gates that synthesis infers on the registers that hold
+their value most cycles: 99 in each instance and 124 in the top, each a
+``sg13g2_slgcp_1`` in front of 8 registers or fewer (Power in
+:doc:`integration`). Every gate's test pin takes ``scan_en``, like the engine
+gates', so in shift each gate passes every clock edge and every flop behind it
+shifts. The layout joins the test pins after the floorplan
+(``flow/scan_gates.tcl``), and the stage fails if any gate's test pin is left
+off ``scan_en``. The chains are unchanged in number and length, and no gate is
+on a chain. In capture, with ``scan_en`` at 0, a gate follows its functional
+enable, so a register behind a closed gate keeps its shifted value; the
+patterns must take that from the netlist, as for the engine gates. The scan
+shift check on release 2.1's routed netlists shifts zeros, a walking one and a
+pseudo-random sequence through every chain of the detector and the flat top,
+through the gates.
+
 No ATPG patterns or fault-coverage figures come with the block. The chains
 were checked by shifting zeros, a walking one and a pseudo-random sequence
 through every chain of the detector and of the flat top (``make

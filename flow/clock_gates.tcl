@@ -32,36 +32,45 @@ proc registers_below {net} {
   return [list $count $buffers]
 }
 
+# Synthesis names the gates that it infers clockgate$N; the RTL's own are the engine gates
 set gates {}
-set registers 0
-set buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
-    continue
-  }
-  lappend gates $inst
-  lassign [registers_below [[$inst findITerm GCLK] getNet]] below below_buffers
-  incr registers $below
-  incr buffers $below_buffers
-}
 set all_registers 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr all_registers
   }
 }
-puts [format "clock gates: %s mode: %d gates clock %d of %d registers (%.1f%%) through %d buffers" $mode \
-  [llength $gates] $registers $all_registers [expr {100.0 * $registers / max($all_registers, 1)}] $buffers]
+foreach {kind pattern} {inferred {clockgate$*} "in the RTL" *} {
+  set count 0
+  set registers 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [lsearch -exact $gates $inst] >= 0
+        || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    lappend gates $inst
+    incr count
+    lassign [registers_below [[$inst findITerm GCLK] getNet]] below below_buffers
+    incr registers $below
+    incr buffers $below_buffers
+  }
+  puts [format "clock gates: %s mode: %d gates %s clock %d of %d registers (%.1f%%) through %d buffers" $mode \
+    $count $kind $registers $all_registers [expr {100.0 * $registers / max($all_registers, 1)}] $buffers]
+}
 
 # Clock arrival at the gates
 set arrivals {}
 foreach inst $gates {
+  if {![string match {clockgate$*} [$inst getName]]} {
+    continue
+  }
   set pin [get_pins [$inst getName]/CLK]
   lappend arrivals [get_property $pin arrival_max_rise]
 }
 set arrivals [lsort -real $arrivals]
 if {[llength $arrivals] > 0} {
-  puts [format "clock gates: %s mode: clock arrival at the gates %.3f to %.3f ns" $mode [lindex $arrivals 0] \
+  puts [format "clock gates: %s mode: clock arrival at the inferred gates %.3f to %.3f ns" $mode [lindex $arrivals 0] \
     [lindex $arrivals end]]
 }
 
