@@ -231,3 +231,215 @@ Order of work:
 The plan was written from release 2.0's tables. Trial builds of steps 1 to 4 ran
 in the working tree while release 2.0's idle runs were being measured; their
 figures are in the results below, not in the plan's estimates.
+
+Results
+-------
+
+The changes of steps 1 to 4, at the RTL freeze ``d95941b`` with the levels of
+``df4d372``, measured by ``make power`` at ``RELEASE=2.1`` in the working
+build; the release 2.1 run repeats them (``runs/release_2_1.rst``). Lever 2
+was not built: lever 1 met both idle targets. The tables by unit are
+``runs/power/msdd_*_r21_*.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Change
+     - Target
+     - Plan's estimate
+   * - Detector, workload
+     - 45.77 mW
+     - 40.17 mW
+     - -12.2%
+     - at most 41.2 mW
+     - about 41 mW
+   * - Detector, idle
+     - 10.12 mW
+     - 4.40 mW
+     - 43.5% of 2.0's
+     - at most 50%
+     - about 4.5 mW
+   * - Top, workload
+     - 202.78 mW
+     - 173.16 mW
+     - -14.6%
+     - at most 182.5 mW
+     - about 179 mW
+   * - Top, idle
+     - 60.47 mW
+     - 29.88 mW
+     - 49.4% of 2.0's
+     - at most 50%
+     - about 28 mW
+
+By part (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Part
+     - Det. work 2.0
+     - Det. work 2.1
+     - Det. idle 2.0
+     - Det. idle 2.1
+     - Top work 2.0
+     - Top work 2.1
+     - Top idle 2.0
+     - Top idle 2.1
+   * - Clock tree
+     - 7.99
+     - 6.62
+     - 2.65
+     - 2.10
+     - 5.92
+     - 4.82
+     - 5.92
+     - 4.77
+   * - Sequential
+     - 27.82
+     - 23.62
+     - 7.42
+     - 2.26
+     - 13.27
+     - 7.36
+     - 14.02
+     - 7.47
+   * - Combinational
+     - 9.84
+     - 9.85
+     - 0.05
+     - 0.04
+     - 0.35
+     - 0.24
+     - 0.06
+     - 0.03
+   * - Macros
+     - 0.11
+     - 0.07
+     - 0.00
+     - 0.00
+     - 183.25
+     - 160.75
+     - 40.48
+     - 17.61
+   * - Leakage
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.004
+     - 0.004
+     - 0.004
+     - 0.004
+
+At the top, "macros" holds the four instances at their own runs' power and
+the queue SRAMs.
+
+What each lever gave, from the tables by unit (mW, release 2.0 to 2.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Lever and units
+     - Detector, workload
+     - Detector, idle
+     - Top's own, workload
+     - Top's own, idle
+   * - 1. Register enables and gates: result
+     - -1.39
+     - -1.81
+     -
+     -
+   * - 1. Sample buffer (launch registers, descriptors, sample, address)
+     - -1.29
+     - -1.47
+     -
+     -
+   * - 1. Configuration and descriptor copies
+     - -0.54
+     - -0.56
+     -
+     -
+   * - 1. Best, traceback, phase steps
+     - -1.00
+     - -1.10
+     -
+     -
+   * - 1. Queue (launch registers and descriptors)
+     -
+     -
+     - -4.71
+     - -4.84
+   * - 1. Ingest and collector counters
+     -
+     -
+     - -0.19
+     - -0.20
+   * - 4. Clock tree
+     - -1.61
+     - -0.77
+     - -1.39
+     - -1.43
+   * - 3. Sample bus stages
+     - none seen
+     -
+     - -0.93
+     - -1.22
+   * - Engine and derotator, unchanged
+     - +0.22
+     - 0.00
+     -
+     -
+   * - Total
+     - -5.60
+     - -5.72
+     - -7.24
+     - -7.71
+
+The top's total changes by its own part and by four times the detector's
+(-22.38 mW in the workload, -22.87 mW idle). The engine and derotator, which
+release 2.1 does not touch, read 0.22 mW more: the same RTL placed and routed
+again switches slightly different wire loads. The sample bus hold shows at the
+top's stages alone; the detector's port registers load the held word in any
+case and read as before.
+
+Clock gates (``make clock-gates``, slow corner where not stated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Detector
+     - Top
+   * - Gates
+     - 99 inferred, and the RTL's engine gate
+     - 124 inferred
+   * - Registers behind them
+     - 783 of 3,639 (21.5%) behind the inferred gates, 3,301 (90.7%) with
+       the engine gate's 2,518
+     - 992 of 2,311 (42.9%)
+   * - Place in the tree
+     - Each inferred gate drives one subtree of 8 registers or fewer, 245
+       clock buffers below the 99; the clock reaches them at 0.940 to
+       0.981 ns, against 1.186 ns on average at the registers
+     - 361 clock buffers below the 124; the clock reaches them at 1.467 to
+       1.764 ns
+   * - Worst gating check, ``func`` and ``bist``
+     - setup +0.888 ns (0.1.3), +0.728 ns (0.1.4); hold +0.337 ns (fast)
+     - setup +1.055 ns; hold +0.348 ns (fast)
+   * - Worst gating check, ``shift``
+     - setup +34.381 ns; hold +0.337 ns (fast)
+     - setup +34.545 ns; hold +0.348 ns (fast)
+
+The top's idle figure meets its bar with 0.6 points to spare (49.4%). Of it,
+12.3 mW is the top's own: the registers that stay clocked (APB and CDC, BIST,
+the mode controller, the dispatch and the port registers) and their tree.
+Lever 2 acts inside the instances, where it would save about 0.3 mW each, so
+it was left out; the thin margin stays listed among the open items.
