@@ -1217,6 +1217,73 @@ What you change from release 1.x:
   paths across the detector's edge keep +0.277 ns there.
 - Registers: no change to the map or to any reset value from release 1.3.1.
 
+Release 2.1: lower power
+------------------------
+
+Release 2.1 lowers the block's power with the same function, cycle for cycle,
+on release 2.0's outlines and pins. Registers that hold their value most
+cycles now load only when enabled, and synthesis turns those enables into
+clock gates (``sg13g2_slgcp_1``, each in front of 8 registers or fewer): 99 in
+each instance and 124 in the top. The SRAM wrappers load their launch address
+and data only on a request, and the sample bus holds its word while no lane
+is valid. Nothing that you see at the ports, in the register map or in the
+BIST handshake changes (:doc:`interface`).
+
+Power at the typical corner (1.20 V, 25 C), by the sign-off command's power
+check on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Mode and window
+     - Detector, 2.1
+     - Top, 2.1
+     - Top, 2.0
+     - Source
+   * - Functional, sustained traffic at 58,336 bursts/s (``workload``, 407 to
+       488,870 ns)
+     - 40.17 mW
+     - 173.16 mW
+     - 202.78 mW
+     - ``make power``
+   * - Functional, idle: no burst in flight, the reset's configuration
+       (``bist`` run, 35,500 to 40,500 ns)
+     - 4.40 mW
+     - 29.88 mW
+     - 60.47 mW
+     - ``make power``
+   * - BIST, the March on all 20 macros (``bist``, 512 to 33,813 ns)
+     - 16.97 mW
+     - 119.84 mW
+     - not kept
+     - ``make check-ir-bist``
+
+The top's figures count each instance at the detector's run over the same
+window. Release 2.0's BIST-mode power was not kept from its run (its IR drop
+was 0.319%). Activity comes from a simulation without cell delays, so glitch power
+is left out. The supply current at 1.2 V is 144.3 mA in sustained traffic and
+24.9 mA idle. Size the ring with your own margin for the fast corner at
+1.32 V. The feed points stay release 2.0's
+(``signoff/msdd_top_r2.sources.toml``); on them the top's static drop is
+0.548% in functional use and 0.254% in BIST mode, and the detector's 0.062%
+and 0.079%.
+
+What you change from release 2.0: nothing in the floorplan, the pins, the
+supply or the clocks. Take every view from release 2.1's hand-off
+(``make views``), since the netlists, the detector's abstract timing and the
+GDS are new. The detector's registers see a mean clock latency of
+1.186 ns at the slow corner and 0.524 ns at the fast one (0.142 and 0.056 ns
+between the earliest and latest register), against 1.284 and 0.555 ns in
+release 2.0, and the top's tree is built to the new views. Flat timing across
+both levels reads setup +0.289 ns and hold +0.078 ns on Liberty 0.1.3, and
++0.199 and +0.020 ns on 0.1.4, in every mode (release 2.1 run). The hold
+margin on 0.1.4 lies on ``scan_in[32]`` into the scan input of a register in
+``u_det2``'s engine, against release 2.0's +0.058 ns; keep the input budgets of
+Top port budgets above when you drive the scan pins.
+The gates' enables are timed in every mode (Clock gates in
+``runs/power_recovery.rst``).
+
 Hand-off views
 --------------
 
