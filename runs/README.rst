@@ -642,3 +642,39 @@ the release 2.0 run at ``588e407``.
      - -
      - -
      - -
+   * - Whole sign-off of ``msdd_detector_r21`` at ``bb01664``: FAIL on record alone, power 40.17 mW (``release_2_1``, ``power_recovery``)
+     - release 2.1's detector
+     - sign-off
+     - +0.378
+     - 0
+     - +0.078
+     - 2 at global route
+     - 0
+     - 0.588 (60.3%)
+   * - Whole sign-off of ``msdd_top_r21`` at ``ba2d81c``'s sources: FAIL on levels and record alone, power 173.16 mW (``release_2_1``)
+     - release 2.1's top
+     - sign-off
+     - +0.516
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 6.130 die
+   * - ``make power`` at ``RELEASE=2.0`` and ``2.1``: idle 10.12 to 4.40 mW (detector), 60.47 to 29.88 mW (top) (``power_recovery``)
+     - both releases' detectors and tops
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``ba2d81c`` (release 2.1), alone, passed in 1,549 s, 40 steps (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
