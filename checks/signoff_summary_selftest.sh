@@ -3,7 +3,8 @@
 # It writes step folders for one sign-off run with a known verdict line and report, and the summary must
 # pass the true passes alone: a FAIL verdict, a PASS line over a report that failed, a verdict line of another
 # level, a log cut off before its verdict, a missing report, settings that name no top and settings whose top
-# lies outside the release's levels must each make the step, and the summary, fail.
+# lies outside the release's levels must each make the step, and the summary, fail; so must a power step whose
+# idle figure is over its bar or that names one level only.
 
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -93,6 +94,13 @@ run_case metal_pass signoff-top 1.3 "$metal_pass" msdd_top_metal_eco PASS yes PA
 run_case metal_on_spare_line signoff-top 1.3 "$spare_pass" msdd_top_metal_eco PASS yes FAIL
 run_case metal_on_spare_report signoff-top 1.3 "$metal_pass" msdd_top_spares PASS yes FAIL
 run_case eco_on_release_report signoff-top 1.1 "$eco_pass" msdd_top PASS yes FAIL
+
+# Release 2.1's power step, judged on both levels' idle lines and its exit status
+idle_detector="power idle: detector: 4.402 mW against 10.119 mW, 43.5% (at most 50%) PASS"
+idle_top="power idle: top: 29.884 mW against 60.465 mW, 49.4% (at most 50%) PASS"
+run_case power_pass power 2.1 "$idle_detector"$'\n'"$idle_top" msdd_top_r21 PASS no PASS
+run_case power_top_over power 2.1 "$idle_detector"$'\n'"${idle_top/PASS/FAIL}" msdd_top_r21 PASS no FAIL
+run_case power_one_level power 2.1 "$idle_detector" msdd_top_r21 PASS no FAIL
 
 # Settings that name no top, or a top outside the release's levels
 run_case no_top signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL no_top
