@@ -15,7 +15,8 @@ did not produce. The records beside this file give the cause and fix.
 the release 1.3.1 run at ``a3e50dd`` recorded again unchanged, and its
 ``msdd_detector_lean`` and ``msdd_top_lean`` rows those of the release 1.4 run
 at ``2287eae``, and its ``msdd_detector_r2`` and ``msdd_top_r2`` rows those of
-the release 2.0 run at ``588e407``.
+the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
+``msdd_top_r21`` rows those of the release 2.1 run at ``d522e64``.
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,27 @@ msdd_detector_r2,setup_slack_ns,0.315192
 msdd_detector_r2,synth_cells,24145
 msdd_detector_r2,timed_endpoints,23259
 msdd_detector_r2,wire_length_um,1.14752e+06
+msdd_detector_r21,bench_bist_from_ns,512
+msdd_detector_r21,bench_bist_to_ns,33813
+msdd_detector_r21,bench_bursts_per_s,58336
+msdd_detector_r21,bench_cycles,75215
+msdd_detector_r21,bench_engines,1
+msdd_detector_r21,bench_latency_cycles,10819
+msdd_detector_r21,bench_traffic_from_ns,407
+msdd_detector_r21,bench_traffic_to_ns,488870
+msdd_detector_r21,cell_area_um2,460527
+msdd_detector_r21,core_area_um2,974048
+msdd_detector_r21,die_area_um2,993291
+msdd_detector_r21,excepted_endpoints,576
+msdd_detector_r21,exceptions,9
+msdd_detector_r21,hold_slack_ns,0.078205
+msdd_detector_r21,max_delays_ns,15
+msdd_detector_r21,period_ns,6.51
+msdd_detector_r21,power_mw,40.1705
+msdd_detector_r21,setup_slack_ns,0.378338
+msdd_detector_r21,synth_cells,22925
+msdd_detector_r21,timed_endpoints,23556
+msdd_detector_r21,wire_length_um,1.19627e+06
 msdd_detector_spares,bench_bist_from_ns,512
 msdd_detector_spares,bench_bist_to_ns,33813
 msdd_detector_spares,bench_bursts_per_s,58336
@@ -198,6 +219,29 @@ msdd_top_r2,setup_slack_ns,0.29844
 msdd_top_r2,synth_cells,5443
 msdd_top_r2,timed_endpoints,20149
 msdd_top_r2,wire_length_um,1.34667e+06
+msdd_top_r21,bench_bist_from_ns,512
+msdd_top_r21,bench_bist_to_ns,33813
+msdd_top_r21,bench_bursts_per_s,58336
+msdd_top_r21,bench_cycles,75215
+msdd_top_r21,bench_engines,1
+msdd_top_r21,bench_latency_cycles,10819
+msdd_top_r21,bench_traffic_from_ns,407
+msdd_top_r21,bench_traffic_to_ns,488870
+msdd_top_r21,cell_area_um2,249707
+msdd_top_r21,core_area_um2,6.08642e+06
+msdd_top_r21,die_area_um2,6.12955e+06
+msdd_top_r21,die_aspect_ratio,1.96703
+msdd_top_r21,excepted_endpoints,3258
+msdd_top_r21,exceptions,17
+msdd_top_r21,hold_slack_ns,0.128771
+msdd_top_r21,latency_margin_cycles,173
+msdd_top_r21,max_delays_ns,42
+msdd_top_r21,period_ns,6.51
+msdd_top_r21,power_mw,173.16
+msdd_top_r21,setup_slack_ns,0.516071
+msdd_top_r21,synth_cells,5258
+msdd_top_r21,timed_endpoints,20521
+msdd_top_r21,wire_length_um,1.38405e+06
 msdd_top_spares,bench_bist_from_ns,512
 msdd_top_spares,bench_bist_to_ns,33813
 msdd_top_spares,bench_bursts_per_s,58336
