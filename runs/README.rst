@@ -679,3 +679,12 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - Release 2.1 at ``d522e64``, ``make signoff`` with ``--record`` (20 steps, every step exit 0, 4,591 s; MAKE SIGNOFF PASS after the summary's power judge was fixed at ``1005889``), ``--release`` (detector PASS, top FAIL on mutants alone) and ``make signoff RELEASE=2.0`` (MAKE SIGNOFF PASS, 19 steps, 3,655 s, byte for byte) (``release_2_1``)
+     - release 2.1's detector and top
+     - sign-off
+     - +0.378
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.993 and 6.130 die; detector 0.588 (60.3%)

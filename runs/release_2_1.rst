@@ -80,7 +80,10 @@ beside the BIST write data, and detailed routing cleared them. The inferred
 gates left the tree shorter: the mean clock latency at the detector's
 registers fell from 1.284 to 1.186 ns at the slow corner, with the skew from
 0.114 to 0.142 ns. The scan stage joined the test pins of all 99 and 124
-gates to ``scan_en`` (``flow/scan_gates.tcl``).
+gates to ``scan_en`` (``flow/scan_gates.tcl``). The stage fails when a gate's
+test pin is left off ``scan_en``: run on the detector's floorplan with a copy
+of the script that skips the first gate, it stopped with "1 clock gates have a
+test pin off scan_en" (exit 1), and the script as committed joined all 99.
 
 Whole runs in the working build
 -------------------------------
@@ -109,3 +112,70 @@ Whole runs in the working build
 - ``make power`` at ``RELEASE=2.0`` and ``2.1``, and ``make
   check-power-idle``: detector 4.402 mW against 10.119 mW (43.5%), top
   29.884 mW against 60.465 mW (49.4%), PASS.
+
+Release run
+-----------
+
+A fresh clone of ``d522e64`` with an empty ``build/`` outside the checkout, 4
+threads for the flows and 12 cores for sign-off:
+
+- ``make signoff SIGNOFF_ARGS=--record``: 20 steps in 4,591 s, every step
+  exited 0, and both whole runs end in SIGNOFF PASS (detector 1,241 s, top
+  1,229 s; the release 2.1 rows of ``runs/signoff.csv``). The summary read
+  MAKE SIGNOFF FAIL, on its own judge of the power step: the judge compared
+  the exit status, which it reads as text, with the number 0, so it failed
+  every power step. The step itself passed: "power idle: detector: 4.402 mW
+  against 10.119 mW, 43.5% (at most 50%) PASS" and "power idle: top: 29.884
+  mW against 60.465 mW, 49.4% (at most 50%) PASS". ``1005889`` fixes the
+  judge and adds a true power pass and two bad ones to the summary's
+  self-test, which the old judge fails. The fixed summary, run on the same
+  step folder, reads MAKE SIGNOFF PASS, 20 of 20. The summary below is that
+  re-judged one, written by ``checks/signoff_summary.py`` at ``1005889``; the
+  run's own summary differs only in the power line and the date.
+
+  .. include:: release_2_1_signoff_summary.txt
+     :literal:
+
+- ``signoff run signoff/msdd_detector_r21.toml --release -j 12``: SIGNOFF PASS,
+  31 passed (791 s). Mutants 26 of 30 and 17 of 20, survivors 4, 11, 18 and 21,
+  release 2.0's.
+- ``signoff run signoff/msdd_top_r21.toml --release -j 12``: SIGNOFF FAIL on
+  ``mutants`` alone, 31 passed (762 s): "83.333 % (at least 85), 25 of 30
+  caught (1 others proved equivalent)", survivors 3, 10, 13, 23 and 28, and
+  18 of 20 in control (92 and 100 survive), release 2.0's draw and
+  survivors. Of the proof command lines in ``mutants/proofs``, 51 run
+  ``prlimit --cpu=20`` and 9 ``--cpu=21``, so the ``tool:`` row
+  ``release:msdd_top_r21:mutants`` stands.
+- Layouts: detector ``final.def`` ``f5f36b7c...``, top ``ff8a6ab8...``, the
+  same as the working build's and CI's.
+- ``make signoff RELEASE=2.0`` in the same clone: MAKE SIGNOFF PASS, all 19
+  steps in 3,655 s, with release 2.0's figures (detector setup +0.315 ns,
+  hold +0.069 ns; top +0.298 and +0.110 ns; flat timing +0.299/+0.069 ns on
+  0.1.3 and +0.076/+0.058 ns on 0.1.4; BIST 5,145 cycles; IR in BIST mode
+  0.069% and 0.319%) and release 2.0's layouts byte for byte: detector
+  ``final.def`` ``12c4987b...``, top ``8a730492...``. Both read release 2.0's
+  copy of the sources, which the run wrote from the tracked tree and held to
+  release 2.0's sums. Its summary, written by ``checks/signoff_summary.py``:
+
+  .. include:: release_2_1_signoff_summary_2_0.txt
+     :literal:
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``ba2d81c`` with an empty ``HOME``, alone on
+the machine: passed in 1,549 s (``make ci`` 1,547 s), 40 steps in four lanes of
+4 threads, within CI's 30 minutes (``checks/ci.rst`` gives the times by step).
+CI's clone rebuilt release 2.1's layouts (``f5f36b7c...``, ``ff8a6ab8...``)
+and release 2.0's (``12c4987b...``, ``8a730492...``) byte for byte.
+
+What was not run
+----------------
+
+No proof compares the whole of release 2.1 with release 2.0; the unit proofs
+and the locked bench at RTL and on both netlists stand in. Lever 2 (unit
+enables) was not built, so review cases P2 and P3 are covered by leaving the
+send control, the SRAM wrappers' enables and capture registers and the
+sequencer ungated, not by a unit gate. The power table's self-test and the
+idle check run in ``make signoff`` and by hand, not in CI (the idle check's
+self-test is in CI).
