@@ -4,7 +4,7 @@
 # pass the true passes alone: a FAIL verdict, a PASS line over a report that failed, a verdict line of another
 # level, a log cut off before its verdict, a missing report, settings that name no top and settings whose top
 # lies outside the release's levels must each make the step, and the summary, fail; so must a power step whose
-# idle figure is over its bar or that names one level only.
+# idle figure is over its bar, that names one level only or that exits non-zero.
 
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -39,7 +39,7 @@ run_case() {
   printf '%s\n' "threads=1" "$settings" "steps=$step" "all_steps=$step" > "$dir/steps/settings"
   echo "$step" > "$dir/steps/order"
   printf 'PASS  design       14 of 14 items passed, 1 s\n%s\n' "$last" > "$dir/steps/$step/log"
-  echo 0 > "$dir/steps/$step/exit"
+  echo "${STEP_EXIT:-0}" > "$dir/steps/$step/exit"
   echo $(( $(date +%s) - 10 )) > "$dir/steps/$step/start"
   echo 10 > "$dir/steps/$step/seconds"
   if [ "$report" = yes ]; then
@@ -101,6 +101,7 @@ idle_top="power idle: top: 29.884 mW against 60.465 mW, 49.4% (at most 50%) PASS
 run_case power_pass power 2.1 "$idle_detector"$'\n'"$idle_top" msdd_top_r21 PASS no PASS
 run_case power_top_over power 2.1 "$idle_detector"$'\n'"${idle_top/PASS/FAIL}" msdd_top_r21 PASS no FAIL
 run_case power_one_level power 2.1 "$idle_detector" msdd_top_r21 PASS no FAIL
+STEP_EXIT=2 run_case power_exit power 2.1 "$idle_detector"$'\n'"$idle_top" msdd_top_r21 PASS no FAIL
 
 # Settings that name no top, or a top outside the release's levels
 run_case no_top signoff-top 1.1 "$eco_pass" msdd_top_eco PASS yes FAIL no_top
