@@ -643,6 +643,24 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - Idle power of ``msdd_detector_r2`` with ``-D power_from=35500``: ERROR, the time read as a figure name; the idle window moved into its own configurations (``power_recovery``)
+     - release 2.0's detector
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - First synthesis of ``msdd_detector_r21_base`` on the functional constraints: no clock gate ("no enable can be taken"), the reset's exceptions; synthesis constraints without them gave 99 gates (``release_2_1``)
+     - release 2.1's detector
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - Whole sign-off of ``msdd_detector_r21`` at ``bb01664``: FAIL on record alone, power 40.17 mW (``release_2_1``, ``power_recovery``)
      - release 2.1's detector
      - sign-off
