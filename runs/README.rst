@@ -706,3 +706,12 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - 0
      - 0
      - 0.993 and 6.130 die; detector 0.588 (60.3%)
+   * - CI at ``1f38c7d`` (release 2.1, the summary's power judge mended), alone, passed in 1,485 s, 40 steps (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -121,7 +121,8 @@ top), from release 2.0's generated copy of the sources. CI (`.ci/run`)
 passed alone on the machine in a fresh clone of `ba2d81c` with an empty
 `HOME` in 1,549 s with 40 steps; `ba2d81c` differs from `d522e64` in
 documents and records, and the commits after `d522e64` change the summary's
-judge, records and documents. Every figure below comes from the release
+judge, records and documents. CI passed alone again at `1f38c7d`, with the
+judge mended, in 1,485 s. Every figure below comes from the release
 2.1 run unless its row names another source.
 
 `make signoff` signs off release 2.1 by default, and `RELEASE=2.0`,
