@@ -25,6 +25,7 @@ result=passed
 if [ "$code" -ne 0 ]; then
   result=failed
   tail -n 25 "$log" | sed "s/^/   $step: /"
+  df -h . | sed "s/^/   $step: /"
 fi
 echo "== ci $step $result in $(( $(date +%s) - start )) s" | tee -a "$ci_dir/times.txt"
 
