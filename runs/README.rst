@@ -715,3 +715,39 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - CI at ``bb96a22`` (release 2.1), on a full disk: failed after 269 s, "No space left on device" in many steps (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Mutant checks of ``msdd_top_r21``, ``msdd_top_r2``, ``msdd_top_metal_eco`` and ``msdd_top_lean`` run again at ``2f9a5cd`` (``--only mutants``): 25 of 30 and 18 of 20 by the design's own bench at each, every proof under ``prlimit --cpu=20`` or ``21`` (``release_2_1``)
+     - the four tops
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``40c60a3`` (release 2.1, free-space check), alone, passed in 1,372 s, 40 steps, at most 9.4 GiB in ``build/`` (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``make check-bist-hold-proof`` and its self-test at ``eadba3f``: release 2.1's BIST hold proved equal to its request (3 s, induction length 3), self-test's spoiled BIST fails from reset (``mutants_release``)
+     - release 2.1's top
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -455,3 +455,33 @@ top's ``--release`` run counted 25 of 30 and 18 of 20 with the same
 survivors, in a mutant check of 1,112 s, and its whole run with the extra
 bench 26 of 30 and 20 of 20 in 1,488 s. Every proof there also ran under
 ``prlimit --cpu=20``.
+
+Release 2.1's top: control survivor 100
+---------------------------------------
+
+Release 2.1's top (``msdd_top_r21``) keeps release 1.3.1's draw and its
+survivors 3, 10, 13, 23 and 28 over all modules. In control it misses 92,
+which only the extra bench catches (above), and 100: ``'state != IDLE'``
+stuck at 0 in ``u_det0.u_bist.busy`` (``rtl/msdd_bist.sv`` line 120). At
+release 2.0 and the older tops the command proves 100 to change no output
+and draws another in its place; at release 2.1 the proof stays undecided, in
+the whole run, the release run at ``d522e64`` and the mutant check run
+again at ``2f9a5cd`` (``runs/release_2_1.rst``). Release 2.1 did not change
+the BIST or the detector's hold logic; the place is release 2.0's code.
+
+With 100, ``busy`` is always low. The detector reads ``busy`` only in
+``bist_hold = bist_request | bist_busy`` (``rtl/msdd_detector.sv``), and the
+top leaves its own BIST's ``busy`` open. ``make check-bist-hold-proof``
+proves at release 2.1's top, by k-induction, that each detector's
+``bist_hold`` equals its ``bist_request`` in every state reached after a
+reset, with the SRAM macros' outputs free and the APB side's BIST start cut
+free: the BIST is busy only while the mode runs a session, and the mode
+ends the session only once every detector's BIST is done
+(``tests/formal/bist_hold``). The check also holds the RTL to ``busy``
+having no other reader. So the mutant changes no port. The proof took 3 s
+at depth 20 with an induction length of 3, the covers (each detector's BIST
+busy under its request and in its March elements) were reached in 10 and
+12 steps, and the self-test's copy, whose BIST starts on a fall of its
+start, fails from reset on the property (both run at ``eadba3f``). The top's release bar is not moved by it: the command
+counts 100 as a survivor all the same, and the control bar (18 of 20, at
+least 14) passes.

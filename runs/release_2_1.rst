@@ -143,7 +143,8 @@ threads for the flows and 12 cores for sign-off:
   ``mutants`` alone, 31 passed (762 s): "83.333 % (at least 85), 25 of 30
   caught (1 others proved equivalent)", survivors 3, 10, 13, 23 and 28, and
   18 of 20 in control (92 and 100 survive), release 2.0's draw and
-  survivors. Of the proof command lines in ``mutants/proofs``, 51 run
+  survivors (except 100, which release 2.0's proof decides: see "After the
+  release run"). Of the proof command lines in ``mutants/proofs``, 51 run
   ``prlimit --cpu=20`` and 9 ``--cpu=21``, so the ``tool:`` row
   ``release:msdd_top_r21:mutants`` stands.
 - Layouts: detector ``final.def`` ``f5f36b7c...``, top ``ff8a6ab8...``, the
@@ -168,6 +169,54 @@ the machine: passed in 1,549 s (``make ci`` 1,547 s), 40 steps in four lanes of
 4 threads, within CI's 30 minutes (``checks/ci.rst`` gives the times by step).
 CI's clone rebuilt release 2.1's layouts (``f5f36b7c...``, ``ff8a6ab8...``)
 and release 2.0's (``12c4987b...``, ``8a730492...``) byte for byte.
+
+After the release run
+---------------------
+
+CI on a full disk. A CI run of ``bb96a22`` failed after 269 s: the machine's
+disk was full (old release-run clones of earlier sessions held 118 GB of it),
+and many steps stopped at once with "No space left on device", the global
+route of release 2.0's detector on the way to release 2.1's among them.
+The clones were removed, which left 66 GB free. Nothing in the design or
+the flow was changed for it. ``.ci/run`` now checks at its start that
+``build/`` has room for a run (``CI_DISK_GB``, 11 GB by default) and stops at
+once if not, and a failed step prints the free space (``2f9a5cd``; the check
+was seen failing with ``CI_DISK_GB=100000``).
+
+CI at ``40c60a3``, alone on the machine, in a fresh clone with an empty
+``HOME``: passed in 1,372 s (``make ci`` 1,371 s), 40 steps, 18:27 to 18:50
+on 2026-12-26. ``build/`` held at most 9.4 GiB (9,834,452 kB, sampled with
+``du`` once a minute) and 9.3 GiB at the end.
+
+Timing views, one corner a session. The detector's timing models for the
+top are written by three sessions of the flow, one for each corner
+(``make abstract``), on the routed layout's extracted wires, and the
+detector's port constraints leave out ``set_driving_cell`` in those
+sessions. In ``build/msdd_detector_r21/abstract`` (the layout of the release
+run, ``final.def`` ``f5f36b7c...``) the first delay table of ``res_valid``
+reads 0.809 to 1.345 ns in the fast model, 1.200 to 2.039 ns in the typical
+one and 1.894 to 3.205 ns in the slow one, so the fast model carries the
+fast corner's clock-to-output. Sign-off reads the layouts flat in any case.
+
+The ``tool:`` rows of the top's mutant bar, run again. ``signoff run --only
+mutants`` with its own ``--out`` at ``2f9a5cd``, with sign-off command 1.6d
+as in the release run, on ``msdd_top_r21`` (-j 8, 589 s), ``msdd_top_r2``
+(-j 6, 667 s), ``msdd_top_metal_eco`` and ``msdd_top_lean`` (-j 7 each,
+598 s and 602 s): each gives 83.3% of 30 by the design's own bench and
+90.0% of 20 in control, with survivors 3, 10, 13 and 28 (23 caught by the
+extra bench's engine clock check alone). Every proof still ran under
+``prlimit --cpu=20`` (51 command lines in ``mutants/proofs`` at
+``msdd_top_r21``, 52 at the others) or ``--cpu=21`` (7; 8) at ``patience =
+10``, so the four rows' reason holds and they stand. In control, mutant 100
+(``state != IDLE`` stuck at 0 in the detector BIST's ``busy``) is proved by
+the command to change no output at the older levels and stays undecided at
+``msdd_top_r21``, as in release 2.1's release run; its place is release
+2.0's code, in no register enable or clock gate of release 2.1. The records above called 100 one of
+release 2.0's survivors, which it is not. ``make check-bist-hold-proof``
+(``eadba3f``) now proves at release 2.1's top that the detector's BIST hold
+equals its request in every reached state, so holding ``busy`` low changes
+no port (``runs/mutants_release.rst``, "Release 2.1's top: control survivor
+100"); its self-test fails from reset on a spoiled BIST.
 
 What was not run
 ----------------
