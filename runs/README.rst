@@ -751,3 +751,12 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - CI at ``7b38cb7`` (release 2.1, BIST hold proof in the detector lane), alone, passed in 1,489 s, 42 steps, at most 9.4 GiB in ``build/`` (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -188,6 +188,10 @@ CI at ``40c60a3``, alone on the machine, in a fresh clone with an empty
 on 2026-12-26. ``build/`` held at most 9.4 GiB (9,834,452 kB, sampled with
 ``du`` once a minute) and 9.3 GiB at the end.
 
+CI at ``7b38cb7``, which adds the BIST hold proof below and its self-test
+to the detector lane, alone in a fresh clone with an empty ``HOME``: passed
+in 1,489 s, 42 steps (19:05 to 19:30), with at most 9.4 GiB in ``build/``.
+
 Timing views, one corner a session. The detector's timing models for the
 top are written by three sessions of the flow, one for each corner
 (``make abstract``), on the routed layout's extracted wires, and the

@@ -89,7 +89,7 @@ the release runs):
 | BIST session, all 20 macros | 5,145 cycles | 5,145 cycles |
 | Scan chains | detector 12 x 303 to 304, top 8 x 281 to 290 | the same |
 | Mutants, detector (design's bench) | 26 of 30, 17 of 20 in control | 26 of 30, 17 of 20 in control, the same survivors |
-| Mutants, top (design's bench) | 25 of 30, 18 of 20 (open, `tool:` row) | 25 of 30, 18 of 20 (open, `tool:` row), the same draw and survivors |
+| Mutants, top (design's bench) | 25 of 30, 18 of 20 (open, `tool:` row) | 25 of 30, 18 of 20 (open, `tool:` row), the same draw and survivors over all modules; in control 100 survives, which release 2.0's proof replaces, and `make check-bist-hold-proof` proves it changes no port |
 | Detector whole sign-off run | 1,193 s (12 cores) | 1,241 s (12 cores) |
 | Top whole sign-off run | 1,158 s (12 cores) | 1,229 s (12 cores) |
 | `make signoff` | 3,929 s, 19 steps | 4,591 s, 20 steps (the power step added) |
@@ -122,7 +122,10 @@ passed alone on the machine in a fresh clone of `ba2d81c` with an empty
 `HOME` in 1,549 s with 40 steps; `ba2d81c` differs from `d522e64` in
 documents and records, and the commits after `d522e64` change the summary's
 judge, records and documents. CI passed alone again at `1f38c7d`, with the
-judge mended, in 1,485 s. Every figure below comes from the release
+judge mended, in 1,485 s. A CI run of `bb96a22` failed on a full disk;
+`.ci/run` now checks for room first (`2f9a5cd`), and CI passed alone at
+`40c60a3` in 1,372 s and at `7b38cb7`, with the BIST hold proof, in 1,489 s
+with 42 steps (`checks/ci.rst`). Every figure below comes from the release
 2.1 run unless its row names another source.
 
 `make signoff` signs off release 2.1 by default, and `RELEASE=2.0`,
@@ -155,7 +158,14 @@ Open, and weaknesses found by the runs:
   survivors (3, 10, 13, 23 and 28), 25 of 30 against 26 and 18 of 20 in
   control; every proof of the mutant check still runs under `prlimit
   --cpu=20` or `21` at `patience = 10`, so the `tool:` reason stands (row
-  `release:msdd_top_r21:mutants` in `signoff/pending`).
+  `release:msdd_top_r21:mutants` in `signoff/pending`). The mutant checks of
+  all four tops with a `tool:` row were run again at `2f9a5cd`, with the
+  same verdicts and the same limit in every proof (`runs/release_2_1.rst`).
+  In control, survivor 100 (the detector BIST's `busy` held low) is
+  undecided here and proved harmless by the command at release 2.0;
+  `make check-bist-hold-proof` proves at release 2.1's top that the
+  detector's BIST hold equals its request in every reached state, so the
+  mutant changes no port (`runs/mutants_release.rst`).
 - Thin margins: the top's idle figure is 49.4% against a bar of 50%, and
   flat timing on Liberty 0.1.4 keeps +0.020 ns of hold (`scan_in[32]` into
   `u_det2`'s engine, +0.058 ns in release 2.0); the clock skew at the
