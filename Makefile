@@ -479,7 +479,7 @@ include checks/signoff.mk
 include flow/views.mk
 include checks/index.mk
 include checks/unit_equiv.mk
-include checks/bist_hold.mk
+include checks/survivor_proof.mk
 include checks/power.mk
 
 # Cell area by class of a detector level
