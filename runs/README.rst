@@ -760,3 +760,12 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - ``make check-burst-desc-proof`` and its self-test at ``d4ca8a6``: the buffer's descriptor proved equal to ``burst_desc`` through a burst's search and rerun (2 s, induction length 1), self-test's spoiled buffer fails from reset; a header after a wait in ``TRACE_WAIT`` not covered (``mutants_release``)
+     - release 2.1's detector
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -485,3 +485,36 @@ busy under its request and in its March elements) were reached in 10 and
 start, fails from reset on the property (both run at ``eadba3f``). The top's release bar is not moved by it: the command
 counts 100 as a survivor all the same, and the control bar (18 of 20, at
 least 14) passes.
+
+Release 2.1's detector: survivor 4
+----------------------------------
+
+Survivor 4 of the detector's draw holds ``burst_start`` at 1 as the enable of
+``burst_desc`` (``rtl/msdd_detector.sv``), which release 2.1's synthesis also
+makes that register's clock-gate enable. ``burst_desc`` then reloads in every
+cycle from the sample buffer's descriptor, and the result's header, its only
+reader, loads it at ``trace_start``. The command's proof leaves it undecided
+at every release.
+
+``make check-burst-desc-proof`` (``d4ca8a6``) proves by k-induction, in the
+detector with every input free and the SRAM macros' outputs free, that the
+buffer's descriptor equals ``burst_desc`` from the cycle after
+``burst_start`` to the end of the rerun's drain, so that a header loaded in
+the first cycle of ``TRACE_WAIT`` takes the same descriptor with and without
+the mutant; and it holds the RTL to ``burst_desc`` having no other reader
+(``tests/formal/burst_desc``). The proof took 2 s at depth 20 with an
+induction length of 1, its cover (a burst's search under way with its
+descriptor taken) was reached in 9 steps, and its self-test's copy, whose
+buffer takes a new burst into a full bank, fails from reset on the
+invariant that carries the property.
+
+Not proved: a header loaded after a wait in ``TRACE_WAIT``, which waits while
+the instance's previous result is still unsent and would then take the
+other buffer's descriptor with the mutant. The argument of release 1.3.1
+stands for it: the previous result asks for the collector when its trace
+ends, a whole search and rerun before the next ``TRACE_WAIT``, and the
+collector's round robin serves it after at most three other results of
+nine words each; while the collector is held for a BIST session, the
+session's request aborts the burst (``FLUSH``) before the hold falls, so no
+header is loaded. A proof of that would need the collector and all four
+instances' result units with their timing, and was not built.

@@ -181,8 +181,11 @@ Open, and weaknesses found by the runs:
   sign-off command reads a `-D` time as the name of a figure.
 - Lever 2 (unit enables) was not built; both idle bars were met without it.
 - The detector's survivor 4, `burst_start` held at 1 as the enable of
-  `burst_desc`, is now also that register's gate enable; its argument is
-  release 1.3.1's (`runs/mutants_release.rst`), with no project proof.
+  `burst_desc`, is now also that register's gate enable. `make
+  check-burst-desc-proof` proves that a header loaded straight after the
+  rerun's drain is the same with the mutant; a header loaded after a wait
+  in `TRACE_WAIT` rests on release 1.3.1's argument, with no proof
+  (`runs/mutants_release.rst`).
 - The power table's self-test reads release 2.0's measurement runs, which
   `make power RELEASE=2.0` writes; CI does not run it.
 - CI leaves the detector's bench and coverage (which the top's coverage
