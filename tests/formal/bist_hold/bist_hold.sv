@@ -3,12 +3,13 @@
 // Each detector holds its sample intake and engines while bist_hold = bist_request | bist_busy is high
 // (msdd_detector). This proof shows that in every state that the top reaches after a reset, bist_busy is high
 // only while bist_request is, so bist_hold equals bist_request and busy adds nothing to it. busy has no other
-// reader (the top's own BIST leaves its busy open), which checks/bist_hold_proof.sh checks in the RTL. A change
+// reader (the top's own BIST leaves its busy open), which checks/survivor_proof.sh checks in the RTL. A change
 // that holds busy low, such as survivor 100 of the top's mutant draw ('state != IDLE' stuck at 0 in
 // u_det0.u_bist.busy), therefore changes no port.
 //
-// The SRAM macros are stubs whose outputs are free, and the BIST start from the APB side is cut (bist_hold.sby),
-// so the proof covers any data the macros give and a start in any cycle. The cover task shows each detector's
+// The SRAM macros are stubs whose outputs are free, and every signal that the clock-domain crossing hands to the
+// core clock's side (the configuration and the APB side's BIST start) is cut (bist_hold.sby), so the proof
+// covers any data the macros give and any configuration or start in any cycle. The cover task shows each detector's
 // BIST busy under its request and walking its March elements, so the property is not met vacuously.
 
 module bist_hold_proof
