@@ -476,7 +476,7 @@ proves at release 2.1's top, by k-induction, that each detector's
 ``bist_hold`` equals its ``bist_request`` in every state reached after a
 reset, with the SRAM macros' outputs free and every signal that the
 clock-domain crossing hands to the core clock's side (configuration and the
-APB side's BIST start) cut free (``d4ca8a6`` and after; ``eadba3f`` cut the
+APB side's BIST start) cut free (``79b73f3`` on; ``eadba3f`` cut the
 BIST start alone): the BIST is busy only while the mode runs a session, and the mode
 ends the session only once every detector's BIST is done
 (``tests/formal/bist_hold``). The check also holds the RTL to ``busy``
