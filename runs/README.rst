@@ -769,3 +769,21 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - CI at ``ccc8b7a`` (release 2.1), alone, passed in 1,506 s, 44 steps, with the descriptor proof, at most 9.4 GiB in ``build/`` (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - CI at ``74a080e`` (release 2.1), alone, passed in 1,426 s, 44 steps, the BIST hold proof cutting every signal of the crossing, at most 9.4 GiB in ``build/`` (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
