@@ -21,6 +21,8 @@ label=$(echo "$name" | tr '_' ' ')
 check_name="$(echo "$label" | tr 'a-z' 'A-Z') PROOF"
 [ "$spoil" = 1 ] && check_name="$check_name SELFTEST"
 source checks/verdict.sh
+prefix="$label proof"
+source checks/sby_task.sh
 
 case $name in
   bist_hold)
@@ -116,48 +118,24 @@ else
 fi
 rm -rf "$tree"
 mkdir -p "$tree"
-cp rtl/*.sv "$proof/$name.sv" tests/formal/units/sram_macros.sv "$tree/"
+cp rtl/*.sv "$proof/$name.sv" tests/formal/units/sram_macros.sv tests/formal/cell_stubs.sv "$tree/"
 if [ "$spoil" = 1 ]; then
-  [ "$(FROM=$spoil_from perl -0ne 'my $n = () = /^\Q$ENV{FROM}\E$/mg; print $n' "$tree/$spoil_file")" = 1 ] || {
-    echo "$label proof: the line to spoil is not in $spoil_file exactly once"
-    verdict FAIL
-  }
-  FROM=$spoil_from TO=$spoil_to perl -0pi -e 's/^\Q$ENV{FROM}\E$/$ENV{TO}/m' "$tree/$spoil_file"
-  echo "$label proof: spoiled $spoil_file, $spoil_what: $(echo "$spoil_to" | sed 's/^ *//')"
+  echo "$label proof: the spoiled copy: $spoil_what"
+  replace_once "$tree/$spoil_file" "$spoil_from" "$spoil_to"
 fi
-(cd "$tree" && { echo msdd_pkg.sv; ls msdd_*.sv | grep -vx msdd_pkg.sv; echo sram_macros.sv; echo "$name.sv"; } > files.f)
+(cd "$tree" && { echo msdd_pkg.sv; ls msdd_*.sv | grep -vx msdd_pkg.sv; echo sram_macros.sv; echo cell_stubs.sv; echo "$name.sv"; } > files.f)
 {
   sed '/^\[files\]/q' "$proof/$name.sby"
   cat "$tree/files.f"
   echo files.f
 } > "$tree/$name.sby"
-depth=$(grep -m1 -E '^depth ' "$tree/$name.sby" | awk '{print $2}')
 
 # Run each task within the time limit
 cd "$tree"
 for task in $tasks; do
-  start=$(date +%s)
-  timeout "$limit" sby -f --prefix "$tree/run/$name" "$name.sby" "$task" > "$tree/$task.log" 2>&1
-  code=$?
-  seconds=$(( $(date +%s) - start ))
-  result=$(cut -d' ' -f1 "$tree/run/${name}_$task/status" 2>/dev/null)
-  [ $code -eq 124 ] && result=TIMEOUT
-  result=${result:-ERROR}
-  step=$(grep -B1 "Temporal induction successful" "$tree/run/${name}_$task/engine_0/logfile_induction.txt" 2>/dev/null | \
-    grep -oE "induction in step [0-9]+" | awk '{print $NF}')
+  run_task "$name.sby" "$task" "$tree/run/$name" "$tree/$task.log" "$task"
   reached=$(grep -c "summary:   reached cover statement" "$tree/$task.log")
-  detail="depth ${depth:-unknown}"
-  [ -n "$step" ] && [ -n "$depth" ] && detail="$detail, induction length $((depth - step))"
-  [ "$task" = cover ] && detail="$detail, $reached of $covers covers reached"
-  echo "$label proof: $task $result in $seconds s, $detail"
-  failed=$(grep -oE "basecase: .*Assert failed in [^ ]+ [^ :]+:[0-9]+" "$tree/$task.log" | awk '{print $NF}' | sort -u)
-  for place in $failed; do
-    echo "$label proof:   base case fails at $place: $(sed -n "${place#*:}p" "${place%%:*}" | sed 's/^ *//')"
-  done
-  case $result in
-    PASS | FAIL) ;;
-    *) grep -vE "^\s*$" "$tree/$task.log" | tail -3 | cut -c -200 | sed "s/^/$label proof:   /" ;;
-  esac
+  [ "$task" = cover ] && echo "$label proof: $reached of $covers covers reached"
 
   if [ "$spoil" = 1 ]; then
     # The spoiled copy must fail from reset, with a trace, on the named assertion

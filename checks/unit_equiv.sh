@@ -18,6 +18,8 @@ else
   tree=$work/proof
 fi
 source checks/verdict.sh
+prefix="unit equiv"
+source checks/sby_task.sh
 
 for tool in sby yosys yosys-smtbmc yices-smt2 timeout perl; do
   command -v "$tool" > /dev/null || { echo "unit equiv: $tool is not installed"; verdict FAIL; }
@@ -55,15 +57,7 @@ cp -r "$units" "$tree/units"
 
 # Replace a run of whole lines of a copied release 2.1 file, which must be there exactly once
 spoil() {
-  local file=$tree/r21/$1 from=$2 to=$3 count
-  count=$(FROM=$from perl -0ne 'my $count = () = /^\Q$ENV{FROM}\E$/mg; print $count' "$file")
-  if [ "$count" != 1 ]; then
-    echo "unit equiv: the lines to spoil are in $1 $count times, not once"
-    verdict FAIL
-  fi
-  FROM=$from TO=$to perl -0pi -e 's/^\Q$ENV{FROM}\E$/$ENV{TO}/m' "$file"
-  echo "unit equiv: spoiled $1:"
-  echo "$to" | sed 's/^/unit equiv:   /'
+  replace_once "$tree/r21/$1" "$2" "$3"
 }
 
 # Spoil three units, and keep the 256x16 wrapper as it is
@@ -119,29 +113,7 @@ for task in $tasks; do
     unit=msdd_${BASH_REMATCH[1]}
     index=" INDEX ${BASH_REMATCH[2]}"
   fi
-  start=$(date +%s.%N)
-  timeout "$limit" sby -f --prefix "$tree/run/units" units.sby "$task" > "$tree/$task.log" 2>&1
-  code=$?
-  seconds=$(echo "$(date +%s.%N) $start" | awk '{printf "%.1f", $1 - $2}')
-  result=$(cut -d' ' -f1 "$tree/run/units_$task/status" 2>/dev/null)
-  [ $code -eq 124 ] && result=TIMEOUT
-  result=${result:-ERROR}
-  depth=$(grep -m1 -E '^depth ' "$tree/run/units_$task/config.sby" 2>/dev/null | awk '{print $2}')
-  step=$(grep -B1 "Temporal induction successful" "$tree/run/units_$task/engine_0/logfile_induction.txt" 2>/dev/null | \
-    grep -oE "induction in step [0-9]+" | awk '{print $NF}')
-  detail="depth ${depth:-unknown}"
-  [ -n "$step" ] && [ -n "$depth" ] && detail="$detail, induction length $((depth - step))"
-  echo "unit equiv: $unit$index $result in $seconds s, $detail"
-
-  # Show where a proof failed, with the assertion's line
-  failed=$(grep -oE "basecase: ##.*Assert failed in [^ ]+ [^ :]+:[0-9]+" "$tree/$task.log" | awk '{print $NF}' | sort -u)
-  for place in $failed; do
-    echo "unit equiv:   base case fails at $place: $(sed -n "${place#*:}p" "${place%%:*}" | sed 's/^ *//')"
-  done
-  case $result in
-    PASS | FAIL) ;;
-    *) grep -vE "^\s*$" "$tree/$task.log" | tail -3 | cut -c -200 | sed 's/^/unit equiv:   /' ;;
-  esac
+  run_task units.sby "$task" "$tree/run/units" "$tree/$task.log" "$unit$index"
 
   if [ "$spoil" = 1 ] && [[ " $spoiled " == *" $task "* ]]; then
     # A spoiled unit must fail from reset with a real trace, never by an error or a time-out

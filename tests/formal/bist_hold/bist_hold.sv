@@ -113,12 +113,3 @@ module bist_hold_proof
       assert (dut.u_mode.bist_run == (dut.u_mode.state == 2'd2));
 
 endmodule
-
-// The engine clock gate's kit cell, inside the engines that the proof cuts
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-endmodule

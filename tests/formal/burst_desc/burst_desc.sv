@@ -92,12 +92,3 @@ module burst_desc_proof
       cover (loaded && state == 4'd2);
 
 endmodule
-
-// The engine clock gate's kit cell
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-endmodule
