@@ -787,3 +787,12 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - CI at ``847b3e3`` (release 2.1, the proof checks on one helper), alone, passed in 1,405 s, 44 steps, at most 9.4 GiB in ``build/`` (``release_2_1``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -194,7 +194,9 @@ in 1,489 s, 42 steps (19:05 to 19:30), with at most 9.4 GiB in ``build/``.
 CI at ``ccc8b7a``, with the descriptor proof of detector survivor 4 and its
 self-test as well: passed in 1,506 s, 44 steps. CI at ``74a080e``, whose BIST
 hold proof cuts every signal that the crossing hands to the core clock's
-side: passed in 1,426 s, 44 steps (19:58 to 20:22).
+side: passed in 1,426 s, 44 steps (19:58 to 20:22). CI at ``847b3e3``, where
+the unit proofs and the survivor proofs share one helper for running and
+reporting a proof task: passed in 1,405 s, 44 steps (20:24 to 20:47).
 
 Timing views, one corner a session. The detector's timing models for the
 top are written by three sessions of the flow, one for each corner

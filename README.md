@@ -125,8 +125,9 @@ judge, records and documents. CI passed alone again at `1f38c7d`, with the
 judge mended, in 1,485 s. A CI run of `bb96a22` failed on a full disk;
 `.ci/run` now checks for room first (`2f9a5cd`), and CI passed alone at
 `40c60a3` in 1,372 s and at `7b38cb7`, with the BIST hold proof, in 1,489 s
-with 42 steps, and at `74a080e`, with both survivor proofs, in 1,426 s with
-44 steps (`checks/ci.rst`). Every figure below comes from the release
+with 42 steps, at `74a080e`, with both survivor proofs, in 1,426 s with
+44 steps, and at `847b3e3`, the landing code, in 1,405 s with 44 steps
+(`checks/ci.rst`). Every figure below comes from the release
 2.1 run unless its row names another source.
 
 `make signoff` signs off release 2.1 by default, and `RELEASE=2.0`,
