@@ -6,3 +6,10 @@
 proc repair_for_area {} {
   set_opt_config -spend_slack 1
 }
+
+# Price the period against cell area in the repairs
+# WEIGHT is the percent of cell area that one percent of the period is worth far from the target, which the router
+# stores in the design. With OpenROAD alone the hook is empty, and its repairs take no price of area.
+proc repair_for_timing {weight} {
+  set_opt_config -area_per_period $weight
+}
