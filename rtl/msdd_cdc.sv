@@ -6,7 +6,6 @@ module msdd_cdc
   // APB domain
   input  logic                  pclk,
   input  logic                  apb_rst_n,
-  input  logic                  rst_n,
   input  logic                  commit,
   input  logic [31:0]           doppler_base,
   input  logic [31:0]           doppler_delta,
@@ -28,7 +27,6 @@ module msdd_cdc
   // Core domain
   input  logic                  clk,
   input  logic                  core_rst_n,
-  input  logic                  presetn,
   output logic [31:0]           cfg_doppler_base,
   output logic [31:0]           cfg_doppler_delta,
   output logic [7:0]            cfg_forget,
@@ -47,33 +45,80 @@ module msdd_cdc
   localparam int STATUS_W = 5 + ALL_MACROS + 64;
 
   // Each domain sees the other's reset
-  // These outputs are read as data, never as a reset, so the test-mode bypass
-  // is tied off to keep the foreign reset port out of the logic behind them.
+  // Each side sends a flag that its own reset clears and its first clock edge after the release sets, and the other
+  // side samples it through two flops of its own clock, so that every register that reads the other side's reset
+  // state sees it change only on its own clock's edges. The APB side's pair has no reset: presetn leaves it
+  // sampling, so the core is not taken for absent while only the APB domain is reset.
+  logic core_up;
+  logic core_seen_stage;
+  logic apb_up;
   logic apb_alive;
 
-  msdd_reset_sync u_core_seen (
-    .clk        (pclk),
-    .rst_n      (rst_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (core_alive)
-  );
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_up <= 1'b0;
+    else
+      core_up <= 1'b1;
+  end
 
-  msdd_reset_sync u_apb_seen (
-    .clk        (clk),
-    .rst_n      (presetn),
-    .test_mode  (1'b0),
-    .rst_sync_n (apb_alive)
+  always_ff @(posedge pclk) begin
+    core_seen_stage <= core_up;
+    core_alive <= core_seen_stage;
+  end
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n)
+      apb_up <= 1'b0;
+    else
+      apb_up <= 1'b1;
+  end
+
+  msdd_sync u_apb_seen (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (apb_up),
+    .q     (apb_alive)
   );
 
   // Configuration, APB side
   logic        cfg_req;
   logic        cfg_ack_sync;
+  logic        cfg_ack_late;
   logic        resend;
+  logic        set_load;
+  logic        reset_load;
   logic [31:0] committed_base;
   logic [31:0] committed_delta;
   logic [7:0]  committed_forget;
 
-  assign commit_busy = cfg_req || cfg_ack_sync;
+  // A held COMMIT waits a cycle longer for the acknowledge to fall, so that when a core reset clears it the
+  // synchronized core_alive has fallen first and the write is refused.
+  assign commit_busy = cfg_req || cfg_ack_sync || cfg_ack_late;
+
+  // The committed set has no reset, so that presetn never changes it while the core may be sampling it
+  // A COMMIT loads it where the write acts, which the domain's reset holds off because the bus may stay selected
+  // through the reset. The reset-value set loads in the second cycle after the release, with its transfer, unless
+  // a COMMIT has acted first.
+  assign set_load = commit && apb_rst_n;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n)
+      reset_load <= 1'b0;
+    else
+      reset_load <= !apb_up && !commit;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (set_load) begin
+      committed_base <= doppler_base;
+      committed_delta <= doppler_delta;
+      committed_forget <= forget;
+    end else if (reset_load) begin
+      committed_base <= DOPPLER_BASE_RESET;
+      committed_delta <= DOPPLER_DELTA_RESET;
+      committed_forget <= FORGET_RESET;
+    end
+  end
 
   // After either reset the committed set goes to the core again without a COMMIT write.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -91,21 +136,9 @@ module msdd_cdc
     end else if (cfg_req && cfg_ack_sync) begin
       cfg_req <= 1'b0;
       commit_done <= 1'b1;
-    end else if (resend && !cfg_req && !cfg_ack_sync) begin
+    end else if (resend && apb_up && !cfg_req && !cfg_ack_sync) begin
       cfg_req <= 1'b1;
       resend <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      committed_base <= DOPPLER_BASE_RESET;
-      committed_delta <= DOPPLER_DELTA_RESET;
-      committed_forget <= FORGET_RESET;
-    end else if (commit && core_alive) begin
-      committed_base <= doppler_base;
-      committed_delta <= doppler_delta;
-      committed_forget <= forget;
     end
   end
 
@@ -154,15 +187,22 @@ module msdd_cdc
     .q     (cfg_ack_sync)
   );
 
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n)
+      cfg_ack_late <= 1'b0;
+    else
+      cfg_ack_late <= cfg_ack_sync;
+  end
+
   // BIST start, as a toggle
-  logic bist_toggle;
-  logic bist_toggle_sync;
-  logic bist_seen;
+  logic       bist_toggle;
+  logic       bist_toggle_stage;
+  logic       bist_toggle_sync;
+  logic       bist_seen;
+  logic [2:0] bist_primed;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n)
-      bist_toggle <= 1'b0;
-    else if (!core_alive)
       bist_toggle <= 1'b0;
     else if (bist_request)
       bist_toggle <= ~bist_toggle;
@@ -172,28 +212,45 @@ module msdd_cdc
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     (bist_toggle),
-    .q     (bist_toggle_sync)
+    .q     (bist_toggle_stage)
   );
 
-  // While the APB side is in reset its toggle returns to 0 and must not start a session.
+  // Take the toggle's first value after a core reset as the one seen, and start a session only on a later change
+  // The toggle passes a third flop, so that when presetn returns it to 0 the synchronized apb_alive has fallen
+  // before the change can reach the comparison, and the change starts nothing.
   always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
+      bist_toggle_sync <= 1'b0;
       bist_seen <= 1'b0;
-    else
+      bist_primed <= '0;
+    end else begin
+      bist_toggle_sync <= bist_toggle_stage;
       bist_seen <= bist_toggle_sync;
+      bist_primed <= {bist_primed[1:0], core_up};
+    end
   end
 
-  assign bist_start = apb_alive && bist_toggle_sync != bist_seen;
+  assign bist_start = bist_primed[2] && apb_alive && bist_toggle_sync != bist_seen;
 
   // Status, core side
+  // The snapshot loads on a registered strobe that a core reset holds at 0, in the cycle before the request rises,
+  // so it holds from the request to the next strobe, through a core reset too, while the APB side may copy it.
   logic [STATUS_W-1:0] snapshot;
+  logic                snapshot_load;
   logic                status_req;
   logic                status_ack_sync;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      snapshot_load <= 1'b0;
+    else
+      snapshot_load <= !snapshot_load && !status_req && !status_ack_sync && apb_alive;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_req <= 1'b0;
-    end else if (!status_req && !status_ack_sync && apb_alive) begin
+    end else if (snapshot_load) begin
       status_req <= 1'b1;
     end else if (status_req && (status_ack_sync || !apb_alive)) begin
       status_req <= 1'b0;
@@ -201,7 +258,7 @@ module msdd_cdc
   end
 
   always_ff @(posedge clk) begin
-    if (!status_req && !status_ack_sync)
+    if (snapshot_load)
       snapshot <= {idle, cfg_valid, bist_busy, bist_ended, bist_seen, result, dropped, discarded, accepted, sent};
   end
 

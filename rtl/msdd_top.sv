@@ -92,7 +92,6 @@ module msdd_top
   msdd_cdc u_cdc (
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
-    .rst_n             (rst_n),
     .commit            (commit),
     .doppler_base      (doppler_base),
     .doppler_delta     (doppler_delta),
@@ -112,7 +111,6 @@ module msdd_top
     .status_sent       (status_sent),
     .clk               (clk),
     .core_rst_n        (core_rst_n),
-    .presetn           (presetn),
     .cfg_doppler_base  (cfg_doppler_base),
     .cfg_doppler_delta (cfg_doppler_delta),
     .cfg_forget        (cfg_forget),
