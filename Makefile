@@ -19,6 +19,7 @@ PIN_LEVEL :=
 export PLACE_KEEP_RESIZE :=
 export REPAIR_FOR_AREA :=
 export ECO_SETUP_MARGIN :=
+export REPAIR_PERIOD_WEIGHT :=
 export ECO_PORT_HOLD_MARGIN :=
 export PORT_HOLD_MARGIN :=
 SYNTH_EFFORT :=
@@ -135,7 +136,8 @@ help:
 	@echo "and LEVEL=msdd_detector_r2_base and LEVEL=msdd_top_r2_base, release 2.0's detector and top from synthesis on"
 	@echo "release 2.0's outline, with LEVEL=msdd_detector_r2 and LEVEL=msdd_top_r2, spare cells on them (release 2.0),"
 	@echo "and LEVEL=msdd_detector_r21_base, LEVEL=msdd_top_r21_base, LEVEL=msdd_detector_r21 and LEVEL=msdd_top_r21, the"
-	@echo "same with clock gates inferred on the registers that hold most cycles (release 2.1):"
+	@echo "same with clock gates inferred on the registers that hold most cycles (release 2.1), and LEVEL=msdd_top_r22_base"
+	@echo "and LEVEL=msdd_top_r22, release 2.1's top laid out again over the mended reset crossings (release 2.2):"
 	@echo "  synth      netlist and cell counts in build/LEVEL/synth"
 	@echo "  floorplan  outline, macros, rows and pins (1_floorplan.odb)"
 	@echo "  scan       flops swapped for scan flops (2_scan.odb)"
@@ -400,6 +402,7 @@ DOC_IMAGE_RESOLUTION.msdd_detector_r2 := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_r2 := 3.7
 DOC_IMAGE_RESOLUTION.msdd_detector_r21 := 1.8
 DOC_IMAGE_RESOLUTION.msdd_top_r21 := 3.7
+DOC_IMAGE_RESOLUTION.msdd_top_r22 := 3.7
 # Cells that the picture marks, the spare cells on a spare level unless the level's stage names others
 # A stage may also set IMAGE_MARK_NETS and IMAGE_AREA, which the picture reads only where cells are marked.
 IMAGE_MARK ?= $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare_*)

@@ -2,18 +2,20 @@
 
 SIGNOFF := signoff
 CI_DIR := build/ci
-# Every level of releases 1.0 to 1.4, which release 1.4 holds in build order, then release 2.0's and 2.1's
-CI_LEVELS := $(release.1.4.levels) $(release.2.0.levels) $(release.2.1.levels)
+# Every level of releases 1.0 to 1.4, which release 1.4 holds in build order, then those of releases 2.0 to 2.2
+CI_LEVELS := $(release.1.4.levels) $(release.2.0.levels) $(release.2.1.levels) \
+  $(filter-out $(release.2.1.levels),$(release.2.2.levels))
 CI_EARLY_LEVELS := $(release.1.0.levels)
 # The lean top's netlist is the metal ECO top's, byte for byte, so that level's proof covers it.
 CI_EQUIV_LEVELS := $(filter-out msdd_top_lean,$(CI_LEVELS))
 # The spare stage changes no function, so the configurations of the levels it was built on cover the spare levels.
-# The function checks of release 2.1's detector and top run in parts below. Release 1.0's detector and top,
-# release 1.1's ECO, release 1.3.1's bench and release 2.0's detector and top are left to make signoff with
-# RELEASE set: their sources are copies of earlier releases, and with their checks CI would take more than its
-# 30 minutes (checks/ci.rst).
+# The function checks of release 2.2's detector and top run in parts below. Release 1.0's detector and top,
+# release 1.1's ECO, release 1.3.1's bench and the detectors and tops of releases 2.0 and 2.1 are left to make
+# signoff with RELEASE set: their sources are copies of earlier releases, and with their checks CI would take more
+# than its 30 minutes (checks/ci.rst).
 FUNCTION_LEVELS := $(filter-out msdd_detector_spares msdd_top_spares msdd_detector_lean_base msdd_detector_lean \
-  msdd_top_lean msdd_detector_r2_base msdd_top_r2_base msdd_detector_r21_base msdd_top_r21_base,$(CI_LEVELS))
+  msdd_top_lean msdd_detector_r2_base msdd_top_r2_base msdd_detector_r21_base msdd_top_r21_base msdd_top_r22_base, \
+  $(CI_LEVELS))
 CI_FUNCTION_LEVELS := $(filter-out msdd_top_eco,$(FUNCTION_LEVELS))
 
 # Lanes
@@ -23,17 +25,17 @@ CI_LANES := layout detector top sources
 ifndef CI_LANE_THREADS
 CI_LANE_THREADS := $(shell echo $$(( ($(THREADS) + $(words $(CI_LANES)) - 1) / $(words $(CI_LANES)) )))
 endif
-# Release 2.1's levels come first: their pins come from release 2.0's layouts, which they build on the way, and the
-# top lane's BIST-mode IR check waits for them.
-ci.lane.layout := flow-detector-r21-base flow-detector-r21 flow-top-r21-base flow-top-r21 flow-detector-r2-base \
-  flow-detector-r2 flow-top-r2-base flow-top-r2 flow-detector flow-top flow-eco flow-detector-spares flow-top-spares \
-  flow-metal-eco flow-detector-lean flow-top-lean ci-equiv ci-early check-netlists check-power-sources \
-  check-power-sources-selftest check-tm2-spacing check-ir-bist-selftest
+# Release 2.2's levels come first: their pins come from release 2.0's layouts, which they build on the way, and the
+# top lane's BIST-mode IR check waits for them. Release 2.1's top follows.
+ci.lane.layout := flow-detector-r21-base flow-detector-r21 flow-top-r22-base flow-top-r22 flow-top-r21-base \
+  flow-top-r21 flow-detector-r2-base flow-detector-r2 flow-top-r2-base flow-top-r2 flow-detector flow-top flow-eco \
+  flow-detector-spares flow-top-spares flow-metal-eco flow-detector-lean flow-top-lean ci-equiv ci-early check-netlists \
+  check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist-selftest
 ci.lane.detector := ci-detector-mutants check-index-proof check-index-proof-selftest check-unit-equiv \
   check-unit-equiv-selftest check-power-idle-selftest check-bist-hold-proof check-bist-hold-proof-selftest \
   check-burst-desc-proof check-burst-desc-proof-selftest
 ci.lane.top := ci-top-coverage check-ir-bist
-ci.lane.sources := ci-model ci-unit release-1.0-check-selftest release-2.0-check-selftest \
+ci.lane.sources := ci-model ci-unit release-1.0-check-selftest release-2.0-check-selftest release-2.1-check-selftest \
   check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest check-index-selftest \
   ci-top-mutants
 CI_STEPS := $(foreach lane,$(CI_LANES),$(ci.lane.$(lane)))
@@ -58,12 +60,14 @@ ci.make.flow-detector-r21 := -k LEVEL=msdd_detector_r21 all route-check-selftest
   area-table
 ci.make.flow-top-r21-base := -k LEVEL=msdd_top_r21_base all check-selftest route-check-selftest
 ci.make.flow-top-r21 := -k LEVEL=msdd_top_r21 all route-check-selftest check-spares check-spares-selftest
+ci.make.flow-top-r22-base := -k LEVEL=msdd_top_r22_base all check-selftest route-check-selftest
+ci.make.flow-top-r22 := -k LEVEL=msdd_top_r22 all route-check-selftest check-spares check-spares-selftest
 
 # Order the steps of each lane
 ci_chain = $(if $(word 2,$(1)),$(eval ci.after.$(word 2,$(1)) += $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(foreach lane,$(CI_LANES),$(call ci_chain,$(ci.lane.$(lane))))
-# The BIST-mode IR check reads release 2.1's routed detector and top, which the layout lane builds first.
-ci.after.check-ir-bist += flow-top-r21
+# The BIST-mode IR check reads release 2.2's routed detector and top, which the layout lane builds first.
+ci.after.check-ir-bist += flow-top-r22
 
 # Rule of each step
 define ci_step_rule
@@ -159,7 +163,7 @@ ci-top-mutants ci-top-coverage: ci-top-%:
 ci-detector-mutants ci-detector-coverage: ci-detector-%:
 	@mkdir -p $(CI_DIR)/signoff
 	@$(MAKE) --no-print-directory release-source
-	@$(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml --only $(ci.half.$*) -j $(THREADS) \
+	@$(SIGNOFF) run $(RELEASE_DETECTOR_CONFIG) --only $(ci.half.$*) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/$(RELEASE_DETECTOR)_$* 2>&1 | tee $(CI_DIR)/signoff/$(RELEASE_DETECTOR)_$*.log
 
 # Placed DEF for the early sign-off run

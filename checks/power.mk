@@ -19,8 +19,8 @@ power-detector:
 	@mkdir -p $(POWER_OUT) $(POWER_DIR)
 	@echo "== power: $(RELEASE_DETECTOR), workload and idle"
 	@status=0; \
-	( $(call POWER_RUN,signoff/$(RELEASE_DETECTOR).toml,power$(COMMA)lvs,$(RELEASE_DETECTOR)_workload) ) & workload=$$!; \
-	( $(call POWER_RUN,signoff/$(RELEASE_DETECTOR).idle.toml,power$(COMMA)lvs,$(RELEASE_DETECTOR)_idle) ) & idle=$$!; \
+	( $(call POWER_RUN,$(RELEASE_DETECTOR_CONFIG),power$(COMMA)lvs,$(RELEASE_DETECTOR)_workload) ) & workload=$$!; \
+	( $(call POWER_RUN,$(basename $(RELEASE_DETECTOR_CONFIG)).idle.toml,power$(COMMA)lvs,$(RELEASE_DETECTOR)_idle) ) & idle=$$!; \
 	wait $$workload || status=1; wait $$idle || status=1; \
 	$(call POWER_TABLE,detector,$(RELEASE_DETECTOR)_workload,$(RELEASE_DETECTOR)) || status=1; \
 	$(call POWER_TABLE,detector,$(RELEASE_DETECTOR)_idle,$(RELEASE_DETECTOR)) || status=1; \
@@ -30,7 +30,7 @@ power-top: power-detector
 	@echo "== power: $(RELEASE_TOP), workload and idle"
 	@status=0; \
 	( $(call POWER_RUN,$(RELEASE_CONFIG),power,$(RELEASE_TOP)_workload,-D detector_report=$(POWER_OUT)/$(RELEASE_DETECTOR)_workload/report.json) ) & workload=$$!; \
-	( $(call POWER_RUN,signoff/$(RELEASE_TOP).idle.toml,power,$(RELEASE_TOP)_idle,-D detector_report=$(POWER_OUT)/$(RELEASE_DETECTOR)_idle/report.json) ) & idle=$$!; \
+	( $(call POWER_RUN,$(basename $(RELEASE_CONFIG)).idle.toml,power,$(RELEASE_TOP)_idle,-D detector_report=$(POWER_OUT)/$(RELEASE_DETECTOR)_idle/report.json) ) & idle=$$!; \
 	wait $$workload || status=1; wait $$idle || status=1; \
 	$(call POWER_TABLE,top,$(RELEASE_TOP)_workload,$(RELEASE_TOP),--block-report msdd_detector=$(POWER_OUT)/$(RELEASE_DETECTOR)_workload/report.json) || status=1; \
 	$(call POWER_TABLE,top,$(RELEASE_TOP)_idle,$(RELEASE_TOP),--block-report msdd_detector=$(POWER_OUT)/$(RELEASE_DETECTOR)_idle/report.json) || status=1; \

@@ -78,7 +78,7 @@ ALL_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).levels))
 $(foreach level,$(ALL_LEVELS),$(eval step.flow-$(level) = $$(SIGNOFF_MAKE) LEVEL=$(level) all))
 # The top's flow also writes the release's copy of the sources, which the top's sign-off reads
 step.flow-$(RELEASE_TOP) += release-source
-step.signoff-detector = $(SIGNOFF) run signoff/$(RELEASE_DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+step.signoff-detector = $(SIGNOFF) run $(RELEASE_DETECTOR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 step.signoff-top = $(SIGNOFF) run $(RELEASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 step.spare-check = $(if $(RELEASE_SPARE_LEVELS),$(SIGNOFF_MAKE) -k check-spares-both)
 step.scan-shift = $(SIGNOFF_MAKE) check-scan-shift

@@ -1,9 +1,10 @@
 # Copies of the released sources
 #
 # The tracked sources hold release 2.0's bench, model, design description and interface document, and the RTL of
-# the newest release. Release 2.0's copy takes the later releases' RTL changes out of them again, newest first
-# (PATCHES_AFTER_2_0), and is held to release 2.0's sums (eco/release_2_0.sha256, which flow/release_2_0_sums.sh
-# writes from release 2.0's commit). Release 1.0's copy takes the patches that release 2.0's RTL freeze folded in
+# the newest release. Release 2.1's copy takes release 2.2's RTL change out of them again (PATCHES_AFTER_2_1), and
+# is held to release 2.1's sums (eco/release_2_1.sha256). Release 2.0's copy takes the RTL changes of every later
+# release out of them, newest first (PATCHES_AFTER_2_0), and is held to release 2.0's sums (eco/release_2_0.sha256).
+# flow/release_sums.sh writes both sums files from their releases' commits. Release 1.0's copy takes the patches that release 2.0's RTL freeze folded in
 # (FOLDED_PATCHES) out of release 2.0's copy, newest first, and is held to release 1.0's sums
 # (eco/release_1_0.sha256, from flow/release_1_0_sums.sh). Every release between them applies its own patches to
 # release 1.0's copy. A level reads the copy of the release that brought it in (LEVEL_RELEASE), and a level of a
@@ -34,9 +35,36 @@ BASE_INPUTS := $(FOLDED_PATCHES) $(RELEASE_2_0_INPUTS) designs/msdd_detector.jso
 # The folded patches, newest first
 FOLDED_PATCHES_REVERSED := $(shell printf '%s\n' $(FOLDED_PATCHES) | tac)
 
-COPY_CHECK_SELFTESTS := release-1.0-check-selftest release-2.0-check-selftest
+COPY_CHECK_SELFTESTS := release-1.0-check-selftest release-2.0-check-selftest release-2.1-check-selftest
 
 .PHONY: eco-source source-copy source-copy-unlocked $(COPY_CHECK_SELFTESTS)
+
+RELEASE_2_1_SOURCE := $(release.2.1.source)
+RELEASE_2_1_DESIGN := $(release.2.1.design)
+RELEASE_2_1_STAMP := $(dir $(RELEASE_2_1_SOURCE))stamp.sha
+RELEASE_2_1_SUMS := $(release.2.1.sums)
+# The detector's design description of release 2.1, which its detector's sign-off of release 2.1 reads
+RELEASE_2_1_DETECTOR_DESIGN := $(dir $(RELEASE_2_1_SOURCE))msdd_detector_r2.json
+RELEASE_2_1_INPUTS := $(PATCHES_AFTER_2_1) $(ECO_TREE_FILES) designs/msdd_detector_r2.json flow/eco_design.py \
+  $(RELEASE_2_1_SUMS) flow/release_check.sh
+PATCHES_AFTER_2_1_REVERSED := $(shell printf '%s\n' $(PATCHES_AFTER_2_1) | tac)
+
+# Release 2.1's copy
+$(RELEASE_2_1_STAMP): FORCE
+	$(call stamp,$(RELEASE_2_1_INPUTS),$(PATCHES_AFTER_2_1))
+
+$(RELEASE_2_1_DESIGN): $(RELEASE_2_1_STAMP)
+	@echo "== release 2.1 source"
+	@rm -rf $(RELEASE_2_1_SOURCE) && mkdir -p $(RELEASE_2_1_SOURCE)
+	@tar -cf - $(ECO_TREE_FILES) | tar -xf - -C $(RELEASE_2_1_SOURCE)
+	@for patch in $(PATCHES_AFTER_2_1_REVERSED); do \
+	  if [ ! -f $$patch ]; then echo "no $$patch"; exit 1; fi; \
+	  echo "taking out $$patch"; \
+	  patch -p1 --reverse --no-backup-if-mismatch -s -d $(RELEASE_2_1_SOURCE) < $$patch || exit 1; \
+	done
+	@flow/release_check.sh 2.1 $(RELEASE_2_1_SOURCE) $(RELEASE_2_1_SUMS)
+	@python3 flow/eco_design.py $(RELEASE_2_1_SOURCE)/design.json $(RELEASE_2_1_SOURCE) $(RELEASE_2_1_DESIGN)
+	@python3 flow/eco_design.py designs/msdd_detector_r2.json $(RELEASE_2_1_SOURCE) $(RELEASE_2_1_DETECTOR_DESIGN)
 
 # Release 2.0's copy
 $(RELEASE_2_0_STAMP): FORCE

@@ -54,3 +54,9 @@ if {[info exists ::env(REPAIR_FOR_AREA)] && $::env(REPAIR_FOR_AREA) eq "1"} {
   source $::env(AREA_HOOKS)
   repair_for_area
 }
+
+# Repairs price the period higher against cell area, where the level gives a weight
+if {[info exists ::env(REPAIR_PERIOD_WEIGHT)] && $::env(REPAIR_PERIOD_WEIGHT) ne ""} {
+  source $::env(AREA_HOOKS)
+  repair_for_timing $::env(REPAIR_PERIOD_WEIGHT)
+}

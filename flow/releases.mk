@@ -1,6 +1,6 @@
 # Releases
 
-RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0 2.1
+RELEASES := 1.0 1.1 1.2 1.3 1.3.1 1.4 2.0 2.1 2.2
 RELEASE ?= $(lastword $(RELEASES))
 
 # Patches that release 2.0's RTL freeze folded into the sources, in release order
@@ -9,9 +9,10 @@ RELEASE ?= $(lastword $(RELEASES))
 FOLDED_PATCHES := eco/dropped_saturation.patch eco/access_error.patch eco/bench_reach.patch
 
 # RTL changes of the releases after release 2.0, in release order
-# The tracked RTL holds them, and release 2.0's copy takes them out again, newest first. Each patch is written
-# from git by its release's script (flow/release_2_1_patch.sh).
-PATCHES_AFTER_2_0 := eco/release_2_1.patch
+# The tracked RTL holds them, and the copies of releases 2.1 and 2.0 take them out again, newest first. Each patch
+# is written from git by flow/release_patch.sh.
+PATCHES_AFTER_2_0 := eco/release_2_1.patch eco/release_2_2.patch
+PATCHES_AFTER_2_1 := eco/release_2_2.patch
 
 # Release 1.0, on its own copy of the sources
 release.1.0.detector := msdd_detector
@@ -86,11 +87,26 @@ release.2.1.detector := msdd_detector_r21
 release.2.1.top := msdd_top_r21
 release.2.1.levels := msdd_detector_r21_base msdd_detector_r21 msdd_top_r21_base msdd_top_r21
 release.2.1.patches :=
-release.2.1.source :=
-release.2.1.design :=
+# It reads its own copy of the sources, the tracked files with release 2.2's RTL change taken out.
+release.2.1.source := build/release_2_1/src
+release.2.1.design := build/release_2_1/design.json
+release.2.1.sums := eco/release_2_1.sha256
+# Its detector's sign-off reads the top's RTL and bench of its own copy around the detector.
+release.2.1.detector_config := signoff/msdd_detector_r21.release_2_1.toml
 release.2.1.power_sources := signoff/msdd_top_r2.sources.toml
 # Its power in the workload and idle windows, with the idle figure against release 2.0's (make power, check-power-idle)
 release.2.1.power_windows := yes
+
+# Release 2.2, the reset crossings between the APB and core domains mended: a new layout of the top on release
+# 2.1's settings, outline and pins around release 2.1's detector, which is unchanged (runs/release_2_2.rst)
+release.2.2.detector := msdd_detector_r21
+release.2.2.top := msdd_top_r22
+release.2.2.levels := msdd_detector_r21_base msdd_detector_r21 msdd_top_r22_base msdd_top_r22
+release.2.2.patches :=
+release.2.2.source :=
+release.2.2.design :=
+release.2.2.power_sources := signoff/msdd_top_r2.sources.toml
+release.2.2.power_windows := yes
 
 # Levels that each level is built from
 level.msdd_detector.from :=
@@ -110,16 +126,19 @@ level.msdd_detector_r21_base.from := msdd_detector_r2
 level.msdd_detector_r21.from := msdd_detector_r21_base
 level.msdd_top_r21_base.from := msdd_detector_r21
 level.msdd_top_r21.from := msdd_top_r21_base msdd_detector_r21
+level.msdd_top_r22_base.from := msdd_detector_r21
+level.msdd_top_r22.from := msdd_top_r22_base msdd_detector_r21
 
 # Detectors, tops and the levels that carry spare cells
 DETECTOR_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).detector)))
-# The tops of releases 2.0 and 2.1 before their spare cells are tops too: they are laid out around the detector's views.
-TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)) msdd_top_r2_base msdd_top_r21_base)
+# The tops of releases 2.0 to 2.2 before their spare cells are tops too: they are laid out around the detector's views.
+TOP_LEVELS := $(sort $(foreach release,$(RELEASES),$(release.$(release).top)) msdd_top_r2_base msdd_top_r21_base \
+  msdd_top_r22_base)
 SPARE_LEVELS := msdd_detector_spares msdd_top_spares msdd_top_metal_eco msdd_detector_lean msdd_top_lean msdd_detector_r2 \
-  msdd_top_r2 msdd_detector_r21 msdd_top_r21
+  msdd_top_r2 msdd_detector_r21 msdd_top_r21 msdd_top_r22
 # Levels whose stage after routing adds spare cells to a routed level below them
 SPARE_STAGE_LEVELS := msdd_detector_spares msdd_top_spares msdd_detector_lean msdd_detector_r2 msdd_top_r2 \
-  msdd_detector_r21 msdd_top_r21
+  msdd_detector_r21 msdd_top_r21 msdd_top_r22
 
 # Release that is signed off, checked and handed off
 ifeq ($(filter $(RELEASES),$(RELEASE)),)
@@ -135,8 +154,9 @@ RELEASE_PATCHES := $(release.$(RELEASE).patches)
 RELEASE_SOURCE := $(release.$(RELEASE).source)
 RELEASE_DESIGN := $(release.$(RELEASE).design)
 RELEASE_SPARE_LEVELS := $(filter $(SPARE_LEVELS),$(RELEASE_LEVELS))
-# The top's sign-off configuration, which an older release may keep in a file of its own
+# The sign-off configurations of the top and the detector, which an older release may keep in files of its own
 RELEASE_CONFIG := $(or $(release.$(RELEASE).config),signoff/$(RELEASE_TOP).toml)
+RELEASE_DETECTOR_CONFIG := $(or $(release.$(RELEASE).detector_config),signoff/$(RELEASE_DETECTOR).toml)
 # The top's supply feed points, one list for each outline
 RELEASE_POWER_SOURCES := $(or $(release.$(RELEASE).power_sources),signoff/msdd_top.sources.toml)
 

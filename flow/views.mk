@@ -64,9 +64,10 @@ VIEW_BLOCK_STAMP.msdd_top_spares := build/msdd_top_spares/stamps/spares.sha
 VIEW_BLOCK_STAMP.msdd_top_metal_eco := build/msdd_top_spares/stamps/spares.sha
 # The lean top is held to its own stage's stamp, which holds the lean detector's views.
 VIEW_BLOCK_STAMP.msdd_top_lean := build/msdd_top_lean/stamps/keep.sha
-# Release 2.0's and 2.1's tops are held to their spare stage's stamp, which holds their detector's views.
+# The tops of releases 2.0 to 2.2 are held to their spare stage's stamp, which holds their detector's views.
 VIEW_BLOCK_STAMP.msdd_top_r2 := build/msdd_top_r2/stamps/spares.sha
 VIEW_BLOCK_STAMP.msdd_top_r21 := build/msdd_top_r21/stamps/spares.sha
+VIEW_BLOCK_STAMP.msdd_top_r22 := build/msdd_top_r22/stamps/spares.sha
 VIEW_BLOCK_STAMP := $(VIEW_BLOCK_STAMP.$(RELEASE_TOP))
 VIEW_TOP_OPTIONS = --block-views $(VIEWS_WORK)/msdd_detector/inputs/abstract --block-stamp $(VIEW_BLOCK_STAMP)
 VIEW_SNAPSHOT = python3 flow/views/snapshot.py --level $(LEVEL) --build $(VIEW_BUILD) --signoff $(VIEW_SIGNOFF) \

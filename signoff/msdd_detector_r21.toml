@@ -1,5 +1,6 @@
 include = ["signoff/msdd_detector.limits.toml", "signoff/msdd_detector.common.toml", "signoff/msdd_detector.bench.toml"]
-# Release 2.1's sources: the detector's RTL, and the top's RTL and bench around it
+# The tracked sources: release 2.1's detector RTL, which release 2.2 keeps, and release 2.2's top RTL and bench
+# around it
 design = "designs/msdd_detector_r2.json"
 
 # Release 2.1's detector: the RTL with its inferred clock gates laid out on release 2.0's outline and pins, then

@@ -1,6 +1,6 @@
 include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top_r2.sources.toml", "signoff/msdd_top.idle.toml", "signoff/msdd_top.bench.toml"]
 # Release 2.1's top over the idle span: the same sources and layout as signoff/msdd_top_r21.toml
-design = "design.json"
+design = "build/release_2_1/design.json"
 
 [files]
 synth = "build/msdd_top_r21_base/synth/msdd_top.v"

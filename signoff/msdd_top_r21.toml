@@ -1,6 +1,6 @@
 include = ["signoff/msdd_top.limits.toml", "signoff/msdd_top_r2.sources.toml", "signoff/msdd_top.common.toml", "signoff/msdd_top.bench.toml"]
-# Release 2.1's sources
-design = "design.json"
+# Release 2.1's copy of the sources, the tracked files with release 2.2's RTL change taken out (flow/eco_source.mk)
+design = "build/release_2_1/design.json"
 
 # Release 2.1's top: the RTL with its inferred clock gates laid out on release 2.0's outline and pins around four of
 # release 2.1's detectors, then given spare cells
