@@ -97,16 +97,10 @@ module msdd_cdc
 
   // The committed set has no reset, so that presetn never changes it while the core may be sampling it
   // A COMMIT loads it where the write acts, which the domain's reset holds off because the bus may stay selected
-  // through the reset. The reset-value set loads in the second cycle after the release, with its transfer, unless
-  // a COMMIT has acted first.
+  // through the reset. The reset-value set loads in the first cycle after the release, with its transfer, unless
+  // a COMMIT acts there.
   assign set_load = commit && apb_rst_n;
-
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
-    if (!apb_rst_n)
-      reset_load <= 1'b0;
-    else
-      reset_load <= !apb_up && !commit;
-  end
+  assign reset_load = apb_rst_n && !apb_up;
 
   always_ff @(posedge pclk) begin
     if (set_load) begin
@@ -120,25 +114,29 @@ module msdd_cdc
     end
   end
 
-  // After either reset the committed set goes to the core again without a COMMIT write.
+  // After either reset the committed set goes to the core again without a COMMIT write
+  // A core reset asks for the set again, and the transfer starts once the one out has ended, while the core may
+  // still be in reset: the core takes it after its release, and the set held for it cannot change meanwhile,
+  // because the register file refuses COMMIT while the core is seen in reset.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       cfg_req <= 1'b0;
       resend <= 1'b1;
       commit_done <= 1'b0;
-    end else if (!core_alive) begin
-      cfg_req <= 1'b0;
-      resend <= 1'b1;
-    end else if (commit) begin
-      cfg_req <= 1'b1;
-      resend <= 1'b0;
-      commit_done <= 1'b0;
-    end else if (cfg_req && cfg_ack_sync) begin
-      cfg_req <= 1'b0;
-      commit_done <= 1'b1;
-    end else if (resend && apb_up && !cfg_req && !cfg_ack_sync) begin
-      cfg_req <= 1'b1;
-      resend <= 1'b0;
+    end else begin
+      if (commit) begin
+        cfg_req <= 1'b1;
+        commit_done <= 1'b0;
+      end else if (cfg_req && cfg_ack_sync) begin
+        cfg_req <= 1'b0;
+        commit_done <= 1'b1;
+      end else if (resend && !cfg_req && !cfg_ack_sync) begin
+        cfg_req <= 1'b1;
+      end
+      if (!core_alive)
+        resend <= 1'b1;
+      else if (commit || (resend && !cfg_req && !cfg_ack_sync))
+        resend <= 1'b0;
     end
   end
 
