@@ -147,16 +147,15 @@ module top_tb;
 
   task automatic send_word(input logic first, input logic last, input logic [WORD_W-1:0] data,
                            input logic [DESC_W-1:0] desc);
+    // Drive the word from a falling edge, and take the in_ready that the next rising edge samples
+    @(negedge clk);
     in_valid = 1'b1;
     in_first = first;
     in_last = last;
     in_data = data;
     in_desc = desc;
-    forever begin
+    while (in_ready !== 1'b1)
       @(negedge clk);
-      if (in_ready)
-        break;
-    end
     @(posedge clk);
     #1;
     in_valid = 1'b0;
