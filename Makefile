@@ -22,6 +22,7 @@ export ECO_SETUP_MARGIN :=
 export REPAIR_PERIOD_WEIGHT :=
 export ECO_PORT_HOLD_MARGIN :=
 export PORT_HOLD_MARGIN :=
+export INSTANCE_RESET_MARGIN :=
 SYNTH_EFFORT :=
 CLOCK_GATING :=
 FINAL_EXTRA_INPUTS :=
@@ -483,6 +484,7 @@ include flow/views.mk
 include checks/index.mk
 include checks/unit_equiv.mk
 include checks/survivor_proof.mk
+include checks/reset_crossing.mk
 include checks/power.mk
 
 # Cell area by class of a detector level

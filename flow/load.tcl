@@ -39,6 +39,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
   set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
 }
+# A top may give the raw reset's part up to the instances' pins less than the whole bound, which the SDC reads from this flag.
+if {[info exists ::env(INSTANCE_RESET_MARGIN)] && $::env(INSTANCE_RESET_MARGIN) ne ""} {
+  set ::instance_reset_margin $::env(INSTANCE_RESET_MARGIN)
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

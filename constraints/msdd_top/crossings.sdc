@@ -18,7 +18,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # End the raw reset at the instances' pins
 # An instance bounds its own part from the pin to its synchronizer, and its timing model has no check at the pin, so the top's part ends there.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_det*/rst_n}]
+# The flow may give the top's part less (instance_reset_margin), so that the instance's own part fits in the bound when both are timed flat; sign-off and flat timing leave it at 0.
+set instance_reset_bound [expr {$reset_bound - ([info exists ::instance_reset_margin] ? $::instance_reset_margin : 0.0)}]
+set_max_delay $instance_reset_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_det*/rst_n}]
 
 # Bound the BIST start pin to its synchronizer
 # The bound includes the 16 ns outside budget and leaves 4 ns from the pin to the first stage.

@@ -10,3 +10,15 @@ include flow/msdd_top_r21_base/config.mk
 # cell area than their price of timing allowed. The top's rows are three quarters free, so its repairs price one
 # percent of the period at 20 percent of cell area.
 export REPAIR_PERIOD_WEIGHT = 20
+
+# ECO
+# The extraction of the routed layout read the slow corner 0.23 ns worse than the global routes did, on the west
+# inputs into a queue slot's write address registers (+0.213 to -0.017 ns), and sign-off reads the top about
+# 0.1 ns worse again, so the stage brings setup back to the flow's setup margin.
+export ECO_SETUP_MARGIN = 0.2
+
+# Raw reset
+# Flat timing read the raw rst_n into u_det3's reset synchronizer 0.04 ns short of its 6.0 ns bound on Liberty
+# 0.1.3 (0.08 ns on 0.1.4): the instance spends about 1.1 ns from its pin to the synchronizer, which the top's
+# bound to the pin leaves out. The top's part is repaired to 1.5 ns inside the bound.
+export INSTANCE_RESET_MARGIN = 1.5
