@@ -33,7 +33,8 @@ ci.lane.layout := flow-detector-r21-base flow-detector-r21 flow-top-r22-base flo
   check-power-sources check-power-sources-selftest check-tm2-spacing check-ir-bist-selftest
 ci.lane.detector := ci-detector-mutants check-index-proof check-index-proof-selftest check-unit-equiv \
   check-unit-equiv-selftest check-power-idle-selftest check-bist-hold-proof check-bist-hold-proof-selftest \
-  check-burst-desc-proof check-burst-desc-proof-selftest
+  check-burst-desc-proof check-burst-desc-proof-selftest check-reset-crossing-proof \
+  check-reset-crossing-proof-selftest
 ci.lane.top := ci-top-coverage check-ir-bist
 ci.lane.sources := ci-model ci-unit release-1.0-check-selftest release-2.0-check-selftest release-2.1-check-selftest \
   check-signoff-summary-selftest check-antenna-strict-selftest check-tm2-spacing-selftest check-index-selftest \
