@@ -342,7 +342,8 @@ Crossing structures
 
 The sign-off configuration of the top lists every crossing below, so that the
 crossing check can match the netlist against its scheme. Each synchronizer is
-an ``msdd_sync`` or ``msdd_reset_sync`` of two flops.
+two flops, an ``msdd_sync`` or ``msdd_reset_sync`` except the pair
+``core_seen_stage`` and ``core_alive`` in ``u_cdc``, which has no reset.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +361,12 @@ an ``msdd_sync`` or ``msdd_reset_sync`` of two flops.
    * - ``u_cdc.cfg_ack``, ``u_cdc.status_req``
      - ``clk`` to ``pclk``
      - ``u_cfg_ack_sync``, ``u_status_req_sync``
+   * - ``u_cdc.core_up``, the core's out-of-reset flag
+     - ``clk`` to ``pclk``
+     - ``u_cdc.core_seen_stage`` and ``u_cdc.core_alive``, without reset
+   * - ``u_cdc.apb_up``, the APB domain's out-of-reset flag
+     - ``pclk`` to ``clk``
+     - ``u_cdc.u_apb_seen``, reset by the core's reset
    * - ``u_cdc.committed_base``, ``committed_delta``, ``committed_forget``
      - ``pclk`` to ``clk``
      - Held data, loaded into ``cfg_*`` on the synchronized request
@@ -368,11 +375,11 @@ an ``msdd_sync`` or ``msdd_reset_sync`` of two flops.
      - Held data, loaded into ``copy`` on the synchronized request
    * - ``rst_n``
      - in
-     - ``u_core_reset`` (``clk``), ``u_cdc.u_core_seen`` (``pclk``) and
-       ``u_reset_sync`` in each instance
+     - ``u_core_reset``, ``u_east_reset`` and ``u_reset`` in each bus stage
+       (``clk``), and ``u_reset_sync`` in each instance
    * - ``presetn``
      - in
-     - ``u_apb_reset`` (``pclk``) and ``u_cdc.u_apb_seen`` (``clk``)
+     - ``u_apb_reset`` (``pclk``)
 
 The raw ``rst_n`` at the instances' pins has an entry of its own, because the
 synchronizer that it feeds lies inside the hardened block and the instance's
@@ -381,8 +388,10 @@ in ``func`` and ``bist``, because of the setup exception below, and are listed
 as a test-only crossing. The reset entries cover ``func`` and ``bist``. In
 ``shift`` the bypass in the domain reset synchronizers hands each reset port to
 every flop of its domain, which the configuration lists as a test-mode path
-with its reason. The two synchronizers in ``u_cdc`` that watch the other
-domain's reset have no bypass, because their outputs are read as data.
+with its reason. Neither raw reset port reaches ``u_cdc``. Each domain sees
+the other's reset through that domain's flag, which its own reset clears and
+its first clock edge after the release sets, so the two synchronizers that
+sample the flags need no bypass.
 
 Exceptions
 ----------

@@ -761,8 +761,7 @@ Resets
 active low, asserted asynchronously and released through a two-flop
 synchronizer in their own domain, so their release needs no timing relation
 to either clock. Each detector instance synchronizes ``rst_n`` itself. Keep
-the domain's clock running for the minimum length, because the length is
-counted in its cycles.
+both clocks running through ``rst_n``, and ``pclk`` through ``presetn``.
 
 .. list-table::
    :header-rows: 1
@@ -772,15 +771,16 @@ counted in its cycles.
      - Minimum length
      - Effect when applied alone
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles and 1 ``pclk`` cycle, with both clocks running
      - The core returns to reset and every burst and result in it is lost
        without counting. ``in_ready`` stays 0 until the APB domain has sent
        the committed configuration again and the core has applied it. The APB
        registers keep their values.
    * - ``presetn``
      - 2 ``pclk`` cycles
-     - The APB registers and the committed configuration return to their
-       reset values. The core runs on with its current configuration until
+     - The APB registers return to their reset values, and once the APB
+       domain has left reset it sends the reset-value configuration to the
+       core. The core runs on with its current configuration until
        the reset-value set arrives, and a BIST session runs to its end.
 
 Apply both resets together at power-up. The testbench's ``resets`` run

@@ -209,9 +209,10 @@ Registers
 
 The APB3 slave answers on ``apb_paddr[11:0]``. Accesses take two ``pclk`` cycles
 (no wait state) except a ``COMMIT`` write during a configuration transfer, which
-is held with ``apb_pready`` = 0 (see below). Reserved bits read 0 and ignore
-writes. A write to a RO register or a read of a WO register is refused (see
-below the table).
+is held with ``apb_pready`` = 0 (see below). An access acts at the ``pclk`` edge
+one cycle before it completes, which is the end of its setup phase when it has
+no wait state. Reserved bits read 0 and ignore writes. A write to a RO register
+or a read of a WO register is refused (see below the table).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,7 @@ below the table).
        difference of two reads
 
 Any other offset completes with ``apb_pslverr`` = 1, reads 0 and has no effect.
-So do the core registers while the core is in reset (see Resets), and so does
+So do the core registers around a core reset (see Resets), and so does
 every access that the Access column does not allow:
 
 - a write to ``ID``, ``STATUS``, ``BIST_RESULT``, ``DROPPED``, ``DISCARDED``,
@@ -307,15 +308,20 @@ Every such access also sets ``STATUS.ACCESS_ERROR``. ``apb_prdata`` is 0 in ever
 ``STATUS`` bits:
 
 - ``IDLE`` is 1 when no burst is open at the west port, the queue is empty,
-  every instance is idle and the collector is idle.
+  every instance is idle, the collector is idle and no BIST session runs.
 - ``COMMIT_DONE`` is 0 from a ``COMMIT`` write until the core has applied that
-  set, and 1 after it. After a reset it follows the set that the reset sends
-  to the core by itself (see Resets).
-- ``CORE_READY`` is 1 when the core is out of reset and has applied the
-  committed set.
+  set, and 1 after it. Unless a reset or another ``COMMIT`` write comes in
+  between, it reads 1 in every ``STATUS`` read whose setup phase ends 4 ``pclk``
+  cycles or more after the ``COMMIT`` write completes. After a reset it follows
+  the set that the reset sends to the core by itself (see Resets).
+- ``CORE_READY`` is 1 when the core is out of reset and holds a set. It reads 0
+  from the third ``pclk`` edge after ``rst_n`` falls until the core has applied
+  the set that the reset sends.
 - ``BIST_BUSY`` is 1 while a session runs.
 - ``BIST_DONE`` is 0 from a ``BIST_CTRL`` start write until that session has
   ended, so a status read never shows the result of an older session as new.
+  Otherwise it is 1 from the end of a session until the next session starts or
+  a core reset, whatever ``bist_start`` does.
 - ``BIST_FAIL`` is the OR of ``BIST_RESULT``.
 - ``ACCESS_ERROR`` is 1 from the end of any access that completed with
   ``apb_pslverr`` = 1, whatever its cause, until a read of ``STATUS``, which
@@ -326,9 +332,10 @@ Every such access also sets ``STATUS.ACCESS_ERROR``. ``apb_prdata`` is 0 in ever
   1 sets the flag like any other refused access. An access that ``presetn``
   cuts short never completes and does not set it.
 
-``STATUS`` bits 0 to 5, ``BIST_RESULT`` and the four counters are copies of
-core registers.
-A change in the core is seen over APB within 16 ``pclk`` cycles.
+``STATUS`` bits 0 and 2 to 5, ``BIST_RESULT`` and the four counters are copies
+of core registers. A change in the core is seen over APB within 16 ``pclk``
+cycles. After ``presetn`` the copies read 0 until the first copy arrives, within
+8 ``pclk`` cycles of the release.
 
 ``BIST_RESULT`` bit assignment:
 
@@ -360,13 +367,16 @@ one set. A burst that starts its search before the core has applied a commit
 uses the previous set. To know which set a result used, wait for ``IDLE``
 before a commit, then wait for ``COMMIT_DONE``.
 
-A ``COMMIT`` write while the previous commit is still being transferred is held
-(``apb_pready`` = 0) until that transfer has finished, and then starts the next
-one with the registers' values at that time. If the core enters reset while the
-write is held, the write completes with ``apb_pslverr`` = 1 and sets
-``ACCESS_ERROR``. It commits nothing, so after the reset the core receives the
-set whose transfer held the write, not the values that the registers held when
-the write was refused. Commit them again with a new ``COMMIT`` write.
+A ``COMMIT`` write while a configuration transfer is still out, that of the
+previous commit or one that a reset sends, is held (``apb_pready`` = 0) until
+no transfer is out, and then starts the next one with the registers' values at
+that time. A held ``COMMIT`` write waits at most 14 ``pclk`` cycles. The
+longest waits follow a core reset, after which the set can be sent twice (see
+Resets). If the core enters reset while the write is held, the write
+completes with ``apb_pslverr`` = 1 and sets ``ACCESS_ERROR``. It commits
+nothing, so after the reset the core receives the set whose transfer held the
+write, not the values that the registers held when the write was refused.
+Commit them again with a new ``COMMIT`` write.
 
 Memory BIST
 -----------
@@ -376,18 +386,21 @@ all 20 macros at once and ends within 6,000 core cycles of its start. It is
 started by a rise of the ``bist_start`` pin or by a ``BIST_CTRL`` write. A start
 request during a session is ignored.
 
-The pins follow a four-phase handshake. Each rise of ``bist_start`` starts one
-session. ``bist_done`` rises at the end of the session and stays 1 until
-``bist_start`` falls. ``bist_fail`` is the OR of the 20 fail bits. It is final at
-least two cycles before ``bist_done`` rises and holds until the next session
-starts, so a controller that synchronizes both pins never reads a stale fail
-with a new done. For a session started over APB, ``bist_done`` rises at the end
-and stays 1 until the next session starts. A ``bist_start`` that is already 1
-when the core leaves reset starts no session.
+The pins follow a four-phase handshake. A rise of ``bist_start`` starts a
+session whatever ``bist_done`` shows, unless a session runs. ``bist_done`` rises
+at the end of the session and follows the start of the last session. After a
+start from the pins it falls once ``bist_start`` falls. After a start over APB
+it stays 1 until the next start. ``bist_fail`` is the OR of the 20 fail bits. It
+is final at least two cycles before ``bist_done`` rises and holds until the next
+session starts, so a controller that synchronizes both pins never reads a stale
+fail with a new done. A ``bist_start`` that is already 1 when the core leaves
+reset starts no session.
 
 A session start is a mode change:
 
-1. ``in_ready`` falls. An open burst at the west port is dropped.
+1. ``in_ready`` falls within 5 ``clk`` cycles of a ``bist_start`` rise and
+   within 6 of the end of the ``BIST_CTRL`` write's setup phase. An open burst
+   at the west port is dropped.
 2. Dispatch stops. The collector grants no new result, and a result already
    granted is sent whole, so the east stream never carries part of a result.
 3. Once the sample bus is empty and no grant is in flight, the instances are
@@ -401,7 +414,7 @@ A session start is a mode change:
    0 for a cycle, and falls with a cycle of both enables 0 on each side.
 
 After the session the block is idle with an empty queue and free instance
-buffers, and ``in_ready`` returns to 1.
+buffers, and ``in_ready`` rises again in the cycle after ``bist_done`` rises.
 
 Resets
 ------
@@ -409,7 +422,9 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted asynchronously and released through a two-flop synchronizer in their
 own domain. Each instance synchronizes ``rst_n`` itself. In ``test_mode`` the
-synchronizers pass the reset port through.
+synchronizers pass the reset port through. Each domain sees the other's reset
+through a flag that the other domain's reset clears and its first clock edge
+after the release sets, sampled by two flops of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -419,24 +434,35 @@ synchronizers pass the reset port through.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles and 1 ``pclk`` cycle, with both clocks running
      - The queue, the instances, the collector, the BIST sequencers and the
        counters return to reset, and every burst and result in the core is
        lost without counting. ``in_ready`` stays 0 until the APB domain has
        sent the committed set again and the core has applied it. APB registers
-       keep their values. While the core is in reset, reads of ``STATUS``
-       return ``CORE_READY`` = 0, reads of ``BIST_RESULT`` and the counters
-       and writes of ``COMMIT`` and ``BIST_CTRL`` complete with
-       ``apb_pslverr`` = 1, and a held ``COMMIT`` write completes with
-       ``apb_pslverr`` = 1.
+       keep their values. In every access that acts after the second ``pclk``
+       edge after ``rst_n`` falls and no later than the second ``pclk`` edge
+       after the core leaves reset (its third ``clk`` edge after ``rst_n``
+       rises), reads of ``STATUS`` return ``CORE_READY`` = 0, and reads of
+       ``BIST_RESULT`` and the counters and writes of ``COMMIT`` and
+       ``BIST_CTRL``, held ``COMMIT`` writes among them, complete with
+       ``apb_pslverr`` = 1. An access that acts at the first or second edge
+       after the fall is served. A ``COMMIT``'s set then goes to the core
+       after the reset, and a ``BIST_CTRL`` start is lost with the reset
+       unless the write acts after the core has left it. A configuration
+       transfer in flight when ``rst_n`` falls is not lost. The core takes
+       its set after the release, through that transfer or the one that the
+       reset sends.
    * - ``presetn`` alone
      - 2 ``pclk`` cycles
-     - The APB registers and the committed set return to their reset values,
-       and ``apb_pready`` is 0 while ``presetn`` is 0. A configuration
-       transfer in flight is abandoned. The core keeps running on its current
-       set until the APB domain, once out of reset, sends the reset-value set,
-       which bursts use from their next search on. A BIST session in the core
-       runs to its end.
+     - The APB registers return to their reset values, and ``apb_pready`` is
+       0 while ``presetn`` is 0. The committed set keeps its value until the
+       first ``pclk`` edge after the APB domain leaves reset (the third after
+       ``presetn`` rises), where the reset-value set is loaded and its
+       transfer starts. A configuration transfer in flight when ``presetn``
+       falls either completes, the core taking the whole set, or is
+       abandoned. The core keeps running on its set until the reset-value set
+       arrives, which bursts use from their next search on. ``presetn`` starts
+       no BIST session, and a session in the core runs to its end.
    * - Both
      - Both lengths
      - Everything returns to reset. In whichever order the two are asserted
@@ -444,31 +470,43 @@ synchronizers pass the reset port through.
        them. After both are released, the core applies the reset-value set
        before ``in_ready`` rises.
 
+The ``pclk`` cycle in the length of ``rst_n`` lets the APB side see the core's
+flag at 0, which stays so until the core's third ``clk`` edge after the release.
+The APB side must see it to send the committed set again, and without it
+``in_ready`` can stay 0 after the reset.
+
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
 is 0 and ``apb_pready`` is 0 in their own domain's reset, and core-domain
 registers answer with ``apb_pslverr`` as above. The first access after a reset
 ends is served normally, except that an access which starts less than four
 ``pclk`` cycles after ``presetn`` rises can wait up to three cycles while the
-slave leaves its reset.
+slave leaves its reset, and a ``COMMIT`` write is held while a transfer that
+the reset sends is out.
 
 ``presetn`` ends an access at once. An access whose setup or access phase it
 cuts never completes, so its ``apb_pslverr`` is lost and it does not set
-``ACCESS_ERROR``, which the reset clears in any case.
+``ACCESS_ERROR``, which the reset clears in any case. A write that ``presetn``
+cuts after it has acted may take effect. A cut ``BIST_CTRL`` write may start a
+session, and a cut ``COMMIT`` may send its set to the core, which uses it until
+the reset-value set arrives.
 
 After either reset the APB domain sends the committed set to the core without a
 ``COMMIT`` write. After ``presetn`` this is the reset-value set. ``COMMIT_DONE``
 reads 1 once the core has applied it, in every ``STATUS`` read whose setup phase
 ends 8 ``pclk`` cycles or more after the reset is released (the later one, if
-both were asserted).
-The transfer takes at most seven of these cycles: two in the reset
-synchronizer, one to start the transfer, less than one for the core's three
-``clk`` cycles, two in the acknowledge synchronizer and one to set the bit.
+both were asserted). After ``presetn`` the transfer takes at most seven of these
+cycles: two in the reset synchronizer, one to load the set and start the
+transfer, less than one for the core's three ``clk`` cycles, two in the
+acknowledge synchronizer and one to set the bit. After ``rst_n`` the APB side
+does not wait for the release. It starts the transfer once it sees the core in
+reset and no other transfer is out, and the core takes the set after its
+release. When that transfer has ended, the APB side sends the same set once
+more, which it always does after ``rst_n`` alone and can do after both resets.
 Before the core has applied the set, ``COMMIT_DONE`` reads 0 if ``presetn`` was
 asserted. After ``rst_n`` alone it keeps the value it had when the reset began,
-so it can read 1 while the core is in reset and holds no set. Use
-``CORE_READY`` to see that the core has a set. A ``COMMIT`` write after the
-release starts a transfer of its own, and ``COMMIT_DONE`` then follows that
-write.
+so it can read 1 while the core is in reset and holds no set. Use ``CORE_READY``
+to see that the core has a set. A ``COMMIT`` write after the release starts a
+transfer of its own, and ``COMMIT_DONE`` then follows that write.
 
 Detector instance ports
 -----------------------

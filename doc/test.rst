@@ -322,9 +322,9 @@ of its synchronized release. ``rst_n`` and ``presetn`` then reach every flop's
 asynchronous reset directly, so you control them like any scan input. Hold
 both at 1 while you shift and capture. A low pulse on both, with
 ``test_mode`` at 1, clears every flop that has a reset at once. The two
-synchronizers in the clock-domain crossing that watch the other domain's
-reset have no bypass, because their outputs are read as data, and they shift
-like every other flop.
+synchronizers in the clock-domain crossing that show each domain the other's
+reset sample a flag register of the other domain, not its reset port, so they
+need no bypass, and they shift like every other flop.
 
 Memory BIST
 -----------
@@ -344,8 +344,10 @@ Handshake
 
 The pins follow a four-phase handshake:
 
-1. With ``bist_done`` at 0, raise ``bist_start`` and hold it at 1. The block
-   synchronizes it into ``clk`` and starts one session on its rise.
+1. With ``bist_done`` at 0, or after a session started over APB, raise
+   ``bist_start`` and hold it at 1. The block synchronizes it into ``clk`` and
+   starts one session on its rise. A rise of ``bist_start`` starts a session
+   whatever ``bist_done`` shows, unless a session runs.
 2. At the end of the session ``bist_fail`` settles at least two ``clk``
    cycles before ``bist_done`` rises, so a controller that synchronizes both
    pins never reads a stale fail with a new done.
@@ -356,11 +358,12 @@ The pins follow a four-phase handshake:
 
 The testbench's ``bist`` run measures 5,145 ``clk`` cycles from the rise of
 ``bist_start`` to the rise of ``bist_done`` on an idle block, about 33.5 us,
-and 5,140 cycles from the end of a ``BIST_CTRL`` write, against a bound of
-6,000 (whole sign-off runs of the release run). The same session on the flat
-netlist of the release run takes the same number of cycles with
-every macro passing (``make check-bist-netlist``). In the bench, ``bist_done``
-falls within 8 cycles of the fall of ``bist_start``.
+against a bound of 6,000 (whole sign-off runs of the release run), and 5,141
+cycles from the end of a ``BIST_CTRL`` write (``bist`` run on the RTL as this
+guide describes it). The same session on the flat netlist of the release run
+takes the same number of cycles with every macro passing (``make
+check-bist-netlist``). In the bench, ``bist_done`` falls within 8 cycles of the
+fall of ``bist_start``.
 
 ``bist_fail`` is the OR of the 20 fail bits. It returns to 0 when a session
 starts and holds its value from the end of that session until the next
@@ -461,5 +464,7 @@ whole sign-off runs of the release run. From release 1.3.1 both runs also
 time sessions and core resets from each instance's header at the east port,
 in its search, rerun, traceback and send, down to the last word of a result,
 and a start 20 cycles or more before a header loses that result while one 6
-cycles or less before lets it through. To lose no bursts, stop the sender and
+cycles or less before lets it through. A start over APB counts from the end of
+the ``BIST_CTRL`` write's setup phase, and reaches the core one ``clk`` cycle
+later than a rise of ``bist_start``. To lose no bursts, stop the sender and
 start a session once ``STATUS`` shows ``IDLE``.
