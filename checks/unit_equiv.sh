@@ -8,6 +8,7 @@ work=$(mkdir -p "${UNIT_EQUIV_WORK:-build/unit_equiv}" && readlink -f "${UNIT_EQ
 limit=${PROOF_TIMEOUT:-300}
 spoil=${SPOIL:-0}
 release_2_0=build/release_2_0/src
+release_2_1=build/release_2_1/src
 units=tests/formal/units
 
 if [ "$spoil" = 1 ]; then
@@ -45,6 +46,21 @@ if ! flow/release_check.sh 2.0 "$release_2_0" eco/release_2_0.sha256 > "$tree/re
 fi
 echo "unit equiv: $(tail -1 "$tree/release_check.log")"
 
+# Take release 2.1's copy likewise, since the tracked RTL holds the later releases' changes too
+if ! flow/release_check.sh 2.1 "$release_2_1" eco/release_2_1.sha256 > "$tree/release_check_2_1.log" 2>&1; then
+  echo "unit equiv: writing release 2.1's copy"
+  make --no-print-directory LEVEL=msdd_top_r21 source-copy > "$tree/source_copy_2_1.log" 2>&1 || {
+    tail -5 "$tree/source_copy_2_1.log" | sed 's/^/unit equiv:   /'
+    echo "unit equiv: release 2.1's copy could not be written"
+    verdict FAIL
+  }
+  flow/release_check.sh 2.1 "$release_2_1" eco/release_2_1.sha256 > "$tree/release_check_2_1.log" 2>&1 || {
+    tail -3 "$tree/release_check_2_1.log" | sed 's/^/unit equiv:   /'
+    verdict FAIL
+  }
+fi
+echo "unit equiv: $(tail -1 "$tree/release_check_2_1.log")"
+
 # Lay out both releases, with every module and package of release 2.0 renamed to NAME_r20
 mkdir -p "$tree/r20" "$tree/r21"
 names=$(grep -hoE '^\s*(module|package|interface)\s+\w+' "$release_2_0"/rtl/*.sv | awk '{print $2}' | paste -sd'|')
@@ -52,7 +68,7 @@ names=$(grep -hoE '^\s*(module|package|interface)\s+\w+' "$release_2_0"/rtl/*.sv
 for file in "$release_2_0"/rtl/*.sv; do
   NAMES=$names perl -pe 's/\b($ENV{NAMES})\b/${1}_r20/g' "$file" > "$tree/r20/$(basename "$file" .sv)_r20.sv"
 done
-cp rtl/*.sv "$tree/r21/"
+cp "$release_2_1"/rtl/*.sv "$tree/r21/"
 cp -r "$units" "$tree/units"
 
 # Replace a run of whole lines of a copied release 2.1 file, which must be there exactly once
