@@ -43,6 +43,10 @@ if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
 if {[info exists ::env(INSTANCE_RESET_MARGIN)] && $::env(INSTANCE_RESET_MARGIN) ne ""} {
   set ::instance_reset_margin $::env(INSTANCE_RESET_MARGIN)
 }
+# A top may repair its core scan inputs to a tighter hold budget than sign-off judges, which the SDC reads from this flag.
+if {[info exists ::env(SCAN_INPUT_HOLD_MARGIN)] && $::env(SCAN_INPUT_HOLD_MARGIN) ne ""} {
+  set ::scan_input_hold_margin $::env(SCAN_INPUT_HOLD_MARGIN)
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -68,8 +68,11 @@ set apb_scan_in [get_ports {scan_in[55]}]
 set apb_scan_out [get_ports {scan_out[55]}]
 
 # Core scan chains
+# The flow may repair the scan inputs to a tighter hold budget (scan_input_hold_margin), for the instances' chains
+# that Liberty 0.1.4 reads faster than the instances' timing models do; sign-off and flat timing leave it at 0.
+set scan_input_hold [expr {[info exists ::scan_input_hold_margin] ? -$::scan_input_hold_margin : 0.0}]
 set_input_delay {*}$core_clock -max 16.0 $core_scan_in
-set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_input_delay {*}$core_clock -min $scan_input_hold $core_scan_in
 set_output_delay {*}$core_clock -max 16.0 $core_scan_out
 set_output_delay {*}$core_clock -min $output_hold $core_scan_out
 

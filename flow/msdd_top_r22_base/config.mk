@@ -22,3 +22,9 @@ export ECO_SETUP_MARGIN = 0.2
 # 0.1.3 (0.08 ns on 0.1.4): the instance spends about 1.1 ns from its pin to the synchronizer, which the top's
 # bound to the pin leaves out. The top's part is repaired to 1.5 ns inside the bound.
 export INSTANCE_RESET_MARGIN = 1.5
+
+# Scan inputs
+# Flat timing on the sign-off extraction read the hold of scan_in[44] into u_det3's first scan flop at -0.022 ns
+# on Liberty 0.1.4 and +0.078 ns on 0.1.3, because 0.1.4 reads the short path about 0.1 ns faster than the
+# instance's timing model, which 0.1.3 writes. The core scan inputs are repaired to a hold budget 0.1 ns tighter.
+export SCAN_INPUT_HOLD_MARGIN = 0.1
