@@ -15,8 +15,11 @@ did not produce. The records beside this file give the cause and fix.
 the release 1.3.1 run at ``a3e50dd`` recorded again unchanged, and its
 ``msdd_detector_lean`` and ``msdd_top_lean`` rows those of the release 1.4 run
 at ``2287eae``, and its ``msdd_detector_r2`` and ``msdd_top_r2`` rows those of
-the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
-``msdd_top_r21`` rows those of the release 2.1 run at ``d522e64``.
+the release 2.0 run at ``588e407``, and its ``msdd_top_r21``
+rows those of the release 2.1 run at ``d522e64``, and its ``msdd_detector_r21``
+and ``msdd_top_r22`` rows those of the release 2.2 run (the detector at
+``7b55364``, the top at ``89fda80``), which wrote the detector's again over
+release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -796,3 +799,84 @@ the release 2.0 run at ``588e407``, and its ``msdd_detector_r21`` and
      - -
      - -
      - -
+   * - Locked bench on the first two states of the reset crossing in the working build: ``bist_traffic`` and ``resets_commit``, then ``access_error``, failed; the last state passes 16 of 16 (``release_2_2``)
+     - release 2.2's top
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``msdd_top_r22_base`` with release 2.1's settings: ``bist_done`` into ``u_mode.hold`` short, the repair stopped on its price of area; three ECO rounds gained nothing (``release_2_2``)
+     - release 2.2's top
+     - flow
+     - -0.463
+     - -0.463
+     - +0.120
+     - 0
+     - 0
+     - 6.130 die
+   * - The same with the repair's period weight, on the last crossing: the west inputs into a queue slot, +0.213 ns on global routes and -0.017 ns extracted (``release_2_2``)
+     - release 2.2's top
+     - flow
+     - +0.059
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 6.130 die
+   * - The same with the ECO's setup margin and the raw reset's margin at the instances' pins; sign-off slack check +0.477 and +0.118 ns; flat +0.528 and +0.256 ns setup on Liberty 0.1.3 and 0.1.4 (``release_2_2``)
+     - release 2.2's top
+     - flow
+     - +0.639
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 6.130 die
+   * - ``make check-reset-crossing-proof`` and its self-test at ``c5ecb79``: proved in 6 s (induction length 10), seven covers; release 2.1's crossing fails all three properties (``release_2_2``)
+     - release 2.2's top
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Whole sign-off of ``msdd_detector_r21`` in the working build on release 2.2's RTL: FAIL on record alone, the bench's two start times 20 ns earlier than release 2.1's rows (``release_2_2``)
+     - detector
+     - sign-off
+     - +0.378
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.993 die
+   * - CI at ``21371fa`` (release 2.2), beside the release run: failed in 3,025 s on ``check-unit-equiv`` and its self-test alone, which read the tracked RTL as release 2.1's; mended at ``4c6b0fa`` (``release_2_2``)
+     - all levels
+     - CI
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Release 2.2 run at ``7b55364``, ``make signoff`` with ``--record``: detector SIGNOFF PASS (1,765 s), top SIGNOFF PASS (1,624 s), flat timing on Liberty 0.1.4 FAIL on hold (-0.022 ns, ``scan_in[44]`` into ``u_det3``), stopped in ``ir-bist`` (``release_2_2``)
+     - release 2.2's detector and top
+     - sign-off
+     - +0.378
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 0.993 and 6.130 die
+   * - Release 2.2 run, the top's steps again at ``89fda80`` (core scan inputs repaired 0.1 ns tighter for hold): flows byte for byte with the working build; the top's whole run passed every group up to mutants and was in DRC when recorded; the working build's sign-off slack check +0.565 and +0.119 ns, flat +0.221 and +0.022 ns on Liberty 0.1.4, idle power 50.6% of release 2.0's (FAIL) (``release_2_2``)
+     - release 2.2's top
+     - sign-off
+     - +0.565
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 6.130 die
