@@ -17,9 +17,8 @@ the release 1.3.1 run at ``a3e50dd`` recorded again unchanged, and its
 at ``2287eae``, and its ``msdd_detector_r2`` and ``msdd_top_r2`` rows those of
 the release 2.0 run at ``588e407``, and its ``msdd_top_r21``
 rows those of the release 2.1 run at ``d522e64``, and its ``msdd_detector_r21``
-and ``msdd_top_r22`` rows those of the release 2.2 run (the detector at
-``7b55364``, the top at ``89fda80``), which wrote the detector's again over
-release 2.1's.
+and ``msdd_top_r22`` rows those of the release 2.2 run at ``7b55364``, which
+wrote the detector's again over release 2.1's.
 
 .. list-table::
    :header-rows: 1

@@ -62,14 +62,14 @@ msdd_detector_r2,setup_slack_ns,0.315192
 msdd_detector_r2,synth_cells,24145
 msdd_detector_r2,timed_endpoints,23259
 msdd_detector_r2,wire_length_um,1.14752e+06
-msdd_detector_r21,bench_bist_from_ns,512
-msdd_detector_r21,bench_bist_to_ns,33813
+msdd_detector_r21,bench_bist_from_ns,493
+msdd_detector_r21,bench_bist_to_ns,33793
 msdd_detector_r21,bench_bursts_per_s,58336
-msdd_detector_r21,bench_cycles,75215
+msdd_detector_r21,bench_cycles,75212
 msdd_detector_r21,bench_engines,1
 msdd_detector_r21,bench_latency_cycles,10819
-msdd_detector_r21,bench_traffic_from_ns,407
-msdd_detector_r21,bench_traffic_to_ns,488870
+msdd_detector_r21,bench_traffic_from_ns,387
+msdd_detector_r21,bench_traffic_to_ns,488851
 msdd_detector_r21,cell_area_um2,460527
 msdd_detector_r21,core_area_um2,974048
 msdd_detector_r21,die_area_um2,993291
@@ -78,7 +78,7 @@ msdd_detector_r21,exceptions,9
 msdd_detector_r21,hold_slack_ns,0.078205
 msdd_detector_r21,max_delays_ns,15
 msdd_detector_r21,period_ns,6.51
-msdd_detector_r21,power_mw,40.1705
+msdd_detector_r21,power_mw,40.1704
 msdd_detector_r21,setup_slack_ns,0.378338
 msdd_detector_r21,synth_cells,22925
 msdd_detector_r21,timed_endpoints,23556
@@ -242,6 +242,29 @@ msdd_top_r21,setup_slack_ns,0.516071
 msdd_top_r21,synth_cells,5258
 msdd_top_r21,timed_endpoints,20521
 msdd_top_r21,wire_length_um,1.38405e+06
+msdd_top_r22,bench_bist_from_ns,493
+msdd_top_r22,bench_bist_to_ns,33793
+msdd_top_r22,bench_bursts_per_s,58336
+msdd_top_r22,bench_cycles,75212
+msdd_top_r22,bench_engines,1
+msdd_top_r22,bench_latency_cycles,10819
+msdd_top_r22,bench_traffic_from_ns,387
+msdd_top_r22,bench_traffic_to_ns,488851
+msdd_top_r22,cell_area_um2,249505
+msdd_top_r22,core_area_um2,6.08642e+06
+msdd_top_r22,die_area_um2,6.12955e+06
+msdd_top_r22,die_aspect_ratio,1.96703
+msdd_top_r22,excepted_endpoints,3266
+msdd_top_r22,exceptions,17
+msdd_top_r22,hold_slack_ns,0.117859
+msdd_top_r22,latency_margin_cycles,173
+msdd_top_r22,max_delays_ns,42
+msdd_top_r22,period_ns,6.51
+msdd_top_r22,power_mw,173.846
+msdd_top_r22,setup_slack_ns,0.477078
+msdd_top_r22,synth_cells,5284
+msdd_top_r22,timed_endpoints,20365
+msdd_top_r22,wire_length_um,1.35354e+06
 msdd_top_spares,bench_bist_from_ns,512
 msdd_top_spares,bench_bist_to_ns,33813
 msdd_top_spares,bench_bursts_per_s,58336
