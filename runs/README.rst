@@ -17,8 +17,8 @@ the release 1.3.1 run at ``a3e50dd`` recorded again unchanged, and its
 at ``2287eae``, and its ``msdd_detector_r2`` and ``msdd_top_r2`` rows those of
 the release 2.0 run at ``588e407``, and its ``msdd_top_r21``
 rows those of the release 2.1 run at ``d522e64``, and its ``msdd_detector_r21``
-and ``msdd_top_r22`` rows those of the release 2.2 run at ``7b55364``, which
-wrote the detector's again over release 2.1's.
+and ``msdd_top_r22`` rows those of the release 2.2 run's whole runs at
+``89fda80``, which wrote the detector's again over release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +870,7 @@ wrote the detector's again over release 2.1's.
      - 0
      - 0
      - 0.993 and 6.130 die
-   * - Release 2.2 run, the top's steps again at ``89fda80`` (core scan inputs repaired 0.1 ns tighter for hold): flows byte for byte with the working build; the top's whole run passed every group up to mutants and was in DRC when recorded; the working build's sign-off slack check +0.565 and +0.119 ns, flat +0.221 and +0.022 ns on Liberty 0.1.4, idle power 50.6% of release 2.0's (FAIL) (``release_2_2``)
+   * - Release 2.2 run, the top's steps again at ``89fda80`` (core scan inputs repaired 0.1 ns tighter for hold): flows byte for byte with the working build, spare, scan, four-state, netlist BIST and both flat steps PASS (+0.221 and +0.022 ns on Liberty 0.1.4); the top's whole run FAIL on DRC, LVS and levels alone (the rebuilt detector GDS unjudged); both whole runs again: detector PASS, top SIGNOFF PASS; idle power 50.6% of release 2.0's by make power in the working build (FAIL) (``release_2_2``)
      - release 2.2's top
      - sign-off
      - +0.565

@@ -185,15 +185,30 @@ above stands for the unchanged detector), with ``--record``:
 
 - The flows rebuilt the working build's layouts byte for byte (detector
   ``final.def`` ``3678b4a4...``, unchanged, top ``27e48d17...``).
-- ``signoff run signoff/msdd_top_r22.toml``: every group passed up to
-  ``mutants`` (lock, design, bench 16 of 16, coverage 100% lines and 99.7%
-  branches, mutants 83.3% and 95.0% with the draw and survivors above,
-  gatesim, equiv, rtl, structure, crossings, frozen, placement, macros,
-  grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks,
-  electrical, sdc, constrained, exceptions), and its DRC's extra rules were
-  still running 90 minutes after the run's start when this record was
-  written, against about 25 minutes in the run at ``7b55364``. The steps
-  after it had not run.
+- ``spare-check``, ``scan-shift``, ``xprop``, ``bist-netlist``, ``flat``
+  (+0.488 / +0.078 ns) and ``flat-kit`` (+0.221 / +0.022 ns) passed.
+- ``signoff run signoff/msdd_top_r22.toml``: SIGNOFF FAIL on ``drc``, ``lvs``
+  and ``levels`` alone, 28 passed (6,059 s)::
+
+    ERROR lvs          11 of 12 items passed, 544 s
+            error inside/msdd_detector: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail msdd_detector: no run of its own has judged this GDS; see 'signoff help levels'
+
+  The flow step had written the detector's GDS again: its DEF is the same,
+  but the GDS differs in bytes (``af96aafe...`` in the detector's run at
+  ``7b55364``, ``7dcb17e6...`` now), so the top's run no longer took the
+  instance as a signed-off block and ran the kit's DRC inside it (5,120
+  ``metal1_pin_Offgrid`` markers on the instance's pins, which the
+  detector's own run judges).
+- The same clone then ran ``signoff-detector`` and ``signoff-top`` again
+  with ``--record``: detector SIGNOFF PASS, 30 passed (1,585 s, the same
+  figures); top: ``SIGNOFF PASS msdd_top_r22: 31 passed; not applicable: rebuilt, faults, record`` (1,494 s), setup +0.565 ns, hold +0.119 ns,
+  power 173.85 mW, IR 0.548%, mutants 83.3% and 95.0% with the draw and survivors
+  above. ``ir-bist``, ``power``, ``power-sources``, ``antenna``, ``tm2``,
+  the layout checks and ``views`` were not run on the final top. The
+  summary of that pass, written by ``checks/signoff_summary.py`` in the
+  clone, is ``runs/release_2_2_signoff_summary.txt``.
 
 The working build holds the same layout, and gives these figures for it at
 ``89fda80``:
@@ -241,6 +256,9 @@ What was not run, and weaknesses
   then. The set cannot change in between, so the core applies the same set
   again, but the transfer holds a ``COMMIT`` up to 14 ``pclk`` cycles, which
   the interface document gives.
+- Skipping a level's whole run when its flow reruns is unsafe, since the GDS
+  writer does not repeat its bytes; a top step set without ``signoff-detector``
+  must not follow a flow step of the detector.
 - The reset crossing proof assumes ``rst_n`` lasts 4 ``clk`` and 4 ``pclk``
   edges; the documents' minimum is 1 ``pclk`` cycle. With 1 ``pclk`` edge the
   proof's induction fails on an invariant that counts the longer reset (a

@@ -250,21 +250,21 @@ msdd_top_r22,bench_engines,1
 msdd_top_r22,bench_latency_cycles,10819
 msdd_top_r22,bench_traffic_from_ns,387
 msdd_top_r22,bench_traffic_to_ns,488851
-msdd_top_r22,cell_area_um2,249505
+msdd_top_r22,cell_area_um2,249921
 msdd_top_r22,core_area_um2,6.08642e+06
 msdd_top_r22,die_area_um2,6.12955e+06
 msdd_top_r22,die_aspect_ratio,1.96703
 msdd_top_r22,excepted_endpoints,3266
 msdd_top_r22,exceptions,17
-msdd_top_r22,hold_slack_ns,0.117859
+msdd_top_r22,hold_slack_ns,0.119076
 msdd_top_r22,latency_margin_cycles,173
 msdd_top_r22,max_delays_ns,42
 msdd_top_r22,period_ns,6.51
-msdd_top_r22,power_mw,173.846
-msdd_top_r22,setup_slack_ns,0.477078
+msdd_top_r22,power_mw,173.848
+msdd_top_r22,setup_slack_ns,0.565106
 msdd_top_r22,synth_cells,5284
 msdd_top_r22,timed_endpoints,20365
-msdd_top_r22,wire_length_um,1.35354e+06
+msdd_top_r22,wire_length_um,1.35487e+06
 msdd_top_spares,bench_bist_from_ns,512
 msdd_top_spares,bench_bist_to_ns,33813
 msdd_top_spares,bench_bursts_per_s,58336

@@ -25,10 +25,11 @@ releases 1.3 to 1.4 keep, `doc/images/msdd_top_metal_eco_route.png`.
 
 **Release 2.2 at commit `89fda80` (its run began at `7b55364`), RTL freeze
 at `83f6e06`: the reset crossings between the APB and core domains are
-mended and both levels end their whole sign-off runs in SIGNOFF PASS, but the
-top's idle power is 50.6% of release 2.0's against a bar of 50%, its release
-mutant bar stays open as in releases 2.0 and 2.1, and the release run's last
-steps on the final top were not finished when this was written.** Release 2.2 keeps release 2.1's detector as it is and lays the
+mended and both levels end their whole sign-off runs at `89fda80` in SIGNOFF
+PASS, but the top's idle power is 50.6% of release 2.0's against a bar of
+50%, its release mutant bar stays open as in releases 2.0 and 2.1, and the
+release run's BIST-mode IR, power, feed point, antenna, TopMetal2, layout
+check and views steps were not run on the final top.** Release 2.2 keeps release 2.1's detector as it is and lays the
 top out again on release 2.1's settings, outline and pins
 (`runs/release_2_2.rst`):
 
@@ -80,17 +81,17 @@ working build at `89fda80` where a row says so):
 | `rst_n` minimum | 4 `clk` cycles | 4 `clk` cycles and 1 `pclk` cycle, both clocks running |
 | COMMIT_DONE after a reset's release | 8 `pclk` cycles | 8 `pclk` cycles (the transfer at most seven) |
 | Held `COMMIT` write, longest wait | not given | 14 `pclk` cycles, after a core reset |
-| Top setup, hold (sign-off) | +0.516, +0.129 ns | +0.565, +0.119 ns (the layout at `89fda80`, sign-off slack check); +0.477, +0.118 ns in the whole run at `7b55364` on the layout before the scan-input repair |
+| Top setup, hold (sign-off) | +0.516, +0.129 ns | +0.565, +0.119 ns (whole run at `89fda80`); +0.477, +0.118 ns at `7b55364` on the layout before the scan-input repair |
 | Flat timing, Liberty 0.1.3 setup, hold | +0.289, +0.078 ns | setup +0.488 ns, hold +0.078 ns |
 | Flat timing, Liberty 0.1.4 setup, hold | +0.199, +0.020 ns | setup +0.221 ns, hold +0.022 ns |
 | Top power, workload | 173.16 mW | 173.85 mW |
 | Top power, idle (of release 2.0's 60.47 mW) | 29.88 mW (49.4%) | 30.58 mW (50.6%, over the bar) |
-| Top cells placed, spare modules | 12,728, 31 modules (3.65%) | 13,190, 31 modules (3.65%) |
-| Top static IR, functional / BIST | 0.548% / 0.254% | 0.548% (whole run at `7b55364`) / not measured (`check-ir-bist` stopped) |
+| Top cells placed, spare modules | 12,728, 31 modules (3.65%) | 13,213, 31 modules (3.65%) |
+| Top static IR, functional / BIST | 0.548% / 0.254% | 0.548% (whole run at `89fda80`) / not measured (`check-ir-bist` was not run on the final top) |
 | Detector | `msdd_detector_r21`: +0.378 / +0.078 ns, 40.17 mW | the same layout: +0.378 / +0.078 ns, 40.17 mW, SIGNOFF PASS with release 2.2's top RTL and bench around it |
 | Mutants, top (design's bench) | 25 of 30, 18 of 20 (open, `tool:` row) | 83.3% of 30 (a new draw), 95.0% of 20 (open, `tool:` row) |
 | Mutants, detector (design's bench) | 26 of 30, 17 of 20 | 26 of 30, 17 of 20, the same survivors |
-| Top whole sign-off run | 1,229 s (12 cores) | 1,624 s (12 cores, at `7b55364`, beside CI) |
+| Top whole sign-off run | 1,229 s (12 cores) | 1,494 s (14 cores, at `89fda80`) |
 
 The release 2.2 run (`runs/release_2_2.rst`) started from a fresh clone of
 `7b55364` with an empty `build/`, by `make signoff` with `--record`, at 4
@@ -100,12 +101,15 @@ for its first hour. Both whole runs ended in SIGNOFF PASS, the detector in
 hold (-0.022 ns, `scan_in[44]` into `u_det3`'s first scan flop); the run was
 stopped in the BIST-mode IR step. `89fda80` repairs the top's core scan inputs
 0.1 ns tighter for hold in the flow, and the same clone then rebuilt the flows
-and ran every step that reads the top again, with `--record` (the detector's
-whole run stands for its unchanged layout): the flows rebuilt the working
+and ran the steps that read the top again: the flows rebuilt the working
 build's layouts byte for byte (detector `final.def` `3678b4a4...`, top
-`27e48d17...`). The figures of that layout below come from the working build
-at `89fda80`: the sign-off slack check, flat timing on the sign-off
-extraction, the spare check and `make power`. CI (`.ci/run`) ran at
+`27e48d17...`), and the spare, scan shift, four-state, netlist BIST and both
+flat timing steps passed. Its whole run of the top then failed DRC, LVS and
+the levels check alone, because the rebuilt detector GDS differs in bytes
+from the one that the detector's run at `7b55364` judged; the same clone ran
+both whole runs again with `--record`: detector SIGNOFF PASS (1,585 s), top
+SIGNOFF PASS (1,494 s). The power figures of the final top come from
+`make power` in the working build on the same layout. CI (`.ci/run`) ran at
 `21371fa` beside the release run and passed every step but the unit proofs,
 mended at `4c6b0fa` (`checks/ci.rst`).
 
@@ -134,12 +138,12 @@ Open, and weaknesses found by the runs:
   layout's clock tree draws 5.04 mW in the idle window against 4.49 mW, the
   ingest 0.42 against 0.32 mW, and everything else within 0.04 mW. No layout
   change for it was tried.
-- The release run at `89fda80`: the flows and the top's whole run were in
-  its DRC (every other group passed) when this was written, and its project
-  steps after it (spare check, scan shift, four-state reset, netlist BIST,
-  flat timing, BIST-mode IR, power, feed points, antennas, TopMetal2, layout
-  checks, views) had not run; the figures above for that layout come from
-  the working build, and `runs/release_2_2.rst` says which.
+- The release run at `89fda80` ran the flows, the spare check, scan shift,
+  the four-state reset check, the netlist BIST and both flat timing checks
+  on the final top (all PASS) and both whole runs again; its BIST-mode IR,
+  power, feed point, antenna, TopMetal2, layout check and views steps were
+  not run on the final top, and the power figures come from `make power` in
+  the working build on the same layout.
 - The top's release mutant bar: release 2.2's top draws a new set of 30
   mutants with its changed crossing, and the whole run reads 83.3% by the
   design's own bench against 85% (95.0% of 20 in control); every proof of
@@ -817,11 +821,11 @@ Every figure comes from the release 2.2 run (`runs/release_2_2.rst`): the detect
 | Idle power, no burst in flight | at most half of release 2.0's (10.12 and 60.47 mW) | 4.40 mW (43.5%) detector, 30.58 mW (50.6%, over the bar) top | `make power`, `make check-power-idle` |
 | Throughput | 48,000 bursts/s | 58,336 bursts/s | bench `workload` in sign-off |
 | Latency without contention | 8,192/E + 2,800 = 10,992 cycles | 10,819 cycles | bench `uncontended` in sign-off |
-| Cells, whole design | about 138,000 (placed) | 123,294 placed (4 x 27,526 + 13,190), of which 2,919 spare cells (4 x 567 + 651); 96,984 synthesized (4 x 22,925 + 5,284) | sign-off `placed_cells` and `synth_cells` |
+| Cells, whole design | about 138,000 (placed) | 123,317 placed (4 x 27,526 + 13,213), of which 2,919 spare cells (4 x 567 + 651); 96,984 synthesized (4 x 22,925 + 5,284) | sign-off `placed_cells` and `synth_cells` |
 | Instance utilization | 62% | 60.3% routed with spare cells, 59.5% without | sign-off `utilisation_pct` and the floorplan check |
 | Outline | about 2:1 | 3,472.32 x 1,765.26 um, 1.97:1, release 2.0's | sign-off goals |
 | Channels between instances | at most 40 um | 36 um | floorplan check |
-| Static IR drop, functional | 1.5% per level | detector 0.062%, top 0.548% (whole run at `7b55364`) on the stripe-end feed | sign-off |
+| Static IR drop, functional | 1.5% per level | detector 0.062%, top 0.548% on the stripe-end feed | sign-off |
 | Static IR drop, BIST on all 20 macros | 1.5% per level | not measured at release 2.2 (`check-ir-bist` was stopped with the first run) on the stripe-end feed | `make check-ir-bist` |
 | TopMetal2 wide-line spacing | 5 um beside a line over 5 um wide, runs over 50 um | no line over 5 um wide | `make check-tm2-spacing` |
 | Scan chains | at most 500 flops | detector 12 x 303 to 304, top 8 x 281 to 290; every clock gate's test pin on `scan_en`; spare flops on no chain | `make check-scan-shift` |
