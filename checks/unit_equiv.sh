@@ -31,35 +31,27 @@ done
 rm -rf "$tree"
 mkdir -p "$tree"
 
-# Take release 2.0's copy as it is while it matches release 2.0's sums, else write it again
-if ! flow/release_check.sh 2.0 "$release_2_0" eco/release_2_0.sha256 > "$tree/release_check.log" 2>&1; then
-  echo "unit equiv: writing release 2.0's copy"
-  make --no-print-directory LEVEL=msdd_detector_r2_base source-copy > "$tree/source_copy.log" 2>&1 || {
-    tail -5 "$tree/source_copy.log" | sed 's/^/unit equiv:   /'
-    echo "unit equiv: release 2.0's copy could not be written"
-    verdict FAIL
-  }
-  flow/release_check.sh 2.0 "$release_2_0" eco/release_2_0.sha256 > "$tree/release_check.log" 2>&1 || {
-    tail -3 "$tree/release_check.log" | sed 's/^/unit equiv:   /'
-    verdict FAIL
-  }
-fi
-echo "unit equiv: $(tail -1 "$tree/release_check.log")"
-
-# Take release 2.1's copy likewise, since the tracked RTL holds the later releases' changes too
-if ! flow/release_check.sh 2.1 "$release_2_1" eco/release_2_1.sha256 > "$tree/release_check_2_1.log" 2>&1; then
-  echo "unit equiv: writing release 2.1's copy"
-  make --no-print-directory LEVEL=msdd_top_r21 source-copy > "$tree/source_copy_2_1.log" 2>&1 || {
-    tail -5 "$tree/source_copy_2_1.log" | sed 's/^/unit equiv:   /'
-    echo "unit equiv: release 2.1's copy could not be written"
-    verdict FAIL
-  }
-  flow/release_check.sh 2.1 "$release_2_1" eco/release_2_1.sha256 > "$tree/release_check_2_1.log" 2>&1 || {
-    tail -3 "$tree/release_check_2_1.log" | sed 's/^/unit equiv:   /'
-    verdict FAIL
-  }
-fi
-echo "unit equiv: $(tail -1 "$tree/release_check_2_1.log")"
+# Take a release's copy as it is while it matches the release's sums, else write it again
+# Both copies are needed, since the tracked RTL holds the later releases' changes too.
+take_copy() {
+  local release=$1 copy=$2 sums=$3 level=$4
+  local log=$tree/release_check_$release.log
+  if ! flow/release_check.sh "$release" "$copy" "$sums" > "$log" 2>&1; then
+    echo "unit equiv: writing release $release's copy"
+    make --no-print-directory LEVEL="$level" source-copy > "$tree/source_copy_$release.log" 2>&1 || {
+      tail -5 "$tree/source_copy_$release.log" | sed 's/^/unit equiv:   /'
+      echo "unit equiv: release $release's copy could not be written"
+      verdict FAIL
+    }
+    flow/release_check.sh "$release" "$copy" "$sums" > "$log" 2>&1 || {
+      tail -3 "$log" | sed 's/^/unit equiv:   /'
+      verdict FAIL
+    }
+  fi
+  echo "unit equiv: $(tail -1 "$log")"
+}
+take_copy 2.0 "$release_2_0" eco/release_2_0.sha256 msdd_detector_r2_base
+take_copy 2.1 "$release_2_1" eco/release_2_1.sha256 msdd_top_r21
 
 # Lay out both releases, with every module and package of release 2.0 renamed to NAME_r20
 mkdir -p "$tree/r20" "$tree/r21"
