@@ -137,7 +137,8 @@ Second read
      - Medium
      - A commit write during a transfer is held with ``apb_pready`` = 0 until
        the transfer ends, then loads the held set. A core reset meanwhile
-       ends it with ``apb_pslverr``.
+       ends it with ``apb_pslverr`` unless the write acts at the first or
+       second ``pclk`` edge after ``rst_n`` falls (Resets in :doc:`interface`).
      - ``config``, ``resets_commit``
    * - S5
      - After a core reset alone, the core returns to the reset grid while the

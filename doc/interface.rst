@@ -373,7 +373,9 @@ no transfer is out, and then starts the next one with the registers' values at
 that time. A held ``COMMIT`` write waits at most 14 ``pclk`` cycles. The
 longest waits follow a core reset, after which the set can be sent twice (see
 Resets). If the core enters reset while the write is held, the write
-completes with ``apb_pslverr`` = 1 and sets ``ACCESS_ERROR``. It commits
+completes with ``apb_pslverr`` = 1 and sets ``ACCESS_ERROR``, unless it acts
+at the first or second ``pclk`` edge after ``rst_n`` falls, where it is served
+and its set goes to the core after the reset (see Resets). It commits
 nothing, so after the reset the core receives the set whose transfer held the
 write, not the values that the registers held when the write was refused.
 Commit them again with a new ``COMMIT`` write.

@@ -879,3 +879,12 @@ and ``msdd_top_r22`` rows those of the release 2.2 run's whole runs at
      - 0
      - 0
      - 6.130 die
+   * - Probe of a held ``COMMIT`` with ``rst_n`` falling in its hold, at ``cc704d4``, 640 cases at ``pclk`` 6.6 to 100 ns: served when it acts at the first or second ``pclk`` edge after the fall, refused at the third, as the Resets table says (``held_commit_reset``)
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
