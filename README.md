@@ -111,7 +111,8 @@ both whole runs again with `--record`: detector SIGNOFF PASS (1,585 s), top
 SIGNOFF PASS (1,494 s). The power figures of the final top come from
 `make power` in the working build on the same layout. CI (`.ci/run`) ran at
 `21371fa` beside the release run and passed every step but the unit proofs,
-mended at `4c6b0fa` (`checks/ci.rst`).
+mended at `4c6b0fa`, and passed alone at `2b6f2a5` in 2,189 s, over its
+30-minute aim (`checks/ci.rst`).
 
 `make signoff` signs off release 2.2 by default, and `RELEASE=2.1`, `2.0`,
 `1.4`, `1.3.1`, `1.3`, `1.2`, `1.1` and `1.0` the older releases on their own
@@ -171,6 +172,11 @@ Open, and weaknesses found by the runs:
 - This machine rebuilds the layouts of releases 2.0 and 2.1 with other
   `final.def` sums than their release runs recorded, with the same tool
   versions; the release 2.2 layouts repeat on it byte for byte.
+- CI took 2,189 s alone at `2b6f2a5`, 389 s over its 30-minute aim: the
+  top lane (coverage, then the BIST-mode IR check) ends last, and the four
+  lanes hold more than four times 1,800 s of steps on this machine, where
+  the long steps take 1.2 to 1.6 times their release 2.1 CI times
+  (`checks/ci.rst`).
 - Release 2.1's open items stay (below), except that the top's crossing is
   now release 2.2's.
 
